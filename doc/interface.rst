@@ -1,0 +1,575 @@
+====================================
+Kamakura-BDS interface specification
+====================================
+
+``kamakura_bds`` takes packets from the host DMA on a 256-bit AXI4-Stream and returns ring credits on
+the same clock. It is configured over AXI4-Lite on ``cfg_clk_out``, takes the fabric's slot timing on
+``slot_start``, and sends bursts to four PHYs on sixteen source-synchronous lanes. The burst format,
+the slot protocol and the reset lengths are given in the specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 12 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register domain reset, active low
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     - ``cfg_clk`` (``core_clk`` / 2) forwarded to the AXI4-Lite master
+   * - ``port_clk0`` to ``port_clk3``
+     - in
+     - 1 each
+     -
+     - port clocks, 781.25 MHz, asynchronous to ``core_clk`` and to each other
+   * - ``port_rst_n``
+     - in
+     - 4
+     - async
+     - bit p resets the ``port_clk<p>`` domain, active low
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ``core_clk``
+     - byte k in bits [8k+7:8k]
+   * - ``s_axis_tkeep``
+     - in
+     - 32
+     - ``core_clk``
+     - byte enables
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - last beat of a packet
+   * - ``s_axis_tdest``
+     - in
+     - 4
+     - ``core_clk``
+     - destination
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - registered, behind a two-entry skid buffer
+   * - ``s_axis_credit_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle credit pulse, no handshake
+   * - ``s_axis_credit_dest``
+     - out
+     - 4
+     - ``core_clk``
+     - destination of the credit
+   * - ``s_axis_credit_words``
+     - out
+     - 9
+     - ``core_clk``
+     - ring words returned, 0 to 256
+   * - ``s_axis_credit_descs``
+     - out
+     - 7
+     - ``core_clk``
+     - descriptors returned, 0 to 64
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - byte address
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``cfg_clk``
+     -
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - always OKAY (0)
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``s_axil_bready``, ``s_axil_rready``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     -
+   * - ``slot_start``
+     - in
+     - 1
+     - ``core_clk``
+     - one-cycle pulse at every fabric slot start
+   * - ``port<p>_lane<l>_data``
+     - out
+     - 16
+     - lane clock
+     - bits [16l+15:16l] of port p's 64-bit lane word
+   * - ``port<p>_lane<l>_marker``
+     - out
+     - 1
+     - lane clock
+     - burst marker of port p
+   * - ``port<p>_lane<l>_clk``
+     - out
+     - 1
+     -
+     - ``port_clk<p>`` forwarded, rising edge aligned with data changes
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - chains 4p to 4p+3 in partition p (4p+3 on ``port_clk<p>``), 16 to 19 in the top
+
+p and l run from 0 to 3. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+Resets are asserted asynchronously and released in any cycle. Their minimum lengths, what a reset of
+one domain does, and when each interface accepts transfers again are given in the specification,
+section Resets.
+
+
+Stream
+======
+
+A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The host must keep
+these rules, which the block does not check:
+
+- ``s_axis_tkeep`` is contiguous from byte 0, and only the beat with ``s_axis_tlast`` may be partial,
+- ``s_axis_tdest`` is the same on every beat of a packet,
+- bytes 0 and 1 of a packet hold its byte length, little endian,
+- a packet is started only within the credits of its destination (section Credits).
+
+The block writes a packet into the ring of its destination and sends it, in the bursts of the slots
+that the schedule gives that destination, split where a burst ends. ``s_axis_tready`` comes from a
+register and never depends on the inputs in the same cycle. It is low when the skid buffer is full,
+during a core reset, and when the next beat would overrun its destination's ring or find no free
+descriptor, which happens only with a host that ignores its credits. While the host keeps to its
+credits, a packet never waits for a slot.
+
+.. list-table:: Drop rules
+   :header-rows: 1
+   :widths: 40 60
+
+   * - packet
+     - handling
+   * - shorter than 64 bytes
+     - found at its last beat
+   * - longer than 1,536 bytes
+     - found when the count passes 1,536 bytes, after which no more words are written (at most 192)
+       and the other beats are taken and discarded
+   * - length prefix differs from the counted length
+     - found at its last beat
+
+The count is the number of bytes enabled by ``s_axis_tkeep`` over the packet. A dropped packet is
+never sent. No descriptor is written for it, the ring write pointer returns to its first word,
+DROP_COUNT counts it, STATUS.drop is set, and its credit is returned at once. The stream keeps taking
+beats while it drops a packet.
+
+
+Credits
+=======
+
+The host keeps two credit counts per destination, in ring words and in descriptors. After every core
+reset it holds 256 word credits and 64 descriptor credits for each destination. It may start a packet of
+L bytes to destination d only while d holds at least ``ceil(L/8)`` word credits and one descriptor
+credit. At the packet's first beat it deducts ``min(ceil(L/8), 192)`` word credits and one descriptor
+credit.
+
+A credit is returned as a one-cycle pulse of ``s_axis_credit_valid`` with ``s_axis_credit_dest``,
+``s_axis_credit_words`` and ``s_axis_credit_descs``, and the host adds both counts to that
+destination. There is no handshake, so the host must take a credit in every cycle.
+
+.. list-table:: Credit sources
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - cause
+     - words and descriptors
+     - returned
+   * - a burst commits
+     - ``ceil(L/8)`` summed over the packets that the burst completed, and their number, with no pulse
+       when the burst completed no packet
+     - within 16 core cycles after the burst's trailer has left the lane pins
+   * - a packet is dropped
+     - ``ceil(L/8)`` of its counted length, at most 192, and one descriptor
+     - within 16 core cycles after its last beat is accepted
+
+The credit of a sent packet comes back with the burst that sends its last byte. Each credit pulse carries
+one cause. At most one pulse is sent per cycle. When a drop and commits free credits in the same cycle,
+the drop's credit is sent first and the commits' credits follow in the next cycles, lower port first.
+The credits of one destination come back in the order of their causes.
+
+
+Slot start
+==========
+
+``slot_start`` is a one-cycle pulse sampled on ``core_clk``. It is ignored while CONTROL.run is 0. The
+host must keep the pulses at least 64 core cycles apart, and the first pulse at least 64 core cycles
+after the write response that sets CONTROL.run or after the end of a core reset. The time between two
+pulses should be at least the current entry's slot length (in line words of 1.28 ns). A pulse that
+comes earlier can find the previous burst still in the FIFO, and the port then skips that slot. GUARD must be
+at least 8 line words.
+
+
+Lanes
+=====
+
+Each port drives four lanes. Lane l of port p carries bits [16l+15:16l] of the port's 64-bit lane word
+on ``port<p>_lane<l>_data``, a copy of the burst marker on ``port<p>_lane<l>_marker``, and its forwarded
+clock on ``port<p>_lane<l>_clk``. Payload byte 0 of a burst is therefore in bits [7:0] of lane 0 in
+the word after the header.
+
+A burst is sent as consecutive lane words, one per ``port_clk<p>`` cycle, from the header to the
+trailer, with the marker high on every one of them. Between bursts the marker and the data are low.
+The lane clock runs whenever ``port_clk<p>`` runs, including during a port reset.
+
+.. list-table:: Lane timing at the pins
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - limit
+   * - every data and marker bit against the rising edge of its lane clock
+     - within 40 ps either way
+   * - the four lane clocks of one port against each other
+     - within 120 ps
+
+Data and marker change at the rising edge of the lane clock (edge-aligned), and the receiver places its
+own sampling point. The limits hold at SS and FF with extracted parasitics. The worst offset of every
+lane is reported in the lane table.
+
+
+AXI4-Lite
+=========
+
+The master is clocked by ``cfg_clk_out``. Addresses are 12-bit byte addresses, and bits [1:0] are
+ignored. Every response is OKAY.
+
+The slave handles one transaction at a time. It accepts a write when ``s_axil_awvalid`` and
+``s_axil_wvalid`` are both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one
+cycle. It accepts a read when ``s_axil_arvalid`` is high, raising ``s_axil_arready`` for one cycle.
+``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until their ready. The next transaction is accepted
+after the response handshake. While the core domain is out of reset, the response comes within 8
+``cfg_clk`` cycles of the acceptance. The ready signals are low while the register domain or the core
+domain is in reset.
+
+Writes to CONTROL, GUARD, WINDOW and STATUS honour ``s_axil_wstrb`` byte by byte. A schedule write
+needs ``s_axil_wstrb`` = 0xF and is ignored otherwise. Writes to read-only registers and to unmapped
+addresses are ignored, and unmapped addresses read 0. Unused bits read 0.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 16 22 12 14 36
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B424453
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x000000F0
+     - run, port enables
+   * - 0x008
+     - GUARD
+     - RW
+     - 0x00000008
+     - guard in line words
+   * - 0x00C
+     - WINDOW
+     - RW
+     - 0x00000040
+     - schedule entries in use
+   * - 0x010
+     - STATUS
+     - RW1C
+     - 0
+     - sticky error bits
+   * - 0x014
+     - SLOT_INDEX
+     - RO
+     - 0
+     - index of the current slot
+   * - 0x020
+     - DROP_COUNT
+     - RO
+     - 0
+     - packets dropped
+   * - 0x024
+     - CONFLICT_COUNT
+     - RO
+     - 0
+     - slots whose entry had a conflict
+   * - 0x028
+     - SHORT_COUNT
+     - RO
+     - 0
+     - slots with a budget below 3 words
+   * - 0x030 + 4p
+     - SKIP_COUNT<p>
+     - RO
+     - 0
+     - slots skipped on port p
+   * - 0x040 + 4p
+     - BURST_COUNT<p>
+     - RO
+     - 0
+     - bursts sent on port p
+   * - 0x100 + 4s
+     - SCHEDULE<s>
+     - RW
+     - undefined
+     - schedule entry s, s from 0 to 63
+
+CONTROL, GUARD and WINDOW are reset by ``cfg_rst_n``. STATUS, SLOT_INDEX and the counters live in the
+core domain, are reset only by ``core_rst_n`` and are read over the timed path from ``cfg_clk``. The
+schedule is kept in its macro through every reset, so the host must write every entry in use before
+it sets run.
+
+ID (0x000)
+----------
+
+======= ======== ====== ============ ========================================
+bits    field    access reset        function
+======= ======== ====== ============ ========================================
+[31:0]  id       RO     0x4B424453   the characters "KBDS"
+======= ======== ====== ============ ========================================
+
+CONTROL (0x004)
+---------------
+
+======= ============ ====== ====== ====================================================
+bits    field        access reset  function
+======= ============ ====== ====== ====================================================
+[0]     run          RW     0      1 runs the schedule, 0 makes ``slot_start`` ignored
+[7:4]   port_enable  RW     0xF    bit p at 0 makes port p send nothing and commit null
+======= ============ ====== ====== ====================================================
+
+When the sequencer sees run at 1 while stopped, it starts at entry 0, as the specification's section
+Slot protocol describes. Clearing run lets the bursts in progress finish.
+
+GUARD (0x008)
+-------------
+
+======= ======== ====== ====== ==========================================================
+bits    field    access reset  function
+======= ======== ====== ====== ==========================================================
+[7:0]   guard    RW     8      line words taken from every slot length to give the budget
+======= ======== ====== ====== ==========================================================
+
+WINDOW (0x00C)
+--------------
+
+======= ======== ====== ====== ==========================================================
+bits    field    access reset  function
+======= ======== ====== ====== ==========================================================
+[6:0]   window   RW     64     schedule entries in use, 1 to 64 (0 and values above 64
+                               act as 64, and read back as written)
+======= ======== ====== ====== ==========================================================
+
+STATUS (0x010)
+--------------
+
+======= ========== ====== ====== ============================================================
+bits    field      access reset  set by
+======= ========== ====== ====== ============================================================
+[0]     conflict   RW1C   0      a slot whose entry gives one destination to two ports
+[1]     short      RW1C   0      a slot with a budget below 3 words
+[2]     skip       RW1C   0      a slot skipped on any port
+[3]     drop       RW1C   0      a dropped packet
+======= ========== ====== ====== ============================================================
+
+The bits are sticky. Writing 1 to a bit clears it and writing 0 leaves it.
+
+SLOT_INDEX (0x014)
+------------------
+
+======= ======== ====== ====== ==================================================
+bits    field    access reset  function
+======= ======== ====== ====== ==================================================
+[5:0]   index    RO     0      schedule index of the slot made current last
+======= ======== ====== ====== ==================================================
+
+Counters (0x020 to 0x04C)
+-------------------------
+
+Every counter is a 32-bit RO register that counts up by one per event, wraps, and is reset to 0 by
+``core_rst_n``.
+
+============== ============== ==================================================================
+offset         counter        event
+============== ============== ==================================================================
+0x020          DROP_COUNT     a packet dropped by the drop rules
+0x024          CONFLICT_COUNT a slot made current whose entry has a conflict
+0x028          SHORT_COUNT    a slot in which a port reports a budget below 3 words, counted
+                              once per slot
+0x030 + 4p     SKIP_COUNT<p>  a slot of port p skipped because the port was in reset, its
+                              previous burst was still in its FIFO, or its destination was still
+                              owned by another port
+0x040 + 4p     BURST_COUNT<p> a burst started on port p
+============== ============== ==================================================================
+
+SCHEDULE<s> (0x100 + 4s)
+------------------------
+
+======= ========== ====== ========= ===============================================
+bits    field      access reset     function
+======= ========== ====== ========= ===============================================
+[27:0]  entry      RW     undefined schedule entry s (format in the specification,
+                                    section Formats)
+======= ========== ====== ========= ===============================================
+
+
+Concurrent requests
+===================
+
+Where requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table:: Bank way (one way of one bank group, one access per cycle)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - reads of two or more ports
+     - Round robin over the ports. The others wait in their request queues, and the responses of
+       each port stay in request order.
+   * - read and staged write
+     - The read goes first and the staged word waits. A staged word that has waited 8 cycles is written
+       in the next cycle ahead of any read, and the read waits one cycle. A staged word is therefore
+       written at most 9 cycles after its beat entered the staging.
+   * - read of a word that is staged
+     - Cannot occur. The tail moves only after the packet's last word has left the staging, so no read
+       addresses a staged word, and the order above never changes data.
+   * - two beats for one group
+     - The staging holds one beat. The next beat for that group waits in the skid buffer until every
+       word of the staged beat is written.
+
+.. list-table:: Descriptor macro
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - refill, prefetch and DMA descriptor write
+     - Refills go first, then prefetch reads, then the DMA write. Within refills and within prefetch
+       reads the ports take turns by round robin.
+   * - read and DMA write of one entry
+     - Cannot occur. A descriptor is written before the tail passes it and is read only below a latched
+       tail, and it is written again only after its credit has returned.
+
+.. list-table:: VOQ entry (one destination)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - query and commit in one cycle
+     - The commit is applied first, and the answer carries the committed state. A query for a busy
+       destination is answered only after ``busy`` clears.
+   * - commit and append in one cycle
+     - Both are applied. An answer given in the cycle of an append carries the tail before the append.
+   * - two commits in one cycle
+     - They name different destinations, since only the owner's commit changes a destination and a
+       conflict loser commits with enable 0. Both are applied in that cycle.
+   * - two queries for one destination
+     - Each is answered with the state of the cycle in which it is answered.
+
+.. list-table:: Schedule macro
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - sequencer read and register access in one core cycle
+     - The sequencer goes first and sees the old entry. The register access follows one core cycle
+       later.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - read and write pending together
+     - The read goes first.
+   * - STATUS clear and a new event of that bit in one cycle
+     - The event wins and the bit stays 1.
+   * - counter read and increment in one cycle
+     - The read returns the value before the increment, and the increment is kept.
+   * - write of run from 0 to 1 and ``slot_start`` in one cycle
+     - ``slot_start`` is ignored.
+   * - schedule, GUARD or WINDOW write and the sequencer's use
+     - As given in the specification, section Slot protocol, Special cases.
+
+.. list-table:: Credits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - drop credit and commit credit in one cycle
+     - The drop's credit is sent first and the commit's credit in the next cycle.
+   * - commit credits of several ports in one cycle
+     - One per cycle, lower port first.
