@@ -1,0 +1,59 @@
+module bds_desc_queue
+  import bds_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  input  logic        push,
+  input  logic [7:0]  push_offset,
+  input  logic [10:0] push_bytes,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [7:0]  head_offset,
+  output logic [10:0] head_bytes,
+
+  output logic [$clog2(PREFETCH_DEPTH):0] count
+);
+
+  localparam int AW = $clog2(PREFETCH_DEPTH);
+
+  logic [AW-1:0] write_index;
+  logic [AW-1:0] read_index;
+  logic [18:0]   entry [PREFETCH_DEPTH];
+
+  assign head_valid = (count != '0);
+  assign head_offset = entry[read_index][7:0];
+  assign head_bytes = entry[read_index][18:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == AW'(PREFETCH_DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == AW'(PREFETCH_DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count <= count + (AW+1)'(push) - (AW+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= {push_bytes, push_offset};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!(push && (count == (AW+1)'(PREFETCH_DEPTH)) && !pop)) else $error("descriptor queue overrun");
+      assert (!(pop && !head_valid)) else $error("descriptor queue underrun");
+    end
+  end
+
+endmodule
