@@ -5,7 +5,21 @@ module bds_clock_mux (
   output logic clk_out
 );
 
-  // select is static in each mode, so no glitch-free switch is needed
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // kit cells, because an inferred mux gains a consensus term that lets clk1
+  // through while select is held low
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (select),
+    .A2 (clk1),
+    .B1 (select_n),
+    .B2 (clk0),
+    .Y  (clk_out)
+  );
 
 endmodule

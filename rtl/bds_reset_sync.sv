@@ -19,6 +19,11 @@ module bds_reset_sync (
   end
 
   // scan bypass: the chains control reset directly from the pin
-  assign sync_rst_n = scan_mode ? rst_n : stage2;
+  bds_clock_mux u_bypass (
+    .clk0    (stage2),
+    .clk1    (rst_n),
+    .select  (scan_mode),
+    .clk_out (sync_rst_n)
+  );
 
 endmodule
