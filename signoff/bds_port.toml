@@ -1,0 +1,71 @@
+include = "signoff/bds_port.limits.toml"
+design = "designs/bds_port.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bds_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bds_port_shift.sdc"]
+
+[files]
+synth = "build/flow/bds_port/synth/bds_port.v"
+def = "build/flow/bds_port/results/asap7/bds_port/base/6_final.def"
+gds = "build/flow/bds_port/results/asap7/bds_port/base/6_final.gds"
+
+# the top's memories, for the top's testbench that tests the partition in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# pin budgets: every pin is registered on both sides, and the partition keeps
+# 60% of the clock period, so 40% lies outside each pin
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "raw resets from the pins, each into a reset synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the resets are held steady while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.pub_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.stage2"]
+reason = "port reset state, a level held for at least eight core_clk cycles, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_row[*].row_data"]
+to = ["u_lane.lane_word"]
+reason = "FIFO words, written before the write pointer that publishes them crosses, and read only once that pointer has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"

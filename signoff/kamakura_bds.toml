@@ -1,0 +1,67 @@
+include = "signoff/kamakura_bds.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kamakura_bds_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kamakura_bds_shift.sdc"]
+
+[files]
+synth = "build/flow/kamakura_bds/synth/kamakura_bds.v"
+def = "build/flow/kamakura_bds/results/asap7/kamakura_bds/base/6_final.def"
+gds = "build/flow/kamakura_bds/results/asap7/kamakura_bds/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# the port partition, hardened
+[[macro]]
+name = "bds_port"
+lef = "build/flow/bds_port/results/asap7/bds_port/base/bds_port.lef"
+gds = "build/flow/bds_port/results/asap7/bds_port/base/6_final.gds"
+lib.slow = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_slow.lib"
+lib.typical = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_typical.lib"
+lib.fast = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_fast.lib"
+
+# scan ports, and every port in scan shift, have 40% of the period outside
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets passed to the partitions, which synchronize them in each domain and are checked so at their own level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "raw resets from the pins, each into a reset synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "port_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the resets are held steady while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
