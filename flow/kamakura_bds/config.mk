@@ -1,0 +1,42 @@
+export PLATFORM = asap7
+export DESIGN_NAME = kamakura_bds
+export DESIGN_NICKNAME = kamakura_bds
+
+# netlist and constraints come from the synthesis stage
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_SDC)
+
+# the partitions are placed as abstracts, the memories as macros
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PORT_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# timing at both corners, slow first; the memories have a typical view only
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_FAST_LIB)
+
+# floorplan: the die follows from the partition's size, which the floorplan hook reads from its abstract
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kamakura_bds/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/macro_place.tcl
+
+# every macro is placed by script; the memories' halos are set there, the partitions have none
+export MACRO_PLACE_HALO = 0 0
+
+# rows are cut close to the macros, so that the lane stage has rows under the partitions;
+# the memories' wider halos are soft blockages from the macro placement
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 0.54
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# power grid, straps on M7 across the partitions
+export PDN_TCL = $(FLOW_DIR)/kamakura_bds/pdn.tcl
+
+include $(FLOW_DIR)/kamakura_bds/place.mk

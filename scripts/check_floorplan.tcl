@@ -1,0 +1,422 @@
+# the layout is a database, or a DEF read with the flow's LEF files, as a deliberately faulty case is
+set level $::env(DESIGN_NAME)
+set layout $::env(CHECK_LAYOUT)
+if { [file extension $layout] eq ".def" } {
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+
+proc um { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+proc fault { text } {
+  lappend ::faults $text
+}
+
+proc insts_of { master_name } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] { [ord::get_db_block] findInst $name }]
+}
+
+# edge of the die on which a port's pin lies
+proc pin_side { bterm } {
+  set die [[ord::get_db_block] getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$box yMin] <= [$die yMin] } { return south }
+      if { [$box yMax] >= [$die yMax] } { return north }
+      if { [$box xMin] <= [$die xMin] } { return west }
+      if { [$box xMax] >= [$die xMax] } { return east }
+    }
+  }
+  return none
+}
+
+proc pin_x { bterm } {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+proc expect_side { patterns side } {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [[$bterm getNet] getSigType] in { POWER GROUND } } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        set found [pin_side $bterm]
+        if { $found ne $side } {
+          fault "pin [$bterm getName] is on the $found edge, not the $side edge"
+        }
+        break
+      }
+    }
+  }
+}
+
+# signal pins and supply shapes stay at or below the top routing layer
+proc expect_top_layer { top_layer } {
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" && [$layer getRoutingLevel] > $top_level } {
+          fault "pin [$bterm getName] is on [$layer getName], above $top_layer"
+        }
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" && [$layer getRoutingLevel] > $top_level } {
+          fault "supply net [$net getName] has shapes on [$layer getName], above $top_layer"
+          return
+        }
+      }
+    }
+  }
+  if { [info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) ne $top_layer } {
+    fault "the flow routes up to $::env(MAX_ROUTING_LAYER), not $top_layer"
+  }
+}
+
+# supply pins of the level on its top layer
+proc expect_supply_pins { layer_name } {
+  foreach net { VDD VSS } {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    set on_layer 0
+    if { $bterm ne "NULL" } {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if { [[$box getTechLayer] getName] eq $layer_name } {
+            set on_layer 1
+          }
+        }
+      }
+    }
+    if { !$on_layer } {
+      fault "supply pin $net has no shape on $layer_name"
+    }
+  }
+}
+
+# cell area over the rows that the macros leave free, taps and end caps left out
+proc utilization {} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { double([$master getWidth]) * [$master getHeight] }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+    } elseif { [$master getType] ni { CORE_WELLTAP ENDCAP CORE_SPACER } } {
+      set cell_area [expr { $cell_area + $area }]
+    }
+  }
+  set core [$block getCoreArea]
+  return [expr { 100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area) }]
+}
+
+# scan: every flop with a scan twin is a scan flop on scan_en; once stitched, every scan flop is on a chain
+proc check_scan { chains } {
+  set block [ord::get_db_block]
+  if { [$block findBTerm scan_en] eq "NULL" } {
+    fault "no port scan_en"
+    return
+  }
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { [regexp {^DFFHQNx[123]_} $name] } {
+      fault "flop [$inst getName] ($name) was not swapped for a scan flop"
+    } elseif { [regexp {^SDFH} $name] } {
+      lappend scan_flops $inst
+      if { [buffered_from [[$inst findITerm SE] getNet]] ne $scan_enable } {
+        fault "scan flop [$inst getName] has its SE off scan_en"
+      }
+    }
+  }
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
+      if { [$block findBTerm $name] eq "NULL" } {
+        fault "no port $name"
+        return
+      }
+    }
+  }
+  set first_input [[$block findBTerm scan_in\[0\]] getNet]
+  if { $first_input eq "NULL" || [llength [scan_loads $first_input]] == 0 } {
+    utl::report "scan: [llength $scan_flops] scan flops, chains not stitched yet"
+    return
+  }
+  set on_chain 0
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set ends_out 0
+    while { $net ne "NULL" } {
+      if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] scan_out\[$chain\]] >= 0 } {
+        set ends_out 1
+        break
+      }
+      set next [scan_loads $net]
+      if { [llength $next] != 1 } {
+        break
+      }
+      incr length
+      set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    if { !$ends_out } {
+      fault "scan chain $chain does not reach scan_out\[$chain\]"
+    }
+    incr on_chain $length
+    utl::report "scan: chain $chain holds $length flops"
+  }
+  if { $on_chain != [llength $scan_flops] } {
+    fault "[expr { [llength $scan_flops] - $on_chain }] scan flops are on no chain"
+  }
+}
+
+# the net that drives this one through buffers and pairs of inverters
+proc buffered_from { net } {
+  set inverted 0
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match INV* $master] } {
+      set inverted [expr { !$inverted }]
+    } elseif { ![string match BUF* $master] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr { $inverted ? "NULL" : $net }]
+}
+
+# scan flops whose SI a net reaches, through buffers
+proc scan_loads { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend found $inst
+    } elseif { [string match BUF* $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend found {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if { $level eq "bds_port" } {
+  # square, sized at 62% with scan flops and not overfull after placement
+  if { abs([$die dx] - [$die dy]) > 0.1 * $dbu } {
+    fault [format "partition is %.2f x %.2f um, not square" [um [$die dx]] [um [$die dy]]]
+  }
+  if { [utilization] > 75.0 } {
+    fault [format "utilization %.1f%% is above 75%%" [utilization]]
+  }
+  if { [llength [insts_of fakeram_256x64]] || [llength [insts_of fakeram7_256x32]] } {
+    fault "the partition holds a memory"
+  }
+
+  # lane word, port clock, port reset and the port_clk chain south, the top-facing interface north
+  expect_side { lane_word* port_clk port_rst_n scan_in?3? scan_out?3? } south
+  expect_side { core_clk core_rst_n port_id* cfg_* slot_go next_* voq_* desc_* word_* commit_* event_* } north
+
+  expect_top_layer M6
+  expect_supply_pins M6
+  check_scan 4
+} elseif { $level eq "kamakura_bds" } {
+  set ratio [expr { double([$die dx]) / [$die dy] }]
+  if { $ratio < 1.6 || $ratio > 2.2 } {
+    fault [format "die is %.2f times as wide as tall, not about twice" $ratio]
+  }
+  if { [utilization] > 75.0 } {
+    fault [format "utilization %.1f%% is above 75%%" [utilization]]
+  }
+
+  # partitions in port order along the south edge, about 3 um up, channels under 10 um
+  set partitions [insts_of bds_port]
+  if { [llength $partitions] != 4 } {
+    fault "[llength $partitions] partitions, not four"
+  }
+  set previous ""
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set lift [um [expr { [$box yMin] - [$die yMin] }]]
+    if { $lift < 2.0 || $lift > 4.0 } {
+      fault [format "partition %s stands %.2f um above the south edge" [$partition getName] $lift]
+    }
+    if { [$partition getOrient] ne "R0" } {
+      fault "partition [$partition getName] is turned [$partition getOrient]"
+    }
+    if { $previous ne "" } {
+      set channel [um [expr { [$box xMin] - [[$previous getBBox] xMax] }]]
+      if { $channel <= 0 || $channel >= 10.0 } {
+        fault [format "channel of %.2f um between %s and %s" $channel [$previous getName] [$partition getName]]
+      }
+    }
+    set previous $partition
+  }
+
+  # memories: N or MY only, pin edges facing a channel of 12 to 16 um, halos 1 um there and 2 um elsewhere
+  set memories [concat [insts_of fakeram_256x64] [insts_of fakeram7_256x32] [insts_of fakeram7_64x28]]
+  foreach memory $memories {
+    set name [$memory getName]
+    set orient [$memory getOrient]
+    if { $orient ni { R0 MY } } {
+      fault "memory $name is turned $orient, not N or MY"
+      continue
+    }
+    set halo [$memory getHalo]
+    if { $halo eq "NULL" } {
+      fault "memory $name has no halo"
+      continue
+    }
+    # in the die's frame: the pins of N are on the left, those of MY on the right
+    set pin_side [expr { $orient eq "R0" ? "left" : "right" }]
+    foreach side { left bottom right top } value [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+      set least [expr { $side eq $pin_side && [[$memory getMaster] getName] ne "fakeram7_64x28" ? 1.0 : 2.0 }]
+      if { [um $value] < $least - 0.001 } {
+        fault [format "memory %s has a %s halo of %.2f um, under %.1f um" $name $side [um $value] $least]
+      }
+    }
+  }
+  foreach master { fakeram_256x64 fakeram7_256x32 } least { 12.0 6.0 } {
+    foreach memory [insts_of $master] {
+      set box [$memory getBBox]
+      set facing ""
+      foreach other [insts_of $master] {
+        set other_box [$other getBBox]
+        if { [$other_box yMin] == [$box yMin] && [$memory getOrient] eq "MY" && [$other getOrient] eq "R0"
+          && [$other_box xMin] > [$box xMax] && [$other_box xMin] - [$box xMax] <= 16.0 * $dbu } {
+          set facing $other
+          set channel [um [expr { [$other_box xMin] - [$box xMax] }]]
+          if { $channel < $least } {
+            fault [format "channel of %.2f um between %s and %s" $channel [$memory getName] [$other getName]]
+          }
+        }
+      }
+      if { [$memory getOrient] eq "MY" && $facing eq "" } {
+        fault "memory [$memory getName] faces no memory across a channel"
+      }
+    }
+  }
+
+  # cluster g above partition g
+  set group 0
+  set banks [insts_of fakeram_256x64]
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    foreach bank [lrange $banks [expr { 4 * $group }] [expr { 4 * $group + 3 }]] {
+      set x [expr { ([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2 }]
+      if { $x < [$box xMin] || $x > [$box xMax] || [[$bank getBBox] yMin] < [$box yMax] } {
+        fault "bank [$bank getName] is not above partition [$partition getName]"
+      }
+    }
+    incr group
+  }
+
+  # pin sides
+  expect_side { s_axis_* core_clk core_rst_n } north
+  expect_side { s_axil_* slot_start cfg_rst_n cfg_clk_out } west
+  expect_side { scan_* } east
+  expect_side { port_clk* port_rst_n* port*_lane* } south
+
+  # each port's pins beside its partition, lanes in PHY order
+  set port 0
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set last -1
+    foreach lane { 0 1 2 3 } {
+      foreach name [list port${port}_lane${lane}_data\[0\] port${port}_lane${lane}_data\[15\] port${port}_lane${lane}_clk] {
+        set bterm [$block findBTerm $name]
+        if { $bterm eq "NULL" } {
+          fault "no port $name"
+          continue
+        }
+        set x [pin_x $bterm]
+        if { $x < [$box xMin] || $x > [$box xMax] } {
+          fault "pin $name is not beside partition [$partition getName]"
+        }
+        if { $x < $last } {
+          fault "pin $name is out of PHY order"
+        }
+        set last $x
+      }
+    }
+    incr port
+  }
+
+  # placement density in the memory clusters' central channels
+  foreach master { fakeram_256x64 } {
+    foreach memory [insts_of $master] {
+      if { [$memory getOrient] ne "MY" } {
+        continue
+      }
+      set box [$memory getBBox]
+      set x1 [$box xMax]
+      set x2 [expr { $x1 + round(14.0 * $dbu) }]
+      set area 0.0
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if { ![[$inst getMaster] isBlock] && [$cell xMin] >= $x1 && [$cell xMax] <= $x2
+          && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
+          set area [expr { $area + double([$cell dx]) * [$cell dy] }]
+        }
+      }
+      set density [expr { 100.0 * $area / ((double($x2) - $x1) * [$box dy]) }]
+      utl::report [format "channel beside %s: %.1f%% placed" [$memory getName] $density]
+      if { $density > 85.0 } {
+        fault [format "channel beside %s is %.1f%% full" [$memory getName] $density]
+      }
+    }
+  }
+
+  expect_top_layer M7
+  expect_supply_pins M7
+  check_scan 20
+} else {
+  fault "no targets for level $level"
+}
+
+utl::report [format "%s: die %.2f x %.2f um, utilization %.1f%%" $level [um [$die dx]] [um [$die dy]] [utilization]]
+if { [llength $faults] } {
+  foreach text $faults {
+    utl::warn FLW 920 $text
+  }
+  utl::error FLW 921 "$level: [llength $faults] floorplan faults"
+}
+utl::report "$level: floorplan and scan targets met"
