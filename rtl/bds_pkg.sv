@@ -1,7 +1,7 @@
 package bds_pkg;
 
   // sizing
-  localparam int PREFETCH_DEPTH = 16;
+  localparam int PREFETCH_DEPTH = 24;
   localparam int PORTS = 4;
   localparam int DESTS = 16;
   localparam int LANES = 4;
