@@ -22,6 +22,12 @@ set_output_delay {*}$outside -min 0 [get_ports lane_word*]
 # resets
 # the raw resets are asynchronous and enter reset synchronizers (port_rst_n also
 # a two-stage synchronizer on core_clk), so each is bounded to one core_clk period
-# and has no hold check
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n port_rst_n}]
+# of the mode and has no hold check
+# in shift the bypass takes the resets straight to the registers, and the tester
+# holds them while the chains shift, so there the bound is the shift period
+# the input delay only gives the timer an arrival at each pin, and every path
+# from it keeps the set_max_delay as its bound
+set reset_ports [get_ports {core_rst_n port_rst_n}]
+set_input_delay 0 -clock core_clk $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

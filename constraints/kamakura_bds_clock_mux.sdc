@@ -5,3 +5,8 @@ while {[llength [get_pins -of_objects [get_cells -of_objects $cfg_clock_pin] -fi
   set buffer_input [get_pins -of_objects [get_cells -of_objects $cfg_clock_pin] -filter "direction == input"]
   set cfg_clock_pin [get_pins -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]
 }
+
+# scan_mode, the mux's select, is held by case analysis in each mode, so the mux
+# passes one clock and gates nothing, and no gating check is inferred between
+# core_clk and the divider's output at its inputs
+set_disable_inferred_clock_gating [get_cells -of_objects $cfg_clock_pin]

@@ -15,6 +15,10 @@ create_generated_clock -name cfg_clk_out -source $cfg_clock_pin -master_clock cf
 set_clock_uncertainty -setup 50 [get_clocks {cfg_clk cfg_clk_out}]
 set_clock_uncertainty -hold 10 [get_clocks {cfg_clk cfg_clk_out}]
 
+# the timer gives a generated clock no period until it times, so the constraints
+# that need cfg_clk's period take it from core_clk
+set cfg_period [expr {2 * [get_property [get_clocks core_clk] period]}]
+
 # port clocks and forwarded lane clocks
 foreach port {0 1 2 3} {
   create_clock -name port_clk$port -period 1280 [get_ports port_clk$port]
