@@ -141,8 +141,29 @@ module bds_async_fifo
     .q     (pub_gray_sync)
   );
 
-  always_ff @(posedge wr_clk) begin
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge wr_clk) begin
     if (wr_rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_n && checks_on) begin
       assert (!(accept && (occupancy >= (AW+1)'(FIFO_DEPTH)))) else $error("fifo written when full");
       assert (!(accept && rewind)) else $error("fifo write during rewind");
     end

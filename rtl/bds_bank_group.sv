@@ -281,10 +281,31 @@ module bds_bank_group
     end
   end
 
-  no_stale_read : assert property (@(posedge clk) disable iff (!rst_n) stale_read == '0)
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_stale_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) stale_read == '0)
     else $error("word read from a ring address that is still staged");
 
-  no_staging_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+  no_staging_overrun : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(stage_valid && hold_valid && !staged_free))
     else $error("beat sent to a full staging");
 

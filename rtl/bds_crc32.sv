@@ -122,9 +122,30 @@ module bds_crc32 (
   assign done = last_seen && !word_valid && (tail_bytes == '0);
   assign crc = ~state;
 
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a short word ends the payload
   always_ff @(posedge clk) begin
-    if (rst_n && valid) begin
+    if (rst_n && checks_on && valid) begin
       assert (bytes[3] || last) else $error("short word inside a payload");
       assert (bytes != '0) else $error("empty payload word");
     end

@@ -49,8 +49,29 @@ module bds_desc_queue
     end
   end
 
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (rst_n && checks_on && !flush) begin
       assert (!(push && (count == (AW+1)'(PREFETCH_DEPTH)) && !pop)) else $error("descriptor queue overrun");
       assert (!(pop && !head_valid)) else $error("descriptor queue underrun");
     end

@@ -15,6 +15,7 @@ module bds_drain
   input  logic [3:0]  cmd_dest,
   input  logic        cmd_short,
   output logic        cmd_consume,
+  output logic        cmd_restart,
   input  logic [2:0]  phase,
   input  logic [3:0]  ctx_dest,
   input  logic [6:0]  ctx_head,
@@ -41,12 +42,14 @@ module bds_drain
   output logic        alloc_end,
   input  logic        buffer_space,
   input  logic        buffer_empty,
+  input  logic        buffer_pop,
   output logic        buffer_drop,
 
   // packer and fifo
   output logic        header_valid,
   output logic [63:0] header_word,
   input  logic        header_take,
+  input  logic        header_pending,
   input  logic        packer_done,
   output logic        packer_abort,
   output logic        fifo_publish,
@@ -118,6 +121,9 @@ module bds_drain
   logic     wait_null;
   logic     start_burst;
   logic     replace;
+  logic     restart;
+  logic     rebuild;
+  logic     pre_ready;
   logic     abort_now;
   logic     abort_q;
   logic     commit_now;
@@ -178,6 +184,7 @@ module bds_drain
   logic        issued_all;
   logic        pre_alloc;
   logic [PF_BITS-1:0] pf_bytes;
+  logic [4:0]  pf_taken;
   logic        issue;
   logic        cur_load;
 
@@ -187,7 +194,7 @@ module bds_drain
   assign pre_phase = (phase == PH_QUERY) || (phase == PH_FILL) || (phase == PH_EMPTY);
   assign has_command = cmd_valid || pre_phase;
   assign busy = (phase == PH_LIVE) || (out_state == OUT_LIVE) || (out_state == OUT_CLOSE) || !fifo_drained;
-  assign lost = (out_state == OUT_PRE) && fifo_hold;
+  assign lost = (out_state == OUT_PRE) && fifo_hold && !header_pending;
 
   always_comb begin
     if (!has_command) begin
@@ -202,6 +209,8 @@ module bds_drain
       verdict = V_SKIP;
     end else if (phase == PH_EMPTY) begin
       verdict = V_EMPTY;
+    end else if (rebuild) begin
+      verdict = V_SKIP;
     end else if (phase == PH_FILL) begin
       verdict = V_BURST;
     end else begin
@@ -217,8 +226,17 @@ module bds_drain
   assign wait_null = go_wait && !wait_burst && (phase != PH_QUERY);
   assign start_burst = burst_now || (wait_burst && (phase == PH_FILL));
   assign replace = next_valid && pre_phase && !slot_go && !go_wait;
-  assign abort_now = (null_now && pre_phase && !cmd_valid) || wait_null || replace;
+  assign abort_now = (null_now && pre_phase && !cmd_valid) || wait_null || replace || restart;
   assign cmd_consume = go_now && cmd_valid;
+
+  // a port reset that flushed the prepared header is over before slot start,
+  // so the prefetch starts again for the same command. A burst prepared
+  // across a port reset is skipped unless its read-ahead is complete again at
+  // slot start, as a burst that starts on fewer words can run dry on the line
+  assign restart = lost && port_up && !abort_q && !slot_go && !go_wait;
+  assign cmd_restart = restart;
+  assign pre_ready = (phase == PH_FILL) && (out_state == OUT_PRE) && !abort_q &&
+                     ((pf_taken == 5'(PREFETCH_WORDS)) || (issued_all && buffer_empty));
   assign ctx_go = start_burst;
   assign ctx_abort = abort_q;
   assign commit_now = (phase == PH_LIVE) && issued_all && !abort_q;
@@ -230,6 +248,7 @@ module bds_drain
     if (!rst_n) begin
       verdict_q <= V_NONE;
       go_wait <= 1'b0;
+      rebuild <= 1'b0;
       abort_q <= 1'b0;
       null_pending <= 1'b0;
       null_enable <= 1'b0;
@@ -243,6 +262,12 @@ module bds_drain
       event_burst <= start_burst;
       event_skip <= null_now && (verdict_q == V_SKIP);
       event_short <= null_now && (verdict_q == V_SHORT);
+
+      if (restart || (!port_up && (phase == PH_FILL))) begin
+        rebuild <= 1'b1;
+      end else if (slot_go || pre_ready) begin
+        rebuild <= 1'b0;
+      end
 
       if (wait_now) begin
         go_wait <= 1'b1;
@@ -275,8 +300,10 @@ module bds_drain
       header_sent <= 1'b0;
       header_valid <= 1'b0;
     end else begin
+      // a prepared header waits while the port is in reset, so that the read-ahead
+      // collects in the word buffer instead of being flushed with the fifo
       header_valid <= header_ready && !header_sent && !header_take && (out_state == OUT_IDLE) &&
-                      ((phase == PH_FILL) || (phase == PH_LIVE)) && !abort_now && !engine_reset;
+                      (((phase == PH_FILL) && port_up) || (phase == PH_LIVE)) && !abort_now && !engine_reset;
 
       if (engine_reset) begin
         header_sent <= 1'b0;
@@ -443,7 +470,7 @@ module bds_drain
   end
 
   // word reads, one a cycle, once the previous burst has left the buffer.
-  // before slot start only the first eight words' worth of bytes is read,
+  // before slot start only PREFETCH_WORDS words' worth of bytes is read,
   // unless the last packet is already fitted: a short burst is then read
   // whole, so its trailer cannot fall behind the line after slot start
   assign issue = cur_valid && buffer_space && (pre_alloc || buffer_empty) &&
@@ -462,6 +489,7 @@ module bds_drain
       issued_all <= 1'b0;
       pre_alloc <= 1'b0;
       pf_bytes <= '0;
+      pf_taken <= '0;
     end else begin
       if ((prep == P_PUT) && !nxt_valid) begin
         nxt_valid <= 1'b1;
@@ -474,6 +502,10 @@ module bds_drain
         if (!live && (pf_bytes < PF_BITS'(PF_BYTES))) begin
           pf_bytes <= pf_bytes + PF_BITS'(cur_n);
         end
+      end
+
+      if (buffer_pop && (out_state == OUT_PRE) && (pf_taken != 5'(PREFETCH_WORDS))) begin
+        pf_taken <= pf_taken + 5'd1;
       end
 
       if (cur_load) begin
@@ -573,8 +605,29 @@ module bds_drain
     end
   end
 
-  always_ff @(posedge clk) begin
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(commit_valid && (open_commands == '0) && !go_now)) else $error("commit without a slot command");
       assert (open_commands <= 3'd2) else $error("slot command without a commit");
       assert (!(commit_now && !header_sent)) else $error("commit before the header");

@@ -25,7 +25,6 @@ module bds_event_counters
   logic [PORTS-1:0]             short_q;
   logic [PORTS-1:0]             skip_q;
   logic [PORTS-1:0]             burst_q;
-  logic [2:0]                   short_total;
 
   logic [3:0]                   clear_prev;
   logic [3:0]                   clear_pulse;
@@ -50,13 +49,6 @@ module bds_event_counters
       short_q <= event_short;
       skip_q <= event_skip;
       burst_q <= event_burst;
-    end
-  end
-
-  always_comb begin
-    short_total = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      short_total = short_total + 3'(short_q[p]);
     end
   end
 
@@ -96,7 +88,10 @@ module bds_event_counters
       if (conflict_q) begin
         conflict_count <= conflict_count + 32'd1;
       end
-      short_count <= short_count + 32'(short_total);
+      // the ports of one slot report a short budget in the same cycle, so it counts once
+      if (|short_q) begin
+        short_count <= short_count + 32'd1;
+      end
       for (int p = 0; p < PORTS; p++) begin
         if (skip_q[p]) begin
           skip_count[p] <= skip_count[p] + 32'd1;

@@ -216,13 +216,34 @@ module bds_packer
   // the data select uses registers only, as it fans out to every fifo row
   assign trailer_word = {TRAILER_SYNC, 8'd0, 4'd0, byte_count, crc_value};
   assign trailer_select = (state == CLOSE) && !out_valid;
-  assign fifo_write = (out_valid && fifo_ready) || trailer_write;
+  assign fifo_write = (out_valid && fifo_ready && !abort) || trailer_write;
   assign fifo_first = out_valid && out_first;
   assign fifo_data = trailer_select ? {1'b1, trailer_word} : {1'b1, out_data};
   assign done = trailer_write;
 
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !abort) begin
+    if (rst_n && checks_on && !abort) begin
       assert (!(trailer_write && out_valid)) else $error("trailer overtakes a payload word");
       assert (!(take && (head_bytes == '0))) else $error("payload word without bytes");
     end

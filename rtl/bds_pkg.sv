@@ -16,7 +16,10 @@ package bds_pkg;
   localparam int SCHEDULE_ENTRIES = 64;
   localparam int GUARD_RESET_WORDS = 8;
   localparam int MIN_BUDGET_WORDS = 3;
-  localparam int PREFETCH_WORDS = 8;
+  // payload words read ahead of slot start, a full word buffer: a live read
+  // reaches the fifo some 12 cycles after its request, later when ports meet
+  // in one bank group
+  localparam int PREFETCH_WORDS = 16;
 
   // partition request channels
   localparam int DESC_CREDITS = 4;

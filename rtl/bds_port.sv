@@ -170,6 +170,7 @@ module bds_port
   logic [3:0]  cmd_dest;
   logic        cmd_short;
   logic        cmd_consume;
+  logic        cmd_restart;
   logic [2:0]  phase;
   logic [3:0]  ctx_dest;
   logic [6:0]  ctx_head;
@@ -211,6 +212,7 @@ module bds_port
     .cmd_dest        (cmd_dest),
     .cmd_short       (cmd_short),
     .cmd_consume     (cmd_consume),
+    .cmd_restart     (cmd_restart),
     .phase           (phase),
     .ctx_dest        (ctx_dest),
     .ctx_head        (ctx_head),
@@ -275,6 +277,10 @@ module bds_port
   logic        fifo_settled;
   logic        fifo_drained;
   logic        fifo_hold;
+  logic        fifo_write;
+  logic        fifo_first;
+  logic [LANE_WORD_BITS-1:0] fifo_data;
+  logic        fifo_ready;
 
   bds_drain u_drain (
     .clk             (core_clk),
@@ -289,6 +295,7 @@ module bds_port
     .cmd_dest        (cmd_dest),
     .cmd_short       (cmd_short),
     .cmd_consume     (cmd_consume),
+    .cmd_restart     (cmd_restart),
     .phase           (phase),
     .ctx_dest        (ctx_dest),
     .ctx_head        (ctx_head),
@@ -313,10 +320,12 @@ module bds_port
     .alloc_end       (alloc_end),
     .buffer_space    (buffer_space),
     .buffer_empty    (buffer_empty),
+    .buffer_pop      (head_pop),
     .buffer_drop     (buffer_drop),
     .header_valid    (header_valid),
     .header_word     (header_word),
     .header_take     (header_take),
+    .header_pending  (fifo_first),
     .packer_done     (packer_done),
     .packer_abort    (packer_abort),
     .fifo_publish    (fifo_publish),
@@ -338,11 +347,6 @@ module bds_port
   );
 
   // packer
-  logic                      fifo_write;
-  logic                      fifo_first;
-  logic [LANE_WORD_BITS-1:0] fifo_data;
-  logic                      fifo_ready;
-
   bds_packer u_packer (
     .clk          (core_clk),
     .rst_n        (core_reset_n),

@@ -30,6 +30,7 @@ module bds_prefetch
   output logic [3:0]  cmd_dest,
   output logic        cmd_short,
   input  logic        cmd_consume,
+  input  logic        cmd_restart,
 
   // burst context
   output logic [2:0]  phase,
@@ -90,6 +91,8 @@ module bds_prefetch
         cmd_dest <= next_dest;
         cmd_short <= $signed(next_budget) < $signed(10'(MIN_BUDGET_WORDS));
         cmd_capacity <= (next_budget[9:8] == 2'b00) ? {next_budget[7:0] - 8'd2, 3'd0} : 11'h7F8;
+      end else if (cmd_restart) begin
+        cmd_valid <= 1'b1;
       end else if (cmd_consume || start) begin
         cmd_valid <= 1'b0;
       end
@@ -201,8 +204,29 @@ module bds_prefetch
     .count       (queue_count)
   );
 
-  always_ff @(posedge clk) begin
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (outstanding <= CW'(DESC_CREDITS)) else $error("descriptor credits exceeded");
       assert (!(desc_rsp_valid && (outstanding == '0))) else $error("descriptor response without a request");
       assert (!(voq_rsp_valid && !voq_pending)) else $error("vOQ response without a query");

@@ -177,7 +177,28 @@ module bds_read_xbar
     end
   end
 
-  one_group_response : assert property (@(posedge clk) disable iff (!rst_n) response_clash == '0)
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  one_group_response : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) response_clash == '0)
     else $error("two groups answered one port in the same cycle");
 
 endmodule

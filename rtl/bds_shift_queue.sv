@@ -58,10 +58,31 @@ module bds_shift_queue #(
   assign head_valid = valid[0];
   assign head_data = entry[0];
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && shifted_valid[DEPTH - 1]))
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && shifted_valid[DEPTH - 1]))
     else $error("request queue overflow");
 
-  no_empty_pop : assert property (@(posedge clk) disable iff (!rst_n) !(pop && !valid[0]))
+  no_empty_pop : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop && !valid[0]))
     else $error("pop from an empty request queue");
 
 endmodule

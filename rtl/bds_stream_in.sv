@@ -474,7 +474,28 @@ module bds_stream_in
     end
   end
 
-  no_credit_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(drop_now && held_valid))
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_credit_overrun : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(drop_now && held_valid))
     else $error("release credit lost");
 
 endmodule

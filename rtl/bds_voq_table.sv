@@ -55,15 +55,14 @@ module bds_voq_table
   logic [PORTS-1:0][3:0]  query_dest;
   logic [PORTS-1:0]       query_answer;
 
+  logic [PORTS-1:0][39:0] commit_word;
   logic [PORTS-1:0]       held_valid;
-  logic [PORTS-1:0]       held_enable;
-  logic [PORTS-1:0]       held_null;
-  logic [PORTS-1:0][3:0]  held_dest;
-  logic [PORTS-1:0][6:0]  held_head;
-  logic [PORTS-1:0][10:0] held_carry;
-  logic [PORTS-1:0][8:0]  held_words;
-  logic [PORTS-1:0][6:0]  held_descs;
+  logic [PORTS-1:0][39:0] held_word;
   logic [PORTS-1:0]       held_take;
+  logic [PORTS-1:0]       held_load;
+  logic [PORTS-1:0]       spare_valid;
+  logic [PORTS-1:0][39:0] spare_word;
+  logic [PORTS-1:0]       spare_load;
   logic [1:0]             last_taken;
   logic                   taking;
   logic [1:0]             take_port;
@@ -77,6 +76,8 @@ module bds_voq_table
   logic [10:0]            apply_carry;
   logic [8:0]             apply_words;
   logic [6:0]             apply_descs;
+
+  logic                   apply_free;
 
   logic                   append_q;
   logic [3:0]             append_dest_q;
@@ -160,16 +161,33 @@ module bds_voq_table
     held_take[take_port] = taking;
   end
 
+  // a port can commit twice within the four cycles of a round, a skipped slot
+  // next to its burst, so each port has a spare register behind the held one
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      commit_word[p] = {commit_enable[p], commit_null[p], commit_dest[p], commit_head[p], commit_carry[p],
+                        commit_words[p], commit_descs[p]};
+      held_load[p] = held_take[p] ? (spare_valid[p] || commit_valid[p]) : (!held_valid[p] && commit_valid[p]);
+      spare_load[p] = commit_valid[p] && (held_take[p] ? spare_valid[p] : held_valid[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
+      spare_valid <= '0;
       last_taken <= 2'(PORTS - 1);
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (commit_valid[p]) begin
+        if (held_load[p]) begin
           held_valid[p] <= 1'b1;
         end else if (held_take[p]) begin
           held_valid[p] <= 1'b0;
+        end
+        if (spare_load[p]) begin
+          spare_valid[p] <= 1'b1;
+        end else if (held_take[p]) begin
+          spare_valid[p] <= 1'b0;
         end
       end
       if (taking) begin
@@ -180,14 +198,11 @@ module bds_voq_table
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (commit_valid[p]) begin
-        held_enable[p] <= commit_enable[p];
-        held_null[p] <= commit_null[p];
-        held_dest[p] <= commit_dest[p];
-        held_head[p] <= commit_head[p];
-        held_carry[p] <= commit_carry[p];
-        held_words[p] <= commit_words[p];
-        held_descs[p] <= commit_descs[p];
+      if (held_load[p]) begin
+        held_word[p] <= (held_take[p] && spare_valid[p]) ? spare_word[p] : commit_word[p];
+      end
+      if (spare_load[p]) begin
+        spare_word[p] <= commit_word[p];
       end
     end
   end
@@ -203,13 +218,7 @@ module bds_voq_table
   always_ff @(posedge clk) begin
     if (taking) begin
       apply_port <= take_port;
-      apply_enable <= held_enable[take_port];
-      apply_null <= held_null[take_port];
-      apply_dest <= held_dest[take_port];
-      apply_head <= held_head[take_port];
-      apply_carry <= held_carry[take_port];
-      apply_words <= held_words[take_port];
-      apply_descs <= held_descs[take_port];
+      {apply_enable, apply_null, apply_dest, apply_head, apply_carry, apply_words, apply_descs} <= held_word[take_port];
     end
   end
 
@@ -249,6 +258,9 @@ module bds_voq_table
     end
   end
 
+  // a burst that completed no packet frees nothing and sends no release
+  assign apply_free = apply_valid && !apply_null && ((apply_words != '0) || (apply_descs != '0));
+
   // space freed by a burst goes back to the stream only after the port's
   // reads of it have been granted, so a new packet cannot overwrite a word
   // that a read still waits for
@@ -263,7 +275,7 @@ module bds_voq_table
         end else if (word_fence_done[p]) begin
           fence_open[p] <= 1'b0;
         end
-        if (apply_valid && !apply_null && apply_port == 2'(p)) begin
+        if (apply_free && apply_port == 2'(p)) begin
           freed_valid[p] <= 1'b1;
         end else if (freeing && free_port == 2'(p)) begin
           freed_valid[p] <= 1'b0;
@@ -273,7 +285,7 @@ module bds_voq_table
   end
 
   always_ff @(posedge clk) begin
-    if (apply_valid && !apply_null) begin
+    if (apply_free) begin
       freed_dest[apply_port] <= apply_dest;
       freed_words[apply_port] <= apply_words;
       freed_descs[apply_port] <= apply_descs;
@@ -332,35 +344,56 @@ module bds_voq_table
     end
   end
 
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port_check
     commit_follows_command: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_on)
       commit_valid[p] |-> commands_open[p] != 3'd0
     ) else $error("port %0d committed more often than it had slot commands", p);
 
     command_gets_commit: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_on)
       slot_valid |-> commands_open[p] <= 3'd2
     ) else $error("port %0d has no commit for a slot command two slots back", p);
 
     command_commit_in_time: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_on)
       open_age[p] != '1
     ) else $error("port %0d has had a slot command without a commit for 4095 cycles", p);
 
     commit_not_overrun: assert property (
-      @(posedge clk) disable iff (!rst_n)
-      commit_valid[p] && held_valid[p] |-> held_take[p]
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      commit_valid[p] && spare_valid[p] |-> held_take[p]
     ) else $error("port %0d commit arrived over a held commit", p);
 
     for (genvar d = 0; d < DESTS; d++) begin : g_dest_check
       busy_cleared_by_owner: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !checks_on)
         owned[d][p] < $past(owned[d][p]) |-> $past(apply_valid && apply_enable && apply_dest == 4'(d) && apply_port == 2'(p))
       ) else $error("busy of destination %0d by port %0d cleared other than by that port's commit", d, p);
 
       owned_not_overrun: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !checks_on)
         owned_set[d][p] && !owned_clear[d][p] |-> owned[d][p] != 2'd3
       ) else $error("destination %0d owned by port %0d for more than three slot commands", d, p);
     end
@@ -368,13 +401,13 @@ module bds_voq_table
 
   for (genvar p = 0; p < PORTS; p++) begin : g_release_check
     release_not_overrun: assert property (
-      @(posedge clk) disable iff (!rst_n)
-      apply_valid && !apply_null && apply_port == 2'(p) |-> !freed_valid[p] || (freeing && free_port == 2'(p))
+      @(posedge clk) disable iff (!rst_n || !checks_on)
+      apply_free && apply_port == 2'(p) |-> !freed_valid[p] || (freeing && free_port == 2'(p))
     ) else $error("port %0d burst commit over a release still waiting for its reads", p);
   end
 
   burst_commit_from_owner: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     apply_valid && !apply_null |-> apply_enable && owned[apply_dest][apply_port] != 2'd0
   ) else $error("burst commit for destination %0d from port %0d that does not own it", apply_dest, apply_port);
 

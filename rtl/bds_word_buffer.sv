@@ -118,8 +118,29 @@ module bds_word_buffer
   assign head_shift = head_meta[6:4];
   assign head_end = head_meta[7];
 
-  always_ff @(posedge clk) begin
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(alloc && count[AW])) else $error("word read without a free entry");
       assert (!(fill && (fill_ptr == alloc_ptr))) else $error("word response without a request");
       assert (!(pop && !head_valid)) else $error("pop of an empty head");
