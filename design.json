@@ -92,7 +92,7 @@
       "+test=sizes",
       "+test=samegroup",
       "+test=portreset",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=guard",
       "+test=conflict",
       "+test=latetail",
