@@ -22,10 +22,14 @@ module bds_desc_queue
   logic [AW-1:0] write_index;
   logic [AW-1:0] read_index;
   logic [18:0]   entry [PREFETCH_DEPTH];
+  logic [18:0]   head_entry;
 
   assign head_valid = (count != '0);
-  assign head_offset = entry[read_index][7:0];
-  assign head_bytes = entry[read_index][18:8];
+  // the index wraps at the depth, so codes past it never occur; the guard keeps
+  // the read defined there for the equivalence check
+  assign head_entry = (read_index < AW'(PREFETCH_DEPTH)) ? entry[read_index] : '0;
+  assign head_offset = head_entry[7:0];
+  assign head_bytes = head_entry[18:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
