@@ -10,8 +10,9 @@ FLOW_BUILD := $(CURDIR)/build/flow
 CONSTRAINTS_DIR := $(CURDIR)/constraints
 SDC_HELPER_DIR := /opt/signoff
 
-# threads of each run
+# threads of each run, and the placer's seed, fixed so that a rerun places alike
 FLOW_THREADS ?= 4
+PLACE_SEED ?= 1
 
 # DFFHQx4 has no scan twin, and the platform's own list would drop it, so the list goes on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -49,7 +50,8 @@ orfs = env FLOW_CONSTRAINTS=$(call constraints,$(1),func) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_DIR)/common/flow.sdc \
   WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(DONT_USE_CELLS)" SKIP_REPORT_METRICS=1
+  SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(DONT_USE_CELLS)" SKIP_REPORT_METRICS=1 \
+  GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)"
 
 # a stage reruns when the hash of its inputs changes: the previous stage's hash and the named files
 # $(1) level, $(2) stage, $(3) previous stage, $(4) input files, $(5) recipe, $(6) settings that count
@@ -112,8 +114,8 @@ $(eval $(call stage,bds_port,tapcell,macro_place,,$(call orfs,bds_port) do-2_3_f
 $(eval $(call stage,bds_port,pdn,tapcell,$(FLOW_DIR)/bds_port/pdn.tcl,\
   $(call orfs,bds_port) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,bds_port,global_place,pdn,$(FLOW_DIR)/bds_port/place.mk $(FLOW_DIR)/bds_port/pins.tcl $(PLACE_HOOKS),\
-  $(call orfs,bds_port) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,bds_port,resize,global_place,,$(call orfs,bds_port) do-3_4_place_resized))
+  $(call orfs,bds_port) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
+$(eval $(call stage,bds_port,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,bds_port) do-3_4_place_resized))
 $(eval $(call stage,bds_port,detail_place,resize,,$(call orfs,bds_port) do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,bds_port,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $(call constraints,bds_port,shift),\
   $(call checks_recipe,bds_port)))
@@ -121,10 +123,11 @@ $(eval $(call stage,bds_port,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $
 # abstract of the placed partition for the top, one session a corner
 $(eval $(call stage,bds_port,abstract,detail_place,$(FLOW_DIR)/common/abstract.tcl,\
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow && \
+  $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical && \
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast))
 
 PORT_ABSTRACT := $(call results,bds_port)/bds_port.lef $(call results,bds_port)/bds_port_slow.lib \
-  $(call results,bds_port)/bds_port_fast.lib
+  $(call results,bds_port)/bds_port_typical.lib $(call results,bds_port)/bds_port_fast.lib
 export PORT_LEF := $(call results,bds_port)/bds_port.lef
 export PORT_SLOW_LIB := $(call results,bds_port)/bds_port_slow.lib
 export PORT_FAST_LIB := $(call results,bds_port)/bds_port_fast.lib
@@ -142,8 +145,8 @@ $(eval $(call stage,kamakura_bds,tapcell,macro_place,,$(call orfs,kamakura_bds) 
 $(eval $(call stage,kamakura_bds,pdn,tapcell,$(FLOW_DIR)/kamakura_bds/pdn.tcl,\
   $(call orfs,kamakura_bds) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(PLACE_HOOKS),\
-  $(call orfs,kamakura_bds) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,kamakura_bds,resize,global_place,,$(call orfs,kamakura_bds) do-3_4_place_resized))
+  $(call orfs,kamakura_bds) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
+$(eval $(call stage,kamakura_bds,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,kamakura_bds) do-3_4_place_resized))
 $(eval $(call stage,kamakura_bds,detail_place,resize,,$(call orfs,kamakura_bds) do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,kamakura_bds,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $(call constraints,kamakura_bds,shift),\
   $(call checks_recipe,kamakura_bds)))
@@ -164,7 +167,8 @@ equiv-bds_port: bds_port-detail_place
 	  -o $(EQUIV_DIR)/in/bds_port_ref.v --findings $(EQUIV_DIR)/in/bds_port_ref.found \
 	  --remove-port scan_out -y $(RTL_DIR) $(call rtl_sources,bds_port) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	sh $(CURDIR)/tools/equiv_job.sh $(EQUIV_DIR) bds_port "$(SYNTH_CELL_LIBS)" > $(EQUIV_DIR)/bds_port.yaml
+	sh $(CURDIR)/tools/equiv_job.sh $(EQUIV_DIR) bds_port "$(SYNTH_CELL_LIBS)" $(EQUIV_DIR)/in/bds_port_ref.found \
+	  > $(EQUIV_DIR)/bds_port.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config bds_port.yaml > bds_port.log 2>&1; status=$$?; \
 	  tail -5 bds_port.log; exit $$status
 .PHONY: equiv-bds_port
