@@ -1,6 +1,6 @@
 # physical design flow; the tools behind each step are named in tools/
 .PHONY: all synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
-.PHONY: check-floorplan equiv-port picture
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top equiv-port picture ci-flow
 
 all: place-port place-top check-floorplan
 
@@ -18,8 +18,10 @@ floorplan-top: kamakura_bds-pdn
 place-top: kamakura_bds-checks
 
 # floorplan and scan targets of both placed levels
-check-floorplan: bds_port-detail_place kamakura_bds-detail_place
+check-floorplan: check-floorplan-port check-floorplan-top
+check-floorplan-port: bds_port-detail_place
 	$(call floorplan_check,bds_port,$(call results,bds_port)/3_place.odb)
+check-floorplan-top: kamakura_bds-detail_place
 	$(call floorplan_check,kamakura_bds,$(call results,kamakura_bds)/3_place.odb)
 
 # the partition's placed netlist against its RTL
@@ -27,3 +29,7 @@ equiv-port: equiv-bds_port
 
 # pictures of both placed levels
 picture: picture-bds_port picture-kamakura_bds
+
+# continuous integration: the partition placed and checked, its equivalence and views, the top
+# synthesized, placed and checked, and the floorplan targets of both levels
+ci-flow: place-port equiv-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top

@@ -13,6 +13,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# the typical corner serves only the timing view written for the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # floorplan: a square core at 62% utilization once the flops are scan flops
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1

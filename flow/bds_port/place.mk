@@ -6,4 +6,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/bds_port/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl

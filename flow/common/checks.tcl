@@ -60,6 +60,25 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+
+# an asynchronous input bounded by set_max_delay alone has no input delay, and an endpoint that only such
+# an input reaches counts as unconstrained; both stand if a constrained path leaves or reaches them
+proc bounded { kind name } {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  if { [string match "*input ports*" $kind] } {
+    set ports [get_ports -quiet $pattern]
+    return [expr { [llength $ports] && [llength [find_timing_paths -path_delay max -from $ports]] }]
+  }
+  if { [string match "*unconstrained endpoint*" $kind] } {
+    set pins [get_pins -quiet $pattern]
+    if { [llength $pins] == 0 } {
+      set pins [get_ports -quiet $pattern]
+    }
+    return [expr { [llength $pins] && [llength [find_timing_paths -path_delay max -to $pins]] }]
+  }
+  return 0
+}
+
 check_setup -verbose > $reports/check_setup_$mode.rpt
 set report [open $reports/check_setup_$mode.rpt]
 set kind ""
@@ -68,9 +87,14 @@ foreach line [split [read $report] \n] {
     set objects($kind) {}
   } elseif { $kind ne "" && [string trim $line] ne "" } {
     set name [string trim $line]
-    if { !([string match "*output*" $kind] || [string match "*unconstrained*" $kind]) || $name ni $clock_sources } {
-      lappend objects($kind) $name
+    if { ([string match "*output*" $kind] || [string match "*unconstrained*" $kind]) && $name in $clock_sources } {
+      continue
     }
+    if { [bounded $kind $name] } {
+      utl::report "check_setup: $name is bounded by a path delay alone"
+      continue
+    }
+    lappend objects($kind) $name
   }
 }
 close $report

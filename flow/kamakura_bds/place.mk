@@ -2,8 +2,12 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# the placer leaves the netlist alone, and the repairs after it buffer the long nets once
+export GPL_KEEP_OVERFLOW = 0
+
 # pins are constrained once the macros stand, after the first placement without them
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl

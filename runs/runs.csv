@@ -1,0 +1,19 @@
+run,date,level,mode,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct
+place_port_0,2026-12-25,bds_port,func,detail placement,75.4,0.0,-0.3,n/a,n/a,2541,12431,64.5
+place_port_0,2026-12-25,bds_port,shift,detail placement,243.7,0.0,-0.3,n/a,n/a,2541,12431,64.5
+place_top_0,2026-12-25,kamakura_bds,func,detail placement,-154.1,-39186.9,-16.0,n/a,n/a,8965,61794,36.4
+place_top_0,2026-12-25,kamakura_bds,shift,detail placement,-250.1,-6850.1,-16.0,n/a,n/a,8965,61794,36.4
+place_port_1,2026-12-25,bds_port,func,detail placement,81.9,0.0,-0.4,n/a,n/a,2636,13005,64.3
+place_port_1,2026-12-25,bds_port,shift,detail placement,742.9,0.0,-0.4,n/a,n/a,2636,13005,64.3
+place_top_1,2026-12-25,kamakura_bds,func,detail placement,-105.1,-17327.5,-16.0,n/a,n/a,8881,59597,35.0
+place_top_1,2026-12-25,kamakura_bds,shift,detail placement,5580.0,0.0,-16.0,n/a,n/a,8881,59597,35.0
+place_top_2,2026-12-25,kamakura_bds,func,detail placement,-202.4,-26022.2,-15.9,n/a,n/a,8866,59709,35.0
+place_top_2,2026-12-25,kamakura_bds,shift,detail placement,5584.2,0.0,-15.9,n/a,n/a,8866,59709,35.0
+place_top_3,2026-12-25,kamakura_bds,func,detail placement,-70.0,-17028.4,-16.0,n/a,n/a,8728,58784,34.4
+place_top_3,2026-12-25,kamakura_bds,shift,detail placement,5588.0,0.0,-16.0,n/a,n/a,8728,58784,34.4
+place_top_4,2026-12-25,kamakura_bds,func,detail placement,-71.9,-16874.1,-16.4,n/a,n/a,8525,54172,33.6
+place_top_4,2026-12-25,kamakura_bds,shift,detail placement,5605.2,0.0,-16.4,n/a,n/a,8525,54172,33.6
+ci_flow_1,2026-12-25,bds_port,func,detail placement,126.8,0.0,-0.3,n/a,n/a,2643,12913,64.4
+ci_flow_1,2026-12-25,bds_port,shift,detail placement,739.0,0.0,-0.3,n/a,n/a,2643,12913,64.4
+ci_flow_1,2026-12-25,kamakura_bds,func,detail placement,-68.3,-16935.3,-15.3,n/a,n/a,8743,55655,34.5
+ci_flow_1,2026-12-25,kamakura_bds,shift,detail placement,5597.0,0.0,-15.3,n/a,n/a,8743,55655,34.5
