@@ -33,3 +33,23 @@ picture: picture-bds_port picture-kamakura_bds
 # continuous integration: the partition placed and checked, its equivalence and views, the top
 # synthesized, placed and checked, and the floorplan targets of both levels
 ci-flow: place-port equiv-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top
+
+# sign-off checks run in CI: sources and bench at both levels, and the early constraint checks
+# of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
+CI_OUT = build/ci
+CI_CHECKS = lock,design,bench
+PORT_PLACED_DEF = $(call results,bds_port)/3_place.def
+TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/bds_port.toml --only $(CI_CHECKS) --out $(CI_OUT)/bds_port
+	signoff run signoff/kamakura_bds.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds
+
+ci-early: def-bds_port def-kamakura_bds abstract-port
+	signoff run signoff/bds_port.toml --early $(PORT_PLACED_DEF) --out $(CI_OUT)/bds_port.early
+	signoff run signoff/kamakura_bds.toml --early $(TOP_PLACED_DEF) --out $(CI_OUT)/kamakura_bds.early
+
+include model/model.mk

@@ -1,4 +1,4 @@
-# protocol models, run from the repository root: make -f model/model.mk model
+# protocol models, run from the repository root: make model
 MODEL_DIR := model
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
