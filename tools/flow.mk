@@ -189,3 +189,10 @@ picture-kamakura_bds: kamakura_bds-detail_place
 
 FORCE:
 .PHONY: FORCE
+
+# placed level as DEF, which sign-off's early run reads
+def-bds_port: bds_port-detail_place
+	$(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def
+def-kamakura_bds: kamakura_bds-detail_place
+	$(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def
+.PHONY: def-bds_port def-kamakura_bds
