@@ -2,27 +2,31 @@
 Kamakura-BDS design review
 ==========================
 
-The plan was reviewed twice, and it was changed for every fault below. Each fault
-was shown with a concrete failing case. R1 to R13 come from the first design review of the plan, and
-S1 to S5 from the second. The bench runs are listed in the specification, section Verification.
+The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
+concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
+second. D1 to D9 were found in the design itself, by the testbench, the protocol models, the flow and
+reasoning. The bench runs are listed in the specification, section Verification. The last column names
+the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 27 8 22
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - status
+     - test or run
    * - R1
      - In the sustained workload the first payload word reached the FIFO at core cycle 11 and the pins
        after the 10.24 ns guard, so the trailer ran into the next slot or every second slot was
        skipped (about 95 Gb/s instead of 190).
      - serious
-     - The next burst's first 8 payload words are prefetched, the header enters the FIFO at cycle 4,
-       the FIFO read register is the partition's lane output and the top's lane register drives the
-       pins. The header reaches the pins in about 9 ns. The minimum guard is 8 words.
+     - The next burst's header and first payload words are prepared in the FIFO before the slot start
+       and published at its fourth edge. The FIFO read register is the partition's lane output and the
+       top's lane register drives the pins. The minimum guard is 8 words.
+     - fixed
      - ``test=workload`` with random ``port_clk`` phases (``line_gbps``, ``slot_latency_cycles``, no
        skip, every last word before the next ``slot_start``)
    * - R2
@@ -32,6 +36,7 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - Ring room is reported to the host, now as credits (S1), and the host starts a packet only
        within them.
+     - fixed
      - ``test=credits``
    * - R3
      - Word-aligned packets below about 40 bytes gave the drain fewer bytes per read than the line
@@ -39,6 +44,7 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - Packets are 64 to 1,536 bytes, and the stream drops and counts the others. The worst case
        (65 bytes in nine words) gives 7.2 bytes per read.
+     - fixed
      - ``test=sizes``
    * - R4
      - With entry {0, 4, 8, 12} all four descriptor rings were in one single-port macro, so refills ran
@@ -46,6 +52,7 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - Descriptor entry i of destination d is in macro ``i mod 4``. Refills go before prefetch reads,
        and these before DMA writes.
+     - fixed
      - ``test=samegroup``
    * - R5
      - With the lane stage in the partition, the top timed a lane through the partition's model with
@@ -54,8 +61,9 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - The lane stage moves to the top, each lane on one leaf of its ``port_clk`` tree, with about
        100 ps of matched path after the leaf, which leaves about 15 ps.
-     - one placed lane timed at SS and FF at the floorplan stage, then the lane table of all 16 lanes
-       at SS and FF from extracted parasitics
+     - fixed in the RTL
+     - not built yet (the lane window is judged after the clock tree, on extracted parasitics at SS
+       and FF)
    * - R6
      - With entry {0, 4, 8, 12} and continuous reads, a packet appended during a drain got its
        descriptor while its words were still staged, because reads always won the way, and the burst
@@ -63,61 +71,70 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - The tail advances only after the packet's last word has left the staging. A staged word that has
        waited 8 cycles takes its way ahead of reads.
-     - ``test=samegroup`` with byte comparison, and the assertion that no read hits a staged word
+     - fixed
+     - ``test=samegroup`` with byte comparison, and the RTL assertion that no read hits a staged word
    * - R7
      - A port reset held across a slot that gave the port destination 7 left ``busy`` of 7 set for
        ever, so the next port waited, the ring filled and the stream stopped.
      - serious
      - Every slot command gets exactly one commit. Skips, empty VOQs, ports in reset, short budgets
        and conflict losers commit null.
-     - ``test=portreset``, and the assertion of one commit per slot command
+     - fixed
+     - ``test=portreset``, and the RTL assertion of one commit per slot command
    * - R8
      - ``core_rst_n`` asserted asynchronously into the divider could cut a ``cfg_clk`` pulse short while
        the registers and the AXI4-Lite master stayed out of reset.
      - minor
      - The divider's reset passes through one more ``core_clk`` flop, so it asserts and releases
        synchronously.
-     - timing, which shows the divider reset as a timed path, and ``test=resets``, which asserts the
-       core reset in each ``cfg_clk`` phase during a write
+     - fixed
+     - ``test=resets``, which asserts the core reset in each ``cfg_clk`` phase during a write and checks
+       ``cfg_clk_out`` for runt pulses, and the timed divider reset in run ci_flow_1
    * - R9
      - A guard of 8 with an entry's slot length of 6 gave an 8-bit budget of 254 words, a burst far past
        its slot.
      - minor
      - The budget has a sign bit. Below 3 words the port sends nothing, sets STATUS.short and commits
        null.
+     - fixed
      - ``test=guard``
    * - R10
      - ``s_axis_tready`` depending on the presented ``tdest`` left 64 ps for a 16-way select at SS.
      - minor
      - ``s_axis_tready`` is registered behind a two-entry skid buffer.
-     - timing check that the synthesized top has no path from an ``s_axis_t*`` input to
-       ``s_axis_tready``
+     - fixed
+     - timing of the placed top in run ci_flow_1, where ``s_axis_tready`` leaves from a register
    * - R11
      - Counters on ``cfg_clk`` sampled one-cycle ``core_clk`` events on every second edge and missed
        half of them.
      - minor
      - Event counters stay on ``core_clk`` and are read over the timed path.
+     - fixed
      - ``test=counters``
    * - R12
      - A die 170 um tall left 10 um for the lane, crossbar and stream rows and the halos, and the
        cluster channel was 12 um against about 9.6 um of cells at 62%.
      - minor
-     - The channel is 14 um, halos are 1 um on a channel side and 2 um elsewhere, and the die is about
-       356 x 178 um, derived again from the first synthesis and placement.
-     - floorplan check in CI (channel widths, halos, density in the channels)
+     - The channel is 14 um, halos are 1 um on a channel side and 2 um elsewhere, and the die is derived
+       again from the first synthesis and placement.
+     - fixed
+     - floorplan checks of both levels in run ci_flow_1 (channel widths, halos, density in the channels)
    * - R13
      - The macro inputs need 55 ps of hold after derating, and padding 1,388 of them with about five
        buffers each would add about 6,900 cells to the top.
      - minor
      - The banks are clocked about 60 ps ahead of their input registers. The top's size is planned
        again from the first synthesis.
-     - cell count after the first synthesis and after hold repair on the first placed run
+     - open until the clock tree
+     - not built yet (hold is repaired after the clock tree; at placement, with ideal clocks, only the
+       macro inputs miss hold, run ci_flow_1)
    * - S1
      - A room bit per destination was updated only after a packet's words had been written, so a host
        starting packets back to back to one destination could see room twice and overrun the ring.
      - serious
      - Credits replace the room bits. The host deducts a packet's words and descriptor when it starts
-       it, and the top returns them at commit or at a drop.
+       it, and the top returns them after a commit or at a drop.
+     - fixed
      - ``test=credits``
    * - S2
      - A packet whose tail advanced between the VOQ answer and the slot start was seen by the drain but
@@ -125,13 +142,15 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - The VOQ answer carries a latched tail, and the burst uses descriptors from the head up to that
        tail only.
+     - fixed
      - ``test=latetail``
    * - S3
      - A conflict loser's null commit for the same destination cleared ``busy`` while the winner was
        still draining it.
      - serious
-     - ``busy`` stores its owner, the loser's command has enable 0, and only the owner's commit with
-       enable 1 clears ``busy``.
+     - The loser's command has enable 0, and only a commit with enable 1 lowers ``busy``, and only its
+       own port's count (D2).
+     - fixed
      - ``test=conflict``
    * - S4
      - Packets packed back to back and split across bursts could not be delimited by a receiver that
@@ -139,10 +158,93 @@ S1 to S5 from the second. The bench runs are listed in the specification, sectio
      - serious
      - Bytes 0 and 1 of every packet hold its length, which the stream checks. The header carries the
        bytes of the first packet still to come.
+     - fixed
      - ``test=sizes`` (wrong prefixes dropped), header fields checked in every run
    * - S5
      - The top's IR analysis leaves out the current that the partitions draw through the top's grid.
      - minor
-     - The partitions' current from the sustained workload is applied at their M6 connections in the
-       top's analysis.
+     - The top's IR analysis will carry the partitions' current, from the sustained workload, at their
+       M6 connections once the top is routed.
      - not built yet
+     - not built yet
+   * - D1
+     - The first live payload word reached the FIFO about 13 core cycles after the header, after the
+       8 read-ahead words had left the line, and later still with four ports reading one bank group,
+       so the marker dropped inside the burst.
+     - serious
+     - The read-ahead is 16 words (``PREFETCH_WORDS``), the whole word buffer. The derivation is in
+       the specification, section Latency, Read-ahead.
+     - fixed
+     - ``test=workload``, ``test=samegroup``
+   * - D2
+     - With one owner per destination, the null commit of a slot skipped while the port's own burst
+       overran into it arrived before that burst's commit and cleared ``busy`` while the burst still
+       read the destination. A conflict loser's commit had to be kept from clearing it as well.
+     - serious
+     - ``busy`` is a 2-bit count per destination and port. Every commit with enable 1 lowers its own
+       port's count, a conflict loser commits with enable 0, and each port has a holding register and
+       a spare for commits.
+     - fixed
+     - ``test=conflict``, ``test=latetail``, and the RTL assertions on ``busy`` and on commits per
+       slot command
+   * - D3
+     - A commit sent when the last read was issued freed ring words whose read still waited at its way,
+       and the host rewrote them before the read (model ``drain_pipeline``, ``COMMIT_AT_ISSUE``).
+     - serious
+     - The partition still commits when the last read has been issued, but the top holds the credit
+       until that port's queued word reads have all been granted (the read fence).
+     - fixed
+     - ``test=samegroup``, and the RTL assertion that no release overruns one waiting for its reads
+   * - D4
+     - Synthesis built the reset bypass mux with a consensus term of its two inputs, so in function
+       mode the raw core reset reached every flop with a synchronous reset, and ``core_clk`` reached
+       ``cfg_clk`` around the divider.
+     - serious
+     - ``bds_clock_mux`` is built from kit cells (an inverter and an AO22), which keep the drawn
+       structure.
+     - fixed
+     - the reset crossing check of the synthesized netlist, and the timing of both modes in run
+       ci_flow_1
+   * - D5
+     - A burst that completed no packet (it ended inside one) sent a credit pulse of zero words and
+       zero descriptors.
+     - minor
+     - A commit that frees nothing sends no release and no credit pulse.
+     - fixed
+     - every bench run, which fails on the first empty credit pulse (``test=sizes`` and ``test=random``
+       split long packets)
+   * - D6
+     - The packer could write a word into the FIFO in the cycle in which a null decision rewound the
+       write pointer to the published pointer.
+     - minor
+     - The packer's FIFO write is blocked during the abort that rewinds the FIFO.
+     - fixed
+     - ``test=counters`` and ``test=registers`` (skips and disabled ports after a prefetch), and the
+       RTL assertion of no FIFO write during a rewind
+   * - D7
+     - A port reset between the prefetch and the slot start flushed the header already prepared in
+       the FIFO, and the burst of that slot was lost.
+     - serious
+     - The header waits while the core side sees the port reset. A flushed header makes the partition
+       prepare the burst again, and the slot is skipped unless the read-ahead is complete by the slot
+       start.
+     - fixed
+     - ``test=portreset`` (each port released one cycle before ``slot_start``), ``test=random``
+   * - D8
+     - On the path where the VOQ answer arrives after ``slot_go``, the drain starts the burst without
+       read-ahead and publishes the header as soon as it is written, before any payload word follows.
+       The line can then take the header and find the FIFO empty, so the marker drops inside the burst.
+       Found by reasoning.
+     - serious
+     - none yet
+     - open
+     - not built yet (no bench run reaches this path)
+   * - D9
+     - A VOQ query still waiting behind another port's burst when its own slot starts is blocked by the
+       ``busy`` count that this slot start gave its own port. The answer never comes, and the port
+       skips every later slot until a core reset. A ``slot_start`` earlier than the slot length can
+       cause it. Found by reasoning, and shown by the model ``slot_messages`` (``EARLY_SLOT_START``).
+     - serious
+     - none yet. The host's slot spacing avoids it.
+     - open
+     - not built yet (the bench keeps the slot spacing)

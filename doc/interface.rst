@@ -196,9 +196,10 @@ these rules, which the block does not check:
 
 The block writes a packet into the ring of its destination and sends it, in the bursts of the slots
 that the schedule gives that destination, split where a burst ends. ``s_axis_tready`` comes from a
-register and never depends on the inputs in the same cycle. It is low when the skid buffer is full,
-during a core reset, and when the next beat would overrun its destination's ring or find no free
-descriptor, which happens only with a host that ignores its credits. While the host keeps to its
+register and never depends on the inputs in the same cycle. It is low during a core reset and when the
+skid buffer is full. The skid buffer fills while a beat waits for room in its bank group's write
+staging, and while a beat would overrun its destination's ring or find no free descriptor, which happens
+only with a host that ignores its credits. While the host keeps to its
 credits, a packet never waits for a slot.
 
 .. list-table:: Drop rules
@@ -244,15 +245,17 @@ destination. There is no handshake, so the host must take a credit in every cycl
    * - a burst commits
      - ``ceil(L/8)`` summed over the packets that the burst completed, and their number, with no pulse
        when the burst completed no packet
-     - within 16 core cycles after the burst's trailer has left the lane pins
+     - after every read of the burst's ring words has been granted, and at the latest 16 core cycles
+       after the burst's trailer has left the lane pins
    * - a packet is dropped
      - ``ceil(L/8)`` of its counted length, at most 192, and one descriptor
      - within 16 core cycles after its last beat is accepted
 
-The credit of a sent packet comes back with the burst that sends its last byte. Each credit pulse carries
-one cause. At most one pulse is sent per cycle. When a drop and commits free credits in the same cycle,
-the drop's credit is sent first and the commits' credits follow in the next cycles, lower port first.
-The credits of one destination come back in the order of their causes.
+The credit of a sent packet comes back with the burst that sends its last byte, usually before that
+burst's trailer has left the pins. Each credit pulse carries one cause, and no pulse carries zero words
+and zero descriptors. At most one pulse is sent per cycle. When a drop and commits free credits in the
+same cycle, the drop's credit is sent first and the commits' credits follow in the next cycles, lower
+port first. The credits of one destination come back in the order of their causes.
 
 
 Slot start
@@ -262,8 +265,10 @@ Slot start
 host must keep the pulses at least 64 core cycles apart, and the first pulse at least 64 core cycles
 after the write response that sets CONTROL.run or after the end of a core reset. The time between two
 pulses should be at least the current entry's slot length (in line words of 1.28 ns). A pulse that
-comes earlier can find the previous burst still in the FIFO, and the port then skips that slot. GUARD must be
-at least 8 line words.
+comes earlier can find the previous burst still in the FIFO, and the port then skips that slot. It can
+also find a port's VOQ query for its next destination still waiting behind another port's burst, and
+that port then stops sending until a core reset (the specification, section Slot protocol, Special
+cases). GUARD must be at least 8 line words.
 
 
 Lanes
@@ -435,7 +440,7 @@ STATUS (0x010)
 bits    field      access reset  set by
 ======= ========== ====== ====== ============================================================
 [0]     conflict   RW1C   0      a slot whose entry gives one destination to two ports
-[1]     short      RW1C   0      a slot with a budget below 3 words
+[1]     short      RW1C   0      a slot in which a port reports a budget below 3 words
 [2]     skip       RW1C   0      a slot skipped on any port
 [3]     drop       RW1C   0      a dropped packet
 ======= ========== ====== ====== ============================================================
@@ -465,8 +470,8 @@ offset         counter        event
 0x028          SHORT_COUNT    a slot in which a port reports a budget below 3 words, counted
                               once per slot
 0x030 + 4p     SKIP_COUNT<p>  a slot of port p skipped because the port was in reset, its
-                              previous burst was still in its FIFO, or its destination was still
-                              owned by another port
+                              previous burst was still draining or in its FIFO, or its prefetch
+                              had not started or was not complete again after a port reset
 0x040 + 4p     BURST_COUNT<p> a burst started on port p
 ============== ============== ==================================================================
 
@@ -502,9 +507,9 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - read of a word that is staged
      - Cannot occur. The tail moves only after the packet's last word has left the staging, so no read
        addresses a staged word, and the order above never changes data.
-   * - two beats for one group
-     - The staging holds one beat. The next beat for that group waits in the skid buffer until every
-       word of the staged beat is written.
+   * - three beats for one group
+     - The staging holds a staged beat and a held beat. A third beat for that group waits in the skid
+       buffer until every word of the staged beat is written.
 
 .. list-table:: Descriptor macro
    :header-rows: 1
@@ -525,14 +530,16 @@ Where requests can meet on one address or resource, the outcome is as follows.
 
    * - requests
      - outcome
-   * - query and commit in one cycle
-     - The commit is applied first, and the answer carries the committed state. A query for a busy
-       destination is answered only after ``busy`` clears.
+   * - query and commit
+     - A query is answered from registered state, in the cycle after the commit that lowered the last
+       ``busy`` count of its destination, and the answer carries the committed state. A query for a
+       busy destination is answered only after every port's count of it is 0.
    * - commit and append in one cycle
      - Both are applied. An answer given in the cycle of an append carries the tail before the append.
-   * - two commits in one cycle
-     - They name different destinations, since only the owner's commit changes a destination and a
-       conflict loser commits with enable 0. Both are applied in that cycle.
+   * - commits of several ports in one cycle
+     - Each waits in its port's holding register, or in the spare behind it. The table applies one
+       commit per cycle and takes the ports round robin. A commit with enable 1 lowers only its own
+       port's count, so commits for one destination can be applied in any order.
    * - two queries for one destination
      - Each is answered with the state of the cycle in which it is answered.
 
@@ -572,4 +579,4 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - drop credit and commit credit in one cycle
      - The drop's credit is sent first and the commit's credit in the next cycle.
    * - commit credits of several ports in one cycle
-     - One per cycle, lower port first.
+     - One per cycle, lower port first among those whose reads have all been granted.

@@ -9,9 +9,9 @@ the port drains that destination's ring into one burst that fits the slot less a
 header and a CRC-32 trailer, and sends the burst on four source-synchronous lanes.
 
 The block is built in ASAP7 at a 1.125 GHz core clock. It is a top level, ``kamakura_bds``, with four
-hardened copies of the port partition ``bds_port`` (``u_port0`` to ``u_port3``). About 114,000 cells
-are planned (18,000 in the top and 24,000 in each partition) with 21 SRAM macros. The ports, the
-registers and the rules seen at them are given in the interface specification.
+hardened copies of the port partition ``bds_port`` (``u_port0`` to ``u_port3``) and 21 SRAM macros. The
+planned and the synthesized cell counts are given in section Floorplan. The ports, the registers and the
+rules seen at them are given in the interface specification.
 
 
 Data flow
@@ -20,21 +20,24 @@ Data flow
 The stream unit writes each packet into the ring of its destination, starting on a 64-bit word
 boundary. When the packet's last word has left the write staging of its bank group, the unit writes one
 32-bit descriptor into the destination's descriptor ring and the VOQ tail of that destination advances.
-The host learns of free ring words and descriptors from credits, which the top returns when a burst
+The host learns of free ring words and descriptors from credits, which the top returns after a burst
 commits and when a packet is dropped.
 
 During slot s the slot sequencer reads schedule entry s+1 and gives every port its next destination
-and budget. Each partition then prefetches that destination's VOQ state, up to ``PREFETCH_DEPTH``
-descriptors and the ring words of the burst's first 8 payload words. At the next slot start the
-partition writes the header into its port FIFO, then reads packet words at one word per core cycle,
-packs the packets back to back, splits the last packet that does not fit and writes the trailer. It
-then commits the new descriptor head, the carry and the freed ring words to the top. The FIFO crosses
-into the port clock, and the lane stage in the top drives the four lanes of the port.
+and budget. Each partition then queries that destination's VOQ state, reads its descriptors into a
+queue, fits the packets to the burst, and reads ahead the burst's first ``PREFETCH_WORDS`` payload
+words. The header and the packed read-ahead are written into the port FIFO but not yet published to
+the port clock domain. At the next slot start the partition publishes them, reads the remaining packet
+words at one word per core cycle, packs the packets back to back, splits the last packet that does not
+fit and writes the trailer. When the burst's last payload read has been issued, the partition commits
+the new descriptor head, the carry and the freed ring words to the top. The FIFO crosses into the port
+clock, and the lane stage in the top drives the four lanes of the port.
 
 Each port reads one 64-bit word per core cycle (72 Gb/s) against a 50 Gb/s line (64 bits at
 781.25 MHz). Because a packet of 64 to 1,536 bytes starts on a word boundary, every word read carries
 at least 7.2 payload bytes (65 bytes in nine words), while the line takes 5.6 bytes per core cycle.
-Once a burst has started, the FIFO therefore never runs empty before its trailer.
+Once the first live word has reached the FIFO, the FIFO therefore never runs empty before the trailer.
+The read-ahead covers the line until then (section Latency, Read-ahead).
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -50,16 +53,24 @@ Once a burst has started, the FIFO therefore never runs empty before its trailer
      - 4 ``fakeram7_256x32`` macros, 64 entries per destination
    * - schedule
      - 1 ``fakeram7_64x28``, 64 entries
-   * - prefetch queue
-     - ``PREFETCH_DEPTH`` descriptors (16, accepted range 8 to 24 after the first synthesis) and 8
-       payload words
+   * - descriptor queue of a partition
+     - ``PREFETCH_DEPTH`` descriptors (24)
+   * - read-ahead
+     - ``PREFETCH_WORDS`` payload words (16), the whole word buffer
+   * - word buffer of a partition
+     - ``WORD_CREDITS`` entries of 64 bits (16)
    * - port FIFO
-     - 32 words of 65 bits (``FIFO_DEPTH``)
+     - ``FIFO_DEPTH`` words of 65 bits (32)
    * - request credits of a port
-     - 4 descriptor reads (``DESC_CREDITS``) and 16 word reads (``WORD_CREDITS``)
+     - ``DESC_CREDITS`` descriptor reads (4) and ``WORD_CREDITS`` word reads (16)
 
 The sizes are parameters of ``bds_pkg``. A hardened partition takes no parameter override, so its port
 number arrives on the tied input ``port_id[1:0]``.
+
+``PREFETCH_DEPTH`` was left open between 8 and 24, to be set from the first synthesis of ``bds_port``
+so that the partition comes nearest its planned size. That synthesis gave 10,687, 11,422 and 11,987
+cells at depths 8, 16 and 24, about half the plan at every depth, so the depth is set to the top of
+that range. The partition is smaller than planned. It is neither padded nor cut, and the floorplan follows its synthesized size.
 
 
 Units
@@ -81,32 +92,37 @@ Top
        word and descriptor counts, descriptor build, credit return.
    * - ``bds_bank_group``
      - 4
-     - The four banks of one interleave group, the group's write staging, per-way arbitration and the
-       first-level read mux and register.
+     - The four banks of one interleave group, the group's write staging (a staged beat and a held
+       beat), per-port read queues of two, per-way arbitration and the first-level read mux and
+       register.
    * - ``bds_read_xbar``
      - 1
-     - Per-port word request queues (16 deep), routing of requests to groups, second-level mux from
-       group to port and the response registers beside each partition.
+     - Per-port word request queues (16 deep), routing of requests to groups, the read fence of each
+       commit, second-level mux from group to port and the response registers beside each partition.
    * - ``bds_desc_store``
      - 1
      - The four descriptor macros, DMA descriptor writes, per-port descriptor request queues (4 deep),
        arbitration and in-order responses.
    * - ``bds_voq_table``
      - 1
-     - Per destination the descriptor head and tail, carry, burst sequence number, ring read pointer,
-       ``busy`` and its owner. Answers VOQ queries and applies commits.
+     - Per destination the descriptor head and tail, carry, burst sequence number and a 2-bit
+       ``busy`` count for each port. Answers VOQ queries, holds each port's commits in a holding
+       register and a spare, applies one commit per cycle and releases freed space to the stream unit.
    * - ``bds_slot_seq``
      - 1
      - ``slot_start`` capture, schedule macro and index, conflict resolution, budgets, next and
        current commands to the ports.
+   * - ``bds_event_counters``
+     - 1
+     - STATUS, the event counters and SLOT_INDEX on ``core_clk``, read by ``bds_regs`` over the timed
+       path.
    * - ``bds_lane_out``
      - 4
-     - Lane registers, marker copies, forwarding cells and output buffers of one port, on the leaves of
-       that port's ``port_clk`` tree.
+     - Lane registers, marker copies and forwarding cells of one port, on the leaves of that port's
+       ``port_clk`` tree.
    * - ``bds_regs``
      - 1
-     - AXI4-Lite slave and register file on ``cfg_clk``. Event counters and STATUS stay on
-       ``core_clk`` and are read over the timed path.
+     - AXI4-Lite slave and register file on ``cfg_clk``.
    * - ``bds_clk_div``
      - 1
      - ``cfg_clk`` from ``core_clk`` divided by two, with the scan bypass, and ``cfg_clk_out``.
@@ -128,18 +144,24 @@ Port partition
    * - unit
      - function
    * - ``bds_prefetch``
-     - VOQ query and descriptor queue of ``PREFETCH_DEPTH`` entries for the next slot, the first 8
-       payload words, refills during the drain.
+     - Next command, VOQ query and burst context, descriptor reads from the head up to the latched
+       tail into ``bds_desc_queue``, refills during the drain.
+   * - ``bds_desc_queue``
+     - ``PREFETCH_DEPTH`` descriptors (offset and length), flushed with the context.
    * - ``bds_drain``
-     - Slot decision at slot start, the per-packet fit (budget subtract, compare and select in one
-       cycle), packet word reads under credits, commit.
+     - Slot decision, the per-packet fit (budget subtract, compare and select in one cycle), payload
+       word reads under credits, header, FIFO publish and rewind, commit.
+   * - ``bds_word_buffer``
+     - ``WORD_CREDITS`` entries of returned payload words with their byte counts, one entry per
+       outstanding or returned read. Each entry is written on its own gated clock.
    * - ``bds_packer``
      - Byte aligner for the carry offset and the joins between packets, header and trailer.
    * - ``bds_crc32``
      - CRC-32 over 64 bits per cycle with byte enables.
    * - ``bds_async_fifo``
-     - 32 words of 65 bits from ``core_clk`` to ``port_clk``, Gray pointers, both sides flushed by
-       either reset.
+     - ``FIFO_DEPTH`` words of 65 bits from ``core_clk`` to ``port_clk``, a write pointer and a
+       published pointer, of which only the published one crosses, in Gray code. Rows on gated clocks,
+       both sides flushed by either reset.
    * - ``bds_lane_tx``
      - FIFO read and the registered 65-bit lane word to the top.
 
@@ -168,7 +190,7 @@ Every partition input is registered inside the partition, and every output comes
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
-     - scan controls
+     - scan controls, ``scan_en`` also the test enable of the clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -226,19 +248,28 @@ Every partition input is registered inside the partition, and every output comes
      - 65
      - ``{marker, data[63:0]}`` on ``port_clk``, from the FIFO read register
 
-A port has at most ``DESC_CREDITS`` descriptor requests and ``WORD_CREDITS`` word requests
-outstanding, and each response returns one credit. The top holds request queues of exactly these
-depths for every port and never drops a request. Response latency varies with arbitration, but the
-responses of one port come in request order.
+A descriptor read holds one of ``DESC_CREDITS`` credits until its response. A word read holds an entry
+of the word buffer from its request until the packer takes the word, so at most ``WORD_CREDITS`` word
+reads are outstanding. The top holds request queues of exactly these depths for every port and never
+drops a request. Response latency varies with arbitration, but the responses of one port come in
+request order. A port switches bank groups only when all its reads in the previous group have been
+granted, since the groups answer at a fixed latency after the grant.
 
 Wrappers
 --------
 
 Macros, clock gates and synchronizers are used only through wrappers: ``bds_sram_256x64``,
 ``bds_sram_256x32``, ``bds_sram_64x28``, ``bds_clock_gate`` (ICG with test enable), ``bds_clock_mux``,
-``bds_sync`` (two stages), ``bds_reset_sync`` (asynchronous assertion, synchronous release, bypassed by
-``scan_mode``) and ``bds_clk_fwd``. Read data of a macro is valid only in the cycle after an enabled
-read and is captured then. A macro takes one access per cycle.
+``bds_sync`` (two stages, reset asynchronously), ``bds_reset_sync`` (asynchronous assertion,
+synchronous release, bypassed by ``scan_mode``) and ``bds_clk_fwd``. Read data of a macro is valid
+only in the cycle after an enabled read and is captured then. A macro takes one access per cycle.
+
+``bds_clock_mux`` is built from kit cells (an inverter and an AO22). Synthesis gives an inferred mux a
+consensus term of the two data inputs, through which the raw reset reached the synchronized reset, and
+``core_clk`` reached ``cfg_clk`` around the divider, with ``scan_mode`` held at 0.
+
+Each partition has 48 clock gates: 16 on the word buffer entries and 32 on the FIFO rows. Their test
+enable is ``scan_en``, so every gate is open while the chains shift.
 
 .. list-table:: Macro addressing
    :header-rows: 1
@@ -363,11 +394,21 @@ Credits
 Ring room reaches the host as credits, in place of a room bit per destination (the design review,
 rows R2 and S1). ``bds_stream_in`` keeps, per destination, the ring write pointer (9 bits), the free
 word count, the next descriptor index (7 bits) and the free descriptor count, which mirror the host's
-credits. A non-null commit with freed words or
-descriptors reaches it as a release message, and a dropped packet frees its own words and descriptor
-at once. Each is returned on ``s_axis_credit_*``. A host that keeps to its credits never finds a
-stream packet waiting for a slot. The host's rules and the order of returns are given in the interface
-specification, section Credits.
+credits. A commit that freed ring words or descriptors reaches it as a release message, and a dropped
+packet frees its own words and descriptor at once. Each is returned on ``s_axis_credit_*``. A commit
+that frees nothing (a burst that completed no packet, or a null commit) sends no release, so no credit
+pulse carries zero words and zero descriptors.
+
+The release of a commit waits in ``bds_voq_table`` until the read fence of that commit has closed. The
+fence is raised in ``bds_read_xbar`` by the commit pulse, counts the port's word reads that have not yet
+been granted a way, in its own queue or in a bank group's queue, and closes when every one of them has
+been granted. A granted read reaches its
+macro before any later stream write can, so a returned credit never lets a staged write overtake a
+queued read of a freed word. Releases leave one per cycle, the lowest port first among those whose
+fence has closed.
+
+A host that keeps to its credits never finds a stream packet waiting for a slot. The host's rules and
+the order of returns are given in the interface specification, section Credits.
 
 
 Slot protocol
@@ -379,55 +420,82 @@ Sequencer
 While CONTROL.run is 0, ``slot_start`` is ignored and the sequencer is stopped. When the sequencer
 sees run at 1 while it is stopped, it sets the schedule index to 0, reads entry 0 and issues it as
 the next command. This happens after a write of run from 0 to 1, and at the end of a core reset when
-run is still 1. A ``slot_start`` sampled in the same cycle as that start is ignored. Each later
-``slot_start`` makes the next command current and the sequencer reads and issues the entry after it.
-The index then becomes 0 if it has reached ``WINDOW - 1`` or more, and counts up by one otherwise.
+run is still 1. Each later ``slot_start`` makes the next command current and the sequencer reads and
+issues the entry after it. The index then becomes 0 if it has reached ``WINDOW - 1`` or more, and
+counts up by one otherwise.
+
+A ``slot_start`` counts only once the next command has reached the ports. A ``slot_start`` sampled at
+the edge that starts the sequencer, or at any of the 4 edges that follow it or follow a counted
+``slot_start``, is ignored.
 
 To issue an entry, the sequencer takes each port's field and, where one destination is enabled on two
 or more ports, keeps it on the lowest of them and gives the others enable 0. The budget is the entry's
 slot length less GUARD, both read in the same cycle as the entry. The ports receive the command on
 ``next_valid``, ``next_enable``, ``next_dest`` and ``next_budget``.
 
-At the slot start the sequencer raises ``slot_go`` to all four partitions and sets ``busy[d]``, with the
-port as its owner, for every destination d of the new current command that has enable 1. A destination
-whose ``busy`` is still set from an earlier slot keeps its old owner. SLOT_INDEX takes the current
-index, and an entry with a conflict sets STATUS.conflict and counts once in CONFLICT_COUNT.
+At the slot start the sequencer raises ``slot_go`` to all four partitions and adds one to the ``busy``
+count of destination d and port p for every port p whose new current command has enable 1 and
+destination d. The count has 2 bits and counts the port's slot commands on d that have not yet
+committed. A destination is busy while any port's count of it is above 0. SLOT_INDEX takes the
+current index, and an entry with a conflict sets STATUS.conflict and counts once in CONFLICT_COUNT when
+it becomes current.
 
 Prefetch
 --------
 
-A next command with enable 1 makes the partition query the VOQ table for its destination. The table
-answers only while ``busy`` of that destination is clear, with the head, the tail at the time of the
+A next command with enable 1 and a budget of at least 3 words makes the partition query the VOQ table
+for its destination, once the previous burst has committed and no earlier query is outstanding. The
+table answers only while the destination is not busy, with the head, the tail at the time of the
 answer (the latched tail), the carry and the sequence number. The partition then reads descriptors from
-the head, at most ``PREFETCH_DEPTH`` of them and none at or above the latched tail, and the ring words
-of the burst's first 8 payload words. A next command that arrives before the previous one has become
-current replaces it, and responses to the old one are discarded. A command that never becomes current
-gets no commit.
+the head into its descriptor queue, never more than ``PREFETCH_DEPTH`` held or requested and none at
+or above the latched tail, and fits the packets to the burst's capacity one after another.
+
+The partition reads ring words for the fitted packets and packs them into the FIFO behind the header,
+which it writes once the first descriptor has been read. Before the slot start it stops once the words
+read carry ``PREFETCH_WORDS`` x 8 payload bytes, unless the fit has already reached the burst's last
+packet. Such a short burst is read whole before the slot start, bounded only by the word buffer and
+the FIFO, so that its trailer cannot fall behind the line. None of these words is published yet. The
+read-ahead depth is derived in section Latency, Read-ahead.
+
+A next command that arrives before the previous one has become current replaces it. The prefetch of the
+old one is discarded and its responses are dropped. A command that never becomes current gets no
+commit.
 
 Drain and commit
 ----------------
 
-At ``slot_go`` the partition decides the slot's outcome by the first matching row of the table below.
-For a burst it writes the header into the FIFO, then one payload word per cycle, the prefetched words
-first and live reads joining behind them. A full FIFO stalls the drain. Refills (``desc_req_refill``
-at 1) keep the descriptor queue filled up to the latched tail. The fit step compares each packet's
-remaining bytes with the remaining capacity and splits the packet that does not fit.
+At ``slot_go`` the partition takes the outcome given by the first matching row of the table below. The
+conditions are registered one cycle ahead, so that ``slot_go`` only selects. For a burst the header and
+the read-ahead already in the FIFO are published from the fourth ``core_clk`` edge after the edge that
+samples ``slot_start``. The published pointer then follows the write pointer by one word per core
+cycle. Live reads follow the read-ahead at one word per cycle, the packer joins the packets and splits
+the last one at the capacity, and the trailer follows the last payload word. A full FIFO stalls the
+packer, and a full word buffer stalls the reads. Refills (``desc_req_refill`` at 1) keep the descriptor
+queue filled up to the latched tail.
 
-The partition sends the commit when the response to the burst's last payload read has arrived, so no
-read of a freed ring word is outstanding when its credit reaches the host. The commit carries the new
+A null outcome while a prefetch is in progress discards it. The FIFO's write pointer is rewound to the
+published pointer, the word buffer drops its words as they return, the descriptor queue is flushed and
+late descriptor and VOQ responses are dropped. No FIFO write is taken in the cycle of the rewind.
+
+The partition commits when the burst's last payload read has been issued. The commit carries the new
 head (the first packet not completed), the new carry (the bytes of that packet sent so far), the ring
 words freed (the sum of ``ceil(L/8)`` over the packets completed in the burst) and the descriptors
-freed (the head advance). For a commit that is not null, the VOQ table applies the head, the carry and
-the next sequence number and adds the freed words to the ring read pointer. It clears ``busy`` when
-the commit has enable 1 and comes from the owner. A
-partition sends its commits in slot order.
+freed (the head advance). The top takes each port's commit into the port's holding register, or into a
+spare register behind it while the holding register is still full, and applies one commit per cycle,
+taking the ports round robin. For a commit that is not null, the VOQ table applies the head and the
+carry and increments the sequence number. Every commit with enable 1 lowers by one the ``busy`` count
+of its own port for its destination. The credit of a commit follows its read fence (section Credits).
 
-Every slot command gets exactly one commit. A null commit with enable 1 only clears ``busy`` (when it
-comes from the owner), and a null commit with enable 0 changes nothing.
+Every slot command gets exactly one commit. A null commit with enable 1 only lowers its port's count,
+and a null commit with enable 0 changes nothing. A partition's commits are not always in slot order.
+The null commit of a slot that is skipped while the previous burst is still draining leaves before that
+burst's commit, and so can the null commit of a slot that follows a burst still waiting for its VOQ
+answer. The counts per port keep the destination busy until the burst's own commit, and a conflict
+loser, which commits with enable 0, never lowers the winner's count.
 
 .. list-table:: Slot outcome at ``slot_go``
    :header-rows: 1
-   :widths: 5 37 22 36
+   :widths: 5 45 24 26
 
    * - order
      - condition
@@ -438,51 +506,70 @@ comes from the owner), and a null commit with enable 0 changes nothing.
      - null, enable 0
      - nothing
    * - 2
-     - the core side sees the port reset
-     - null, enable 1
-     - skip
-   * - 3
      - CONTROL.port_enable of the port is 0
      - null, enable 1
      - nothing
+   * - 3
+     - the core side sees the port reset, or a port reset has flushed the prepared header, or the
+       previous burst is still being read or packed, or the port side has not yet read every
+       published word of it
+     - null, enable 1
+     - skip
    * - 4
      - budget below 3 words
      - null, enable 1
      - short
    * - 5
-     - the previous burst is still draining or its FIFO is not empty
+     - the prefetch has not started (a query for a replaced command is still unanswered, or the
+       prefetch is starting again after a port reset)
      - null, enable 1
      - skip
    * - 6
-     - the VOQ answer has not arrived (the destination is still owned by another port)
-     - null, enable 1
-     - skip
-   * - 7
      - empty VOQ (head equals the latched tail, so the carry is 0)
      - null, enable 1
      - nothing, and no header is sent
+   * - 7
+     - the burst is being prepared again after a port reset, and its read-ahead is not complete
+     - null, enable 1
+     - skip
    * - 8
-     - otherwise
+     - the VOQ answer has arrived
      - burst and its commit
      - burst
+   * - 9
+     - the VOQ answer has not arrived
+     - wait for it, then a burst, or null with enable 1 if the VOQ is empty
+     - burst, or nothing
 
 A skip pulses ``event_skip``, sets STATUS.skip and counts in SKIP_COUNT of the port. A short budget
-pulses ``event_short`` and sets STATUS.short. Its pulses of one slot come in one cycle and count once
-in SHORT_COUNT. A burst pulses ``event_burst`` and counts in BURST_COUNT of the port.
+pulses ``event_short`` and sets STATUS.short. The ports' pulses of one slot come in one cycle and count
+once in SHORT_COUNT. A burst pulses ``event_burst`` when it starts and counts in BURST_COUNT of the
+port. A partition that holds no command at ``slot_go`` (none has been issued since its core reset)
+does nothing and sends no commit.
 
 Special cases
 -------------
 
 Conflict
    The lowest port keeps the destination. The other ports get enable 0, send nothing and commit null
-   with enable 0, so they cannot clear the winner's ``busy``.
+   with enable 0, so they cannot lower the winner's count.
 
-Slot start while the previous burst is in the FIFO
-   The new slot is skipped. With the minimum guard this happens only when ``slot_start`` comes before
-   the entry's slot length has passed.
+Slot start while the previous burst is still draining
+   The new slot is skipped and the burst prepared for it is discarded. With the minimum guard this
+   happens only when ``slot_start`` comes before the entry's slot length has passed.
 
 Empty VOQ
    No burst is sent at all, and the sequence number does not change.
+
+VOQ answer late
+   The drain waits for the answer instead of deciding at ``slot_go``. When the answer arrives the burst
+   starts at once, with no read-ahead. Its header is published as soon as it is written, and its
+   payload words follow the live reads. An empty VOQ ends the wait with a null commit with enable 1,
+   counted nowhere. The answer can only come while no port holds the destination busy, and this
+   slot's own start has raised the port's count. A query that is still pending when that count rises
+   is therefore answered only after a core reset, and the port skips every later slot. The host's
+   spacing of ``slot_start`` (interface specification, section Slot start) keeps every query answered
+   before its slot starts. The design review lists this path as open, rows D8 and D9.
 
 Schedule, GUARD and WINDOW writes while the sequencer runs
    A value is used for the command issued at a slot start if its write response came before the
@@ -498,18 +585,26 @@ Budget below 3 words
 Port in reset
    A port whose reset the core side sees at ``slot_go`` consumes nothing. A port reset that starts
    during a drain does not stop the drain. The drain reads and commits as usual, while the FIFO
-   write side, held in reset, takes and discards every word. Once the core side has seen the port
-   reset during a burst, no later word of that burst enters the FIFO, even after the reset ends, so
-   the receiver sees the burst without its trailer and drops it.
+   write side, held in reset, takes and discards every word. After a reset of its write side the FIFO
+   accepts no word until the next header, so the rest of that burst never enters the FIFO, and the
+   receiver sees the burst without its trailer and drops it.
+
+Port reset between prefetch and slot start
+   While the core side sees the port reset, the prepared header is held back, so that the read-ahead
+   collects in the word buffer instead of being flushed with the FIFO. If the reset flushed a header
+   already written, the partition prepares the burst again from a new VOQ query for the same command.
+   In both cases the slot is skipped unless the ``PREFETCH_WORDS`` read-ahead words, or the whole short
+   burst, have been packed into the FIFO again by the slot start, because a burst that started on fewer
+   words could run dry on the line.
 
 Latched tail
    A packet appended after the VOQ answer waits for the destination's next burst, even if the burst
    has capacity left.
 
-Busy owner
-   Only the owner's commit with enable 1 clears ``busy``. A query for a busy destination is answered
-   after ``busy`` clears. A port that drains the same destination in two slots running waits for its
-   own commit before its query is answered.
+Busy count
+   A query is answered while no port holds the destination busy. A port that drains the same
+   destination in two slots running waits for its own commit before its query is answered, because
+   its query is sent only after that commit.
 
 The spacing of ``slot_start`` pulses that the host must keep is given in the interface specification,
 section Slot start.
@@ -519,8 +614,10 @@ Resets
 ======
 
 Each of ``core_rst_n``, ``cfg_rst_n`` and ``port_rst_n[3:0]`` resets one domain through its own
-``bds_reset_sync``, which asserts at once and releases on the second edge of its clock. Every other
-flop has a synchronous reset or none. Each side of a port FIFO is reset by
+``bds_reset_sync``, which asserts at once and releases on the second edge of its clock. The
+synchronizers ``bds_sync`` are reset asynchronously by raw resets, the FIFO's pointer synchronizers by
+``core_rst_n & port_rst_n[p]`` and the core side's view of the port reset by ``core_rst_n``. Every
+other flop has a synchronous reset or none. Each side of a port FIFO is reset by
 ``bds_reset_sync(core_rst_n & port_rst_n[p])`` in its own clock domain. The divider's reset is the
 synchronized core reset taken through one more ``core_clk`` flop, so ``cfg_clk`` stops low and starts
 again without a runt pulse.
@@ -596,8 +693,7 @@ Latency
 =======
 
 Latency is counted in ``core_clk`` cycles, with the edge that samples ``slot_start`` into the capture
-flop ending cycle 1. The header is written into the port FIFO at the end of cycle 4, and the
-specification's limit is cycle 10.
+flop ending cycle 1. The header is published at the end of cycle 5, and the limit is cycle 10.
 
 .. list-table:: Slot start to the lane pins
    :header-rows: 1
@@ -610,46 +706,60 @@ specification's limit is cycle 10.
      - ``slot_start`` in the capture flop
      - 0
    * - E2
-     - ``slot_go`` in the port command register beside the partition
+     - the sequencer fires, slot message to the VOQ table
      - 0.89 ns
    * - E3
-     - ``slot_go`` in the partition's input register
+     - ``slot_go`` in the port command register beside the partition, ``busy`` counts raised
      - 1.78 ns
    * - E4
-     - header written into the FIFO, write pointer updated
+     - ``slot_go`` in the partition's input register, the registered outcome selected
      - 2.67 ns
-   * - E5 on
-     - prefetched payload words, one per cycle, with live reads (about 8 cycles) joining before the 8
-       words are used up
-     - 3.56 ns on
+   * - E5
+     - published pointer past the header, then one more word per core cycle
+     - 3.56 ns
    * - P1
-     - Gray write pointer in the first synchronizer stage, at the first ``port_clk`` edge that
+     - Gray published pointer in the first synchronizer stage, at the first ``port_clk`` edge that
        meets its setup
-     - 4.02 ns
+     - 4.91 ns
    * - P2
      - second synchronizer stage, the read side sees the header
-     - 5.30 ns
+     - 6.19 ns
    * - P3
      - header in the FIFO read register, the partition's ``lane_word``
-     - 6.58 ns
+     - 7.47 ns
    * - P4
      - header in the top's lane register
-     - 7.86 ns
+     - 8.75 ns
    * - pins
      - clock to output of the lane stage, about 0.15 ns
-     - 8.0 ns
+     - 8.9 ns
 
 ``slot_start`` reaches the pin up to one core period before E1, so the header is on the lane pins about
-9 ns after ``slot_start``. The guard of 8 line words lasts 10.24 ns, which leaves about 1.3 ns, room
-for one core cycle more than planned. A burst of ``S - G`` words therefore leaves its last word before
-the next ``slot_start``, ``S`` line words after its own. The minimum guard is 8 words. From the header
-on, words enter the FIFO faster than the line takes them, so the lane side starts a burst on its
-header and its marker never drops inside the burst.
+9.8 ns after ``slot_start``. The guard of 8 line words lasts 10.24 ns, which leaves about 0.4 ns. A
+burst of ``S - G`` words therefore leaves its last word before the next ``slot_start``, ``S`` line
+words after its own. The minimum guard is 8 words.
 
-The port side adds at least 3 ``port_clk`` periods (3.84 ns) between the FIFO write and the pins. The
-testbench, which sees only pins, reports ``slot_latency_cycles`` as
-``ceil((t_pins - t_E1 - 3.84 ns) / 0.8889 ns)``, an upper bound of the cycle count. On the RTL it reads
-4 or 5, depending on the phase of ``port_clk``.
+The port side adds at least 3 ``port_clk`` periods (3.84 ns) between the publishing edge and the pins.
+The testbench, which sees only pins, reports ``slot_latency_cycles`` as
+``ceil((t_pins - t_E1 - 3.84 ns) / 0.8889 ns)``, where ``t_pins`` is the rising edge of the lane clock
+that carries the header and ``t_E1`` the ``core_clk`` edge that samples ``slot_start``. The figure is
+an upper bound of the cycle in which the header is published. On the RTL it reads 5 or 6, depending on
+the phase of ``port_clk``.
+
+Read-ahead
+----------
+
+From the header on the port side reads one word per ``port_clk`` cycle, so the first word that is read
+live must be published before the line has taken the header and the read-ahead. The live reads start
+at the slot start. The first live word reached the FIFO about 13 core cycles after the header, 7 cycles
+of read latency in the top and about 5 inside the partition. With four ports reading one bank group,
+15 cycles of read latency in the top were measured. A read-ahead of 8 words gave a deadline of
+9 x 1.28 ns = 11.52 ns at the worst ``port_clk`` phase, about 12.96 core cycles, which the first
+measurement already missed. With ``PREFETCH_WORDS`` at 16 the deadline is 17 x 1.28 ns = 21.76 ns,
+about 24.5 core cycles. The first live word arrives after at most about 21 cycles (15 in the top and 6
+in the partition), and the read-ahead fills the whole word buffer. From the first live word on, words
+enter the FIFO faster than the line takes them (section Data flow), so the lane side starts a burst
+on its header and its marker never drops inside the burst.
 
 
 Clocks
@@ -684,8 +794,9 @@ Clocks
      - 1.28 ns
      - 35 / 10 ps
 
-``cfg_clk`` is synchronous to ``core_clk``, with timed single-cycle paths both ways. The port clocks are asynchronous to ``core_clk`` and to each other.
-The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
+``cfg_clk`` is synchronous to ``core_clk``, with timed single-cycle paths both ways. The port clocks are
+asynchronous to ``core_clk`` and to each other. The targets hold at SS, 0.63 V, 100 C with 5% OCV, and
+hold is also met at FF.
 
 Clock trees
 -----------
@@ -735,7 +846,7 @@ Crossings
 ---------
 
 Every crossing between ``core_clk`` and a port clock goes through ``bds_async_fifo`` or ``bds_sync``.
-Register fields that reach a port domain are held by a synchronized enable.
+No register field reaches a port clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -743,14 +854,18 @@ Register fields that reach a port domain are held by a synchronized enable.
 
    * - path
      - constraint and reason
-   * - Gray pointers into the other domain's synchronizer
+   * - Gray pointers into the other domain's synchronizer (the published pointer into ``port_clk``,
+       the read pointer into ``core_clk``)
      - Maximum delay of 0.889 ns, data path only, so that two successive pointer values never reach a
-       synchronizer together.
+       synchronizer together. No hold check.
    * - FIFO storage (``core_clk``) to the read register (``port_clk``)
      - Maximum delay of 1.28 ns, data path only. The word is read only after its pointer has passed two
-       ``port_clk`` edges.
+       ``port_clk`` edges. No hold check.
    * - raw resets into ``bds_reset_sync`` and ``port_rst_n`` into the core-side ``bds_sync``
-     - Not timed, because the input is asynchronous. The synchronized release is timed as usual.
+     - Maximum delay of one ``core_clk`` period from ``core_rst_n`` and ``port_rst_n``, and of one
+       ``cfg_clk`` period from ``cfg_rst_n``, data path only, with no hold check, because the input is
+       asynchronous. In ``shift`` the bypass takes the raw resets to the registers across the die and
+       the bound is the shift period. The synchronized release is timed as usual.
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 
@@ -759,7 +874,7 @@ Lane window
 
 The lane registers, marker copies and forwarding cell of a lane hang on one leaf of the
 ``port_clk<p>`` tree in the top, so common path pessimism removes every delay up to the leaf. The
-window of the interface specification, section Lane timing, with 35 ps of setup and 10 ps of hold
+window of the interface specification, section Lanes, with 35 ps of setup and 10 ps of hold
 uncertainty, leaves the data between -30 and +5 ps of its lane clock at the pins. After the leaf the
 data path (register, buffer, route) and the clock path (forwarding cell, buffer, route) are about
 100 ps each. 5% OCV on each takes 10 ps from each side of the window, so the data must lie between
@@ -771,6 +886,28 @@ clocks within the 80 ps tree skew and well inside 120 ps of each other.
 Inside a partition the lane stage would be timed through its timing model, where a lane's data and
 clock arcs share no common path. That is why the lane stage is in the top.
 
+Lane timing exception
+---------------------
+
+Each lane's data and marker ports are timed against that lane's forwarded clock, with output delays of
+-40 ps (maximum) and +40 ps (minimum) and a multicycle of 0 for setup and -1 for hold. Without the
+exception, setup would be checked against the lane clock edge one period after the launch, and hold
+against the launching edge itself.
+
+The exception is correct because data and clock leave on the same edge. The lane register and the
+forwarding cell hang on one leaf of the same ``port_clk<p>`` tree, and ``port_clk<p>`` edge k both
+launches the register and, through the forwarding cell, becomes edge k of the lane clock at the pin.
+The lanes are edge-aligned, so the quantity to bound is the offset between a data change and the clock
+edge that comes with it, which is what a setup check on edge k (multicycle 0) and a hold check on the
+same edge k (multicycle -1 after it) give. The next edge, k+1, carries the next word and is no capture
+edge for word k. The receiver places its own sampling point. The testbench samples a port's lanes on
+the falling edge of the lane clock, half a period from every data change, and never on the edge that
+launched the data.
+
+At placement the clocks are ideal and the forwarded clock has no insertion delay, while the data path
+carries the register's clock to output and its route. Every lane output then misses by about 60 to
+68 ps (run ci_flow_1). The lane window is judged after the clock tree, on extracted parasitics at SS
+and FF.
 
 Port budgets
 ============
@@ -845,7 +982,7 @@ its own insertion.
    * - ``core_rst_n``, ``port_rst_n``
      - none
      - asynchronous
-     - into ``bds_reset_sync``
+     - into ``bds_reset_sync``, bounded to one ``core_clk`` period (section Crossings)
    * - ``port_id``, ``scan_mode``
      - none
      - constant
@@ -872,56 +1009,73 @@ out and understates the drop.
 Floorplan
 =========
 
-The outline is set by die cost. It is derived again from the first synthesis and placement, with the
-top's own cell count, and fixed at RTL freeze. The figures below are the planned ones.
+The outline is set by die cost. It was planned from estimated cell counts and is now derived from the
+first synthesis and placement (run ci_flow_1). The partition's core is a square at 62% utilization
+with every flop counted as a scan flop. The die is four partitions wide, with three 8 um channels and
+18 um at each end, and about twice as wide as tall, but at least as tall as a partition, the crossbar
+rows, two bank macros with their halos and the stream rows stacked. The outline is fixed at RTL
+freeze.
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 34 22 44
 
    * - figure
-     - value
-     - basis
+     - planned
+     - first synthesis and placement, run ci_flow_1
    * - partition cells
      - 24,000
-     - planned
+     - 11,983 after synthesis, 12,913 placed
    * - partition cell area, with scan flops
      - 3,400 um2
-     - planned
-   * - partition side at 62% utilization
+     - about 2,560 um2 (2,643 um2 placed)
+   * - partition side
      - 74 um
-     - planned
+     - core 64.2 um square at 62%, die 66.4 um square, 64.4% placed
    * - top cells
      - 18,000
-     - planned
+     - 43,060 after synthesis, 55,655 placed
    * - top cell area
      - 2,550 um2
-     - planned
+     - 8,743 um2 placed
+   * - top utilization of the area free of macros and partitions
+     -
+     - 34.5%
    * - die
      - 356 x 178 um
-     - planned
+     - 325.73 x 172.80 um
 
-The basis column reads "first synthesis" once that run has replaced a figure.
+The partition is off its planned size for the reason given in section Sizes.
 
-.. list-table:: Placement (planned)
+The top is far above its plan of 18,000 cells and the planned ceiling of 36,000, which the synthesized
+netlist may exceed by half (54,000 cells, buffers and ties not counted). This is a known deviation from
+the plan. By the synthesis estimate of the units, the main contributors are the four bank groups
+(about 3,900 cells each), the stream slave (about 7,000), the crossbar (about 3,300) and the descriptor
+store (about 1,800). Placement adds the buffering of the synchronized reset, the bank write data and
+the long nets between the clusters.
+
+.. list-table:: Placement, run ci_flow_1
    :header-rows: 1
    :widths: 30 70
 
    * - object
      - place
    * - partition p
-     - 74 x 74 um, orientation N, lower left corner at (18 + 82p, 3) um, in port order from west to east
-       along the south edge
+     - 66.4 x 66.4 um, orientation N, lower left corner at (18.1 + 74.4p, 3) um, in port order from west
+       to east along the south edge
    * - channels between partitions
      - 8 um
    * - lane stage of port p
-     - rows between the die's south edge and partition p (0 to 3 um)
+     - near its pins under partition p, placed freely (every lane bit within 18 um of its pin), since a
+       region over the 3 um rows under the partition pushed the output buffers out
    * - crossbar response registers and port command registers
-     - rows above each partition's north edge (77 to 86 um)
+     - rows above each partition's north edge (69.4 to 75.4 um)
    * - bank cluster g
-     - above partition g, centred on x = 55 + 82g um, macros from 88 to 174 um
+     - above partition g, macros from 75.4 um, centred over the partition (x = 51.3 + 74.4g um) where
+       that keeps clear of the descriptor cluster, and otherwise moved outwards until it does (groups 1
+       and 2)
    * - descriptor cluster
-     - centred on x = 178 um between bank clusters 1 and 2, macros from 88 to 174 um
+     - centred on the die's centre (x = 162.9 um) between bank clusters 1 and 2, macros from 75.4 um
    * - schedule macro, VOQ table, sequencer, registers, divider
      - west end, beside the AXI4-Lite and ``slot_start`` pins
    * - stream registers
@@ -931,10 +1085,10 @@ The basis column reads "first synthesis" once that run has replaced a figure.
 
 A bank cluster is two mirrored pairs, stacked. In each pair the pin edges face a central channel of
 14 um that holds the group's staging and first-level mux, so a cluster is about 48 x 86 um
-(2 x 16.72 + 14 by 2 x 42 + 2). The descriptor cluster is built the same way with a 12 um channel
-(2 x 8.36 + 12 by 86), which leaves about 2.9 um to the bank macros on either side, where the halos
-overlap. Halos are 1 um on a channel side and 2 um elsewhere. The macro pins are on one
-side edge on M4, so macros are placed in N and MY only.
+(2 x 16.72 + 14 by 2 x 42 + 2). The descriptor cluster is built the same way with an 8 um channel
+(2 x 8.36 + 8 by 86). Bank clusters 1 and 2 keep the halos of both clusters apart. Halos are 1 um on a
+channel side and 2 um elsewhere. The macro pins are on one side edge on M4, so macros are placed in N
+and MY only.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -995,19 +1149,34 @@ tied low in the RTL. A shift simulation flushes every chain.
 Verification
 ============
 
-A reference model in SystemVerilog, a package that the testbench uses as its scoreboard, predicts from
-the stream, the schedule, the registers and the slot starts every burst byte for byte, every credit,
-every counter and every register read. The self-checking top-level testbench is written from this
-specification and the interface specification by an engineer other than the RTL's author.
+Testbench
+---------
 
-Every run asserts that:
+The self-checking top-level testbench drives the stream, the schedule, the registers, the slot starts
+and the resets, and sees only the block's pins. Its reference model, a SystemVerilog package used as
+the scoreboard, predicts every burst byte for byte, every credit, every counter and every register
+read, from this specification and the interface specification.
 
-- the marker of a burst stays high from its header to its trailer,
+Every run checks that:
+
+- the marker of a burst stays high from its header to its trailer, and data is zero while it is low,
 - the last word of every burst leaves the lane pins before the next ``slot_start``, wherever that
   comes at least the entry's slot length later,
-- every slot command gets exactly one commit,
-- no word read hits a ring word that is still in the write staging,
-- no port accepts a transfer while the logic behind it is in reset.
+- every burst matches the reference model, fills its capacity unless it ends at a packet boundary
+  behind the latched tail, and holds no packet accepted after its slot start,
+- every credit is returned within the time given in the interface specification, section Credits, and
+  no credit pulse returns nothing,
+- no port accepts a transfer while the logic behind it is in reset, and no lane carries a burst while
+  its port is in reset.
+
+The RTL carries its own assertions, among them exactly one commit per slot command, ``busy`` lowered
+only by its own port's commit, no word read of a ring word that is still staged, no FIFO write during a
+rewind and no credit released over one still waiting for its reads. Each assertion is enabled once its
+domain's reset has been applied for 4 cycles, because a random power-up state can look like a reset of
+up to two cycles.
+
+The run list is that of the design's bench configuration. The latency figure is the upper bound
+defined in section Latency.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1018,39 +1187,103 @@ Every run asserts that:
    * - ``test=workload``
      - The sustained workload: 16 destinations rotated over the four ports, slots of 200 line words
        (288 core cycles), a guard of 8 words, 64-byte packets, every VOQ kept full, random
-       ``port_clk`` phases. It prints ``FIGURE line_gbps`` (payload rate over whole slots, 190 when
-       every burst fills its budget, at least 189.9) and ``FIGURE slot_latency_cycles`` (the worst
-       over all bursts, at most 10), and writes the activity for power.
+       ``port_clk`` phases. No slot may be skipped and every burst must fill its budget. It prints
+       ``FIGURE line_gbps`` (payload rate over whole slots, 190 when every burst fills its budget, at
+       least 189.9) and ``FIGURE slot_latency_cycles`` (the worst over all bursts, at most 10).
    * - ``test=credits``
-     - Ten 1,500-byte packets to one destination among round-robin traffic, once with that destination
-       absent from the schedule. No stream stall while the host keeps to its credits, no loss.
+     - A ring filled with 64-byte packets gives a full burst. Ten 1,500-byte packets to one
+       destination among round-robin traffic, first with that destination absent from the schedule,
+       then scheduled. No stream stall while the host keeps to its credits, no loss.
    * - ``test=sizes``
-     - Bursts of 64- and 65-byte packets. Packets of 63 and 1,537 bytes and packets with a wrong length
-       prefix are dropped, counted and credited.
+     - Packets of 63 and 1,537 bytes and packets with a wrong length prefix are dropped, counted and
+       credited. 64- and 65-byte packets fill a burst. Long packets are split over short bursts, with a
+       wrong prefix among them.
    * - ``test=samegroup``
-     - Entry {0, 4, 8, 12} with 64-byte packets in every VOQ and packets appended during the drains.
-       No refill stall, bytes compared.
+     - Entries {0, 4, 8, 12} and {4, 8, 12, 0} with 64-byte packets in every VOQ, then packets of mixed
+       lengths appended during the drains. No refill stall, bytes compared.
    * - ``test=portreset``
-     - A port reset held across a slot, and one that starts during a burst.
+     - A port reset held across a slot, each port's reset released one cycle before ``slot_start``,
+       resets of minimum length during bursts and swept across the transfers of bursts into the port
+       clock domains.
    * - ``test=resets``
-     - Each reset alone and all together at minimum length, in mid-traffic, from a random start state
+     - From a random start state: each reset alone and all together at minimum length in mid-traffic
        and in each cycle of a transfer between clocks, with an access in the first cycle after each
-       reset ends. The core reset is asserted in each phase of ``cfg_clk`` during an AXI4-Lite write.
+       reset ends. The core reset is asserted in each phase of ``cfg_clk`` during an AXI4-Lite write,
+       and the register reset across schedule writes and counter reads.
    * - ``test=guard``
      - GUARD written above an entry's slot length during traffic, and schedule, GUARD and WINDOW writes
        around slot starts.
    * - ``test=conflict``
      - One destination on two and on three ports of an entry, conflicts next to busy destinations.
    * - ``test=latetail``
-     - Packets completed in the cycles around the VOQ answer and the slot start.
+     - Packets completed in the cycles around the VOQ answer and the slot start. One port draining a
+       destination in every slot, so that each answer waits for its own commit.
    * - ``test=counters``
      - Skips and drops forced in both ``cfg_clk`` phases, counter reads against increments and STATUS
        clears against new events.
    * - ``test=registers``
-     - Reset values, access types, ``wstrb``, unmapped addresses, reads and writes pending together.
+     - Reset values, access types, ``wstrb``, unmapped addresses, reads and writes pending together,
+       port enables and run cleared during traffic.
    * - ``test=random``
      - Random schedules, packet sizes, slot lengths and port resets.
 
-The design is also checked by a scan shift simulation through every chain, a short four-state
-simulation in which no control output is unknown after reset, flat timing across the hierarchy, and
-the worst data-to-clock offset of every lane at SS and FF from extracted parasitics.
+Protocol models
+---------------
+
+Two Murphi models check the drain and commit protocol between the partitions and the VOQ table, with
+two ports, two destinations, a ring of 4 words and 2 descriptors per destination. The message model
+(``slot_messages``) covers the sequencer, conflicts, ``busy`` and its owner, the latched tail, the
+drain with refill and carry split, the commit and the credits. The cycle model (``drain_pipeline``)
+covers the register stages from ``slot_start`` to the commit, the word request queue with stalls at
+the way, and the credit register. Both check ownership, that every payload word is sent once and in
+order, the accounting of freed words and descriptors, and deadlock.
+
+The models leave out port resets, drops, sequence numbers, the CRC, descriptor read latency, the write
+staging, more than 4 descriptors per destination and a read-ahead of more than one word. The cycle
+model sends packets to one destination only, with budgets of 2 payload words, read stalls of at most
+2 cycles and slot starts at least 12 cycles apart. Neither has a burst that overruns its slot, so the
+``busy`` counts and the spare commit register are outside them. Both models commit after the last
+response, while the RTL commits when the last read has been issued and holds the credit behind the
+read fence (section Credits). The fence rests on the bench and on the RTL's assertions.
+
+The models forced these rules, each shown by a counterexample when its fault switch is set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - counterexample
+     - rule
+     - bench run
+   * - ``LOSER_CLEARS_BUSY``
+     - Only the commit of a port that holds the destination busy, with enable 1, lowers ``busy``.
+       A conflict loser commits with enable 0.
+     - ``test=conflict``
+   * - ``LIVE_TAIL``
+     - A burst uses descriptors up to the latched tail only.
+     - ``test=latetail``
+   * - ``BUSY_BYPASS``
+     - A VOQ query is answered from registered state, so a commit applied in one cycle is seen by a
+       query in the next.
+     - ``test=latetail`` (each answer after its own commit)
+   * - ``COMMIT_AT_ISSUE``
+     - No freed ring word is returned to the host while a read of it can still be served. The RTL
+       keeps the rule with the read fence.
+     - ``test=samegroup`` (reads stall at a way while rings are refilled)
+   * - ``EARLY_SLOT_START``
+     - Every query must be answered before its slot starts, which the host's slot spacing keeps.
+     - none, the bench keeps the spacing (design review, row D9)
+
+The models also took two rules that the RTL follows. ``slot_go`` and a next command can reach a port in
+the same cycle, and the port makes the old next command current first. A port whose VOQ answer has not
+arrived at ``slot_go`` waits for it.
+
+Other checks
+------------
+
+The flow checks the placed partition and top in both modes (constraints that match nothing,
+unconstrained endpoints, macro placement, supplies, the SLVT share), the equivalence of the placed
+partition with the RTL, the floorplan of both levels, and the reset crossings of the synthesized
+netlist. A scan shift simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, and the worst data-to-clock offset of
+every lane at SS and FF from extracted parasitics are not built yet.
