@@ -53,3 +53,4 @@ ci-early: def-bds_port def-kamakura_bds abstract-port
 	signoff run signoff/kamakura_bds.toml --early $(TOP_PLACED_DEF) --out $(CI_OUT)/kamakura_bds.early
 
 include model/model.mk
+include tools/sim.mk
