@@ -10,7 +10,11 @@ module kamakura_bds_tb;
   localparam int CORE_RESET_MIN_CYCLES = 16;
   localparam int CFG_RESET_MIN_CYCLES = 8;
   localparam int HEADER_CYCLES = 10;
-  localparam int INCLUDE_MARGIN_CYCLES = 48;
+  // a packet accepted this long before a VOQ answer is below its latched tail. Its last beat can wait
+  // behind two beats of its group, each written within 9 cycles of entering the staging (30 cycles),
+  // and its descriptor write behind up to 24 prefetch reads and a few refills of its macro.
+  localparam int INCLUDE_MARGIN_CYCLES = 64;
+  localparam int RANDOM_DRAIN_SLOTS = 120;
   localparam int STALL_LIMIT_CYCLES = 32;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
   localparam int ERROR_LIMIT = 20;
@@ -226,6 +230,8 @@ module kamakura_bds_tb;
   realtime next_issue_ns;
   realtime run_change_ns;
   realtime dest_end_ns [16];
+  realtime commit_floor_ns [16];
+  int commit_floor_slot [16];
 
   // slot pulses
   bit slot_pulses_on = 0;
@@ -388,6 +394,10 @@ module kamakura_bds_tb;
   function automatic void on_core_reset();
     model.reset();
     clear_credits();
+    for (int d = 0; d < 16; d++) begin
+      commit_floor_ns[d] = -1.0e6;
+      commit_floor_slot[d] = -1;
+    end
     sequencer_ok = 0;
     if (slots.size() > 0) begin
       slots[slots.size() - 1].run = -1;
@@ -460,6 +470,15 @@ module kamakura_bds_tb;
     return dest_end_ns[d] > t - 8.0;
   endfunction
 
+  // the answer comes after the command is issued and, for a busy destination, after the owner's
+  // commit, which the destination's previous burst bounds from below
+  function automatic realtime answer_floor_ns(int d, bds_slot s);
+    if (commit_floor_slot[d] < s.number && commit_floor_ns[d] > s.issue_ns) begin
+      return commit_floor_ns[d];
+    end
+    return s.issue_ns;
+  endfunction
+
   function automatic void close_slot(bds_slot s, realtime next_ns);
     int d;
     realtime previous_end;
@@ -524,7 +543,7 @@ module kamakura_bds_tb;
         skip_maybe[p]++;
         continue;
       end
-      if (!model.lossy[d] && model.oldest_ns(d) < s.issue_ns - INCLUDE_MARGIN_CYCLES * period_ns) begin
+      if (!model.lossy[d] && model.oldest_ns(d) < answer_floor_ns(d, s) - INCLUDE_MARGIN_CYCLES * period_ns) begin
         fail($sformatf("slot %0d (entry %0d): no burst on port %0d although destination %0d had %0d bytes queued since %0.3f ns",
                        s.number, s.index, p, d, model.pending_bytes(d), model.oldest_ns(d)));
         if (verbose) begin
@@ -753,9 +772,10 @@ module kamakura_bds_tb;
         if (!model.last_at_boundary) begin
           fail($sformatf("port %0d burst at %0.3f ns split a packet at %0d bytes, below its capacity of %0d",
                          p, header_ns, burst.count, s.capacity_low(p)));
-        end else if (model.last_next_ns < s.issue_ns - INCLUDE_MARGIN_CYCLES * period_ns) begin
-          fail($sformatf("port %0d burst at %0.3f ns stopped at %0d of %0d bytes, but destination %0d had a packet from %0.3f ns, before its command at %0.3f ns",
-                         p, header_ns, burst.count, s.capacity_low(p), burst.dest, model.last_next_ns, s.issue_ns));
+        end else if (model.last_next_ns < answer_floor_ns(burst.dest, s) - INCLUDE_MARGIN_CYCLES * period_ns) begin
+          fail($sformatf("port %0d burst at %0.3f ns stopped at %0d of %0d bytes, but destination %0d had a packet from %0.3f ns, before its VOQ answer at %0.3f ns at the earliest",
+                         p, header_ns, burst.count, s.capacity_low(p), burst.dest, model.last_next_ns,
+                         answer_floor_ns(burst.dest, s)));
         end
       end
       if (expect_full && s.number >= expect_full_from && burst.count != s.capacity_low(p)) begin
@@ -767,6 +787,11 @@ module kamakura_bds_tb;
         measured_bytes += burst.count;
       end
     end
+
+    // the owner commits after its last payload read, one ring word per cycle at most beyond the 10
+    // ring words that the 8 prefetched payload words can span
+    commit_floor_ns[burst.dest] = s.start_ns + (words_of(burst.count) - 10) * period_ns;
+    commit_floor_slot[burst.dest] = s.number;
   endfunction
 
   function automatic void lane_sample(int p);
@@ -1368,6 +1393,23 @@ module kamakura_bds_tb;
   endtask
 
   // every accepted byte must leave and every credit come back
+  function automatic bit drained();
+    if (host_busy()) begin
+      return 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (lane_active[p]) begin
+        return 0;
+      end
+    end
+    for (int d = 0; d < 16; d++) begin
+      if (!model.credits_full(d) || (model.queue[d].size() > 0 && !model.lossy[d])) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic drain(int max_slots, string what);
     bit done;
     int waited;
@@ -1379,22 +1421,17 @@ module kamakura_bds_tb;
     while (!done) begin
       wait_slots(1);
       waited++;
-      done = !host_busy();
-      for (int p = 0; p < 4; p++) begin
-        if (lane_active[p]) begin
-          done = 0;
-        end
-      end
-      for (int d = 0; d < 16; d++) begin
-        if (!model.credits_full(d) || (model.queue[d].size() > 0 && !model.lossy[d])) begin
-          done = 0;
-        end
-      end
+      done = drained();
       if (!done && waited > max_slots) begin
+        // the last trailer left before this slot start, and its credit can take 16 more cycles
+        core_cycles(17);
+        if (drained()) begin
+          break;
+        end
         for (int d = 0; d < 16; d++) begin
           if (!model.credits_full(d) || model.queue[d].size() > 0) begin
-            fail($sformatf("%s: destination %0d still holds %0d bytes (%0d word and %0d descriptor credits at the host)",
-                           what, d, model.pending_bytes(d), model.word_credits[d], model.desc_credits[d]));
+            fail($sformatf("%s: destination %0d still holds %0d bytes after %0d slots (%0d word and %0d descriptor credits at the host)",
+                           what, d, model.pending_bytes(d), max_slots, model.word_credits[d], model.desc_credits[d]));
           end
         end
         return;
@@ -1406,6 +1443,66 @@ module kamakura_bds_tb;
       end
     end
   endtask
+
+  // payload bytes per pass over the window, summed over the visits that each destination wins
+  function automatic void pass_capacity(output int capacity [16]);
+    int budget;
+    int d;
+    bit taken [16];
+
+    for (d = 0; d < 16; d++) begin
+      capacity[d] = 0;
+    end
+    for (int s = 0; s < window_size(); s++) begin
+      budget = int'(schedule_model[s][27:20]) - guard_model;
+      for (d = 0; d < 16; d++) begin
+        taken[d] = 0;
+      end
+      for (int p = 0; p < 4; p++) begin
+        d = schedule_model[s][5 * p +: 4];
+        if (!schedule_model[s][5 * p + 4] || taken[d]) begin
+          continue;
+        end
+        taken[d] = 1;
+        if (port_enable_model[p] && budget >= MIN_BUDGET_WORDS) begin
+          capacity[d] += (budget - 2) * 8;
+        end
+      end
+    end
+  endfunction
+
+  // once the host stops, a destination needs its bytes at full visits, one more visit for an answer
+  // given before the last append, and two for each packet waiting for credit, because the visit that
+  // frees its room and the next one can both be answered before it is appended
+  function automatic int drain_passes(int ring_bytes, int waiting_bytes, int waiting, int capacity);
+    return (ring_bytes + waiting_bytes + capacity - 1) / capacity + 1 + 2 * waiting;
+  endfunction
+
+  function automatic int drain_slots_needed(string what);
+    int capacity [16];
+    int waiting_bytes;
+    int passes;
+    int most;
+
+    pass_capacity(capacity);
+    most = 0;
+    for (int d = 0; d < 16; d++) begin
+      waiting_bytes = 0;
+      for (int i = 0; i < tx_queue[d].size(); i++) begin
+        waiting_bytes += tx_queue[d][i].length;
+      end
+      if (model.credits_full(d) && waiting_bytes == 0) begin
+        continue;
+      end
+      if (capacity[d] == 0) begin
+        fail($sformatf("%s: destination %0d holds bytes that no slot of the schedule can send", what, d));
+        continue;
+      end
+      passes = drain_passes(8 * (RING_WORDS - model.word_credits[d]), waiting_bytes, tx_queue[d].size(), capacity[d]);
+      most = (passes > most) ? passes : most;
+    end
+    return most * window_size();
+  endfunction
 
   task automatic check_lane_clocks();
     for (int p = 0; p < 4; p++) begin
@@ -1760,6 +1857,7 @@ module kamakura_bds_tb;
   // one interleave group read by all four ports
   task automatic test_samegroup();
     logic [27:0] entries [$];
+    int k;
 
     power_up(0);
     entries.push_back(make_entry(200, 0, 4, 8, 12));
@@ -1769,11 +1867,15 @@ module kamakura_bds_tb;
       fill_dests(d, d, 64, 64);
     end
     wait_host_filled(2000);
-    expect_full = 1;
-    expect_full_from = slots.size();
+    k = slots.size();
     start_run(4'hF);
     wait_slots(5);
-    expect_full = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (slots[k].burst_bytes[p] != slots[k].capacity_low(p)) begin
+        fail($sformatf("full rings of 64-byte packets in one group gave port %0d a burst of %0d bytes, capacity %0d",
+                       p, slots[k].burst_bytes[p], slots[k].capacity_low(p)));
+      end
+    end
 
     // appends of mixed lengths to the same group during the drains
     for (int d = 0; d < 16; d += 4) begin
@@ -2279,7 +2381,8 @@ module kamakura_bds_tb;
     wait_slots(4);
     start_run(4'hF);
     wait_slots(4);
-    drain(16, "registers");
+    stop_fill();
+    drain(drain_slots_needed("registers"), "registers");
     pause_and_close();
     check_counters("registers");
   endtask
@@ -2287,34 +2390,45 @@ module kamakura_bds_tb;
   // random schedule, traffic and port resets
   task automatic test_random();
     logic [27:0] entries [$];
-    bit served [16];
+    int capacity [16];
     int window;
     int words;
     int dest [4];
     int first;
     int count;
+    int passes;
+    int quota;
+    int length;
+    int port;
 
     power_up(0);
     window = random_range(4, 12);
-    for (int d = 0; d < 16; d++) begin
-      served[d] = 0;
-    end
     for (int s = 0; s < window; s++) begin
       words = (random_range(0, 9) == 0) ? random_range(6, 10) : random_range(12, 200);
       for (int p = 0; p < 4; p++) begin
         dest[p] = (random_range(0, 3) == 0) ? -1 : random_range(0, 15);
       end
       entries.push_back(make_entry(words, dest[0], dest[1], dest[2], dest[3]));
-      for (int p = 0; p < 4; p++) begin
-        if (dest[p] >= 0 && words >= 11) begin
-          served[dest[p]] = 1;
-        end
-      end
     end
     load_schedule(entries, 8);
+
+    // a destination with little capacity gets only the bytes it can send within the drain allowance
+    pass_capacity(capacity);
+    passes = RANDOM_DRAIN_SLOTS / window;
     for (int d = 0; d < 16; d++) begin
-      if (served[d]) begin
+      if (capacity[d] == 0) begin
+        continue;
+      end
+      if (drain_passes(8 * RING_WORDS, MAX_PACKET_BYTES, 1, capacity[d]) <= passes) begin
         fill_dests(d, d, 64, 1536);
+        continue;
+      end
+      quota = capacity[d] * (passes - 1);
+      quota = (quota > 8 * RING_WORDS) ? 8 * RING_WORDS : quota;
+      while (quota >= 64) begin
+        length = random_range(64, (quota > 1536) ? 1536 : quota);
+        queue_packet(d, length, -1);
+        quota -= 8 * words_of(length);
       end
     end
     gap_percent = 10;
@@ -2324,10 +2438,14 @@ module kamakura_bds_tb;
     for (int i = 0; i < 6; i++) begin
       wait_slots(random_range(1, 5));
       core_cycles(random_range(0, 100));
-      port_reset_pulse(random_range(0, 3), PORT_RESET_MIN_NS + random_range(0, 40), 0);
+      // argument order is not fixed, so both draws are made first
+      port = random_range(0, 3);
+      length = random_range(0, 40);
+      port_reset_pulse(port, PORT_RESET_MIN_NS + length, 0);
     end
     wait_slots(2);
-    drain(120, "random traffic");
+    stop_fill();
+    drain(drain_slots_needed("random traffic"), "random traffic");
     pause_and_close();
     count = conflicts_since(first);
     reg_expect(REG_CONFLICT_COUNT, count, "conflict counter");
@@ -2529,6 +2647,8 @@ module kamakura_bds_tb;
     end
     for (int d = 0; d < 16; d++) begin
       dest_end_ns[d] = -1.0e6;
+      commit_floor_ns[d] = -1.0e6;
+      commit_floor_slot[d] = -1;
       credit_returned[d] = 0;
       credit_needed[d] = 0;
     end
