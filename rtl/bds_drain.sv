@@ -84,8 +84,7 @@ module bds_drain
     V_SKIP,
     V_SHORT,
     V_EMPTY,
-    V_BURST,
-    V_WAIT
+    V_BURST
   } verdict_t;
 
   typedef enum logic [1:0] {
@@ -115,10 +114,6 @@ module bds_drain
   logic     go_now;
   logic     burst_now;
   logic     null_now;
-  logic     wait_now;
-  logic     go_wait;
-  logic     wait_burst;
-  logic     wait_null;
   logic     start_burst;
   logic     replace;
   logic     restart;
@@ -196,6 +191,8 @@ module bds_drain
   assign busy = (phase == PH_LIVE) || (out_state == OUT_LIVE) || (out_state == OUT_CLOSE) || !fifo_drained;
   assign lost = (out_state == OUT_PRE) && fifo_hold && !header_pending;
 
+  // a slot whose VOQ answer is still missing is skipped. Waiting for the answer
+  // would hang, because this slot start has already raised the port's own busy count
   always_comb begin
     if (!has_command) begin
       verdict = V_NONE;
@@ -209,31 +206,26 @@ module bds_drain
       verdict = V_SKIP;
     end else if (phase == PH_EMPTY) begin
       verdict = V_EMPTY;
-    end else if (rebuild) begin
+    end else if (rebuild || (phase != PH_FILL)) begin
       verdict = V_SKIP;
-    end else if (phase == PH_FILL) begin
-      verdict = V_BURST;
     end else begin
-      verdict = V_WAIT;
+      verdict = V_BURST;
     end
   end
 
   assign go_now = slot_go && (verdict_q != V_NONE);
   assign burst_now = slot_go && (verdict_q == V_BURST);
-  assign wait_now = slot_go && (verdict_q == V_WAIT);
-  assign null_now = go_now && !burst_now && !wait_now;
-  assign wait_burst = go_wait && ((phase == PH_FILL) || (phase == PH_LIVE));
-  assign wait_null = go_wait && !wait_burst && (phase != PH_QUERY);
-  assign start_burst = burst_now || (wait_burst && (phase == PH_FILL));
-  assign replace = next_valid && pre_phase && !slot_go && !go_wait;
-  assign abort_now = (null_now && pre_phase && !cmd_valid) || wait_null || replace || restart;
+  assign null_now = go_now && !burst_now;
+  assign start_burst = burst_now;
+  assign replace = next_valid && pre_phase && !slot_go;
+  assign abort_now = (null_now && pre_phase && !cmd_valid) || replace || restart;
   assign cmd_consume = go_now && cmd_valid;
 
   // a port reset that flushed the prepared header is over before slot start,
   // so the prefetch starts again for the same command. A burst prepared
   // across a port reset is skipped unless its read-ahead is complete again at
   // slot start, as a burst that starts on fewer words can run dry on the line
-  assign restart = lost && port_up && !abort_q && !slot_go && !go_wait;
+  assign restart = lost && port_up && !abort_q && !slot_go;
   assign cmd_restart = restart;
   assign pre_ready = (phase == PH_FILL) && (out_state == OUT_PRE) && !abort_q &&
                      ((pf_taken == 5'(PREFETCH_WORDS)) || (issued_all && buffer_empty));
@@ -247,7 +239,6 @@ module bds_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_q <= V_NONE;
-      go_wait <= 1'b0;
       rebuild <= 1'b0;
       abort_q <= 1'b0;
       null_pending <= 1'b0;
@@ -269,13 +260,7 @@ module bds_drain
         rebuild <= 1'b0;
       end
 
-      if (wait_now) begin
-        go_wait <= 1'b1;
-      end else if (wait_burst || wait_null) begin
-        go_wait <= 1'b0;
-      end
-
-      if (null_now || wait_null) begin
+      if (null_now) begin
         null_pending <= 1'b1;
         null_enable <= cmd_valid ? cmd_enable : 1'b1;
         null_dest <= cmd_valid ? cmd_dest : ctx_dest;
