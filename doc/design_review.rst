@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D9 were found in the design itself, by the testbench, the protocol models, the flow and
+second. D1 to D10 were found in the design itself, by the testbench, the protocol models, the flow and
 reasoning. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
@@ -236,15 +236,31 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        The line can then take the header and find the FIFO empty, so the marker drops inside the burst.
        Found by reasoning.
      - serious
-     - none yet
-     - open
-     - not built yet (no bench run reaches this path)
+     - The wait path is removed. A port whose VOQ answer has not arrived at ``slot_go`` skips the
+       slot (D9).
+     - fixed
+     - none needed, the path no longer exists
    * - D9
      - A VOQ query still waiting behind another port's burst when its own slot starts is blocked by the
        ``busy`` count that this slot start gave its own port. The answer never comes, and the port
        skips every later slot until a core reset. A ``slot_start`` earlier than the slot length can
        cause it. Found by reasoning, and shown by the model ``slot_messages`` (``EARLY_SLOT_START``).
      - serious
-     - none yet. The host's slot spacing avoids it.
+     - A port whose VOQ answer has not arrived at ``slot_go`` skips the slot with a null commit with
+       enable 1, counted in SKIP_COUNT, which lowers the port's ``busy`` count. The late answer is
+       discarded, and the next command's query waits for it, so the port skips its slots until then.
+     - fixed
+     - not built yet in the bench, whose run list has no free place for it. A directed run outside
+       the bench passes, with entry 0 giving destination 5 to port 1 with a 200-word slot, entry 1
+       giving it to port 0, and slot 1 starting 64 cycles after slot 0.
+   * - D10
+     - With slot starts earlier than the slot length and destinations shared between ports, a VOQ
+       answer that arrives only a few cycles before ``slot_go`` starts the burst on the normal path
+       with its read-ahead incomplete. The line then runs dry, the marker falls and a second burst
+       follows in the same slot. Found by a directed stress outside the bench.
+     - serious for a fabric that sends early slot starts, none while slot starts keep to the
+       schedule's lengths
+     - none yet. Either a read-ahead check that holds in every state before a burst may start, or a
+       defined delay of the burst start.
      - open
-     - not built yet (the bench keeps the slot spacing)
+     - none in the bench yet

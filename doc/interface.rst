@@ -265,10 +265,12 @@ Slot start
 host must keep the pulses at least 64 core cycles apart, and the first pulse at least 64 core cycles
 after the write response that sets CONTROL.run or after the end of a core reset. The time between two
 pulses should be at least the current entry's slot length (in line words of 1.28 ns). A pulse that
-comes earlier can find the previous burst still in the FIFO, and the port then skips that slot. It can
-also find a port's VOQ query for its next destination still waiting behind another port's burst, and
-that port then stops sending until a core reset (the specification, section Slot protocol, Special
-cases). GUARD must be at least 8 line words.
+comes earlier, while still at least 64 core cycles after the last one, is legal. It can find the
+previous burst still in the FIFO, or a port's VOQ query for its next destination still unanswered
+behind another port's burst. The affected port then skips that slot, and it never stops sending (the
+specification, section Slot protocol, Special cases). Until the fault listed as row D10 in the design
+review is fixed, such a pulse can also start a burst whose read-ahead is not complete, and the marker
+can then fall inside that burst. GUARD must be at least 8 line words.
 
 
 Lanes

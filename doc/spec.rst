@@ -489,9 +489,8 @@ of its own port for its destination. The credit of a commit follows its read fen
 Every slot command gets exactly one commit. A null commit with enable 1 only lowers its port's count,
 and a null commit with enable 0 changes nothing. A partition's commits are not always in slot order.
 The null commit of a slot that is skipped while the previous burst is still draining leaves before that
-burst's commit, and so can the null commit of a slot that follows a burst still waiting for its VOQ
-answer. The counts per port keep the destination busy until the burst's own commit, and a conflict
-loser, which commits with enable 0, never lowers the winner's count.
+burst's commit. The counts per port keep the destination busy until the burst's own commit, and a
+conflict loser, which commits with enable 0, never lowers the winner's count.
 
 .. list-table:: Slot outcome at ``slot_go``
    :header-rows: 1
@@ -520,8 +519,8 @@ loser, which commits with enable 0, never lowers the winner's count.
      - null, enable 1
      - short
    * - 5
-     - the prefetch has not started (a query for a replaced command is still unanswered, or the
-       prefetch is starting again after a port reset)
+     - the prefetch has not started (a query for a replaced or skipped command is still unanswered,
+       or the prefetch is starting again after a port reset)
      - null, enable 1
      - skip
    * - 6
@@ -538,8 +537,8 @@ loser, which commits with enable 0, never lowers the winner's count.
      - burst
    * - 9
      - the VOQ answer has not arrived
-     - wait for it, then a burst, or null with enable 1 if the VOQ is empty
-     - burst, or nothing
+     - null, enable 1
+     - skip
 
 A skip pulses ``event_skip``, sets STATUS.skip and counts in SKIP_COUNT of the port. A short budget
 pulses ``event_short`` and sets STATUS.short. The ports' pulses of one slot come in one cycle and count
@@ -562,14 +561,14 @@ Empty VOQ
    No burst is sent at all, and the sequence number does not change.
 
 VOQ answer late
-   The drain waits for the answer instead of deciding at ``slot_go``. When the answer arrives the burst
-   starts at once, with no read-ahead. Its header is published as soon as it is written, and its
-   payload words follow the live reads. An empty VOQ ends the wait with a null commit with enable 1,
-   counted nowhere. The answer can only come while no port holds the destination busy, and this
-   slot's own start has raised the port's count. A query that is still pending when that count rises
-   is therefore answered only after a core reset, and the port skips every later slot. The host's
-   spacing of ``slot_start`` (interface specification, section Slot start) keeps every query answered
-   before its slot starts. The design review lists this path as open, rows D8 and D9.
+   A port whose VOQ answer has not arrived at ``slot_go`` skips the slot. The port does not wait,
+   because the answer can only come while no port holds the destination busy, and this slot's own
+   start has raised the port's count. The null commit lowers that count again, so the answer then
+   comes and is discarded. The query of the next command is sent only after it, and until then the
+   port skips its slots (row 5). The host's spacing of ``slot_start`` (interface specification,
+   section Slot start) keeps every query answered before its slot starts. An answer that arrives only
+   a few cycles before ``slot_go`` can start a burst whose read-ahead is not complete, which the design
+   review lists as open, row D10.
 
 Schedule, GUARD and WINDOW writes while the sequencer runs
    A value is used for the command issued at a slot start if its write response came before the
@@ -1271,12 +1270,14 @@ The models forced these rules, each shown by a counterexample when its fault swi
        keeps the rule with the read fence.
      - ``test=samegroup`` (reads stall at a way while rings are refilled)
    * - ``EARLY_SLOT_START``
-     - Every query must be answered before its slot starts, which the host's slot spacing keeps.
-     - none, the bench keeps the spacing (design review, row D9)
+     - A port never waits at its slot start for a query that is still unanswered, because the count
+       that this slot start raised for the port blocks the answer. The RTL skips the slot.
+     - none yet (design review, row D9)
 
-The models also took two rules that the RTL follows. ``slot_go`` and a next command can reach a port in
-the same cycle, and the port makes the old next command current first. A port whose VOQ answer has not
-arrived at ``slot_go`` waits for it.
+The models also took a rule that the RTL follows. ``slot_go`` and a next command can reach a port in
+the same cycle, and the port makes the old next command current first. In the models a port whose VOQ
+answer has not arrived at ``slot_go`` still waits for it, while the RTL skips that slot (section Slot
+protocol, Special cases).
 
 Other checks
 ------------
