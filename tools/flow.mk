@@ -104,21 +104,28 @@ SYNTH_INPUTS = $(RTL_FILES) $(CURDIR)/tools/synth.tcl $(FLOW_DIR)/common/flow.sd
   $(filter-out %_shift.sdc,$(wildcard $(CONSTRAINTS_DIR)/*))
 SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 PLACE_HOOKS = $(FLOW_DIR)/common/place.tcl
+SCAN_SWAP = $(FLOW_DIR)/common/scan_swap.tcl $(FLOW_DIR)/common/scan_rules.tcl
+SCAN_STITCH = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_rules.tcl
 
 # bds_port
 $(eval $(call stage,bds_port,synth,,$(SYNTH_INPUTS) $(call constraints,bds_port,func),$(call synth_recipe,bds_port,),$(SYNTH_SETTINGS)))
 $(eval $(call stage,bds_port,floorplan,synth,$(FLOW_DIR)/bds_port/config.mk $(FLOW_DIR)/bds_port/floorplan.tcl \
-  $(FLOW_DIR)/common/scan_swap.tcl,$(call orfs,bds_port) do-2_1_floorplan))
+  $(SCAN_SWAP),$(call orfs,bds_port) do-2_1_floorplan))
 $(eval $(call stage,bds_port,macro_place,floorplan,,$(call orfs,bds_port) do-2_2_floorplan_macro))
 $(eval $(call stage,bds_port,tapcell,macro_place,,$(call orfs,bds_port) do-2_3_floorplan_tapcell))
 $(eval $(call stage,bds_port,pdn,tapcell,$(FLOW_DIR)/bds_port/pdn.tcl,\
   $(call orfs,bds_port) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,bds_port,global_place,pdn,$(FLOW_DIR)/bds_port/place.mk $(FLOW_DIR)/bds_port/pins.tcl $(PLACE_HOOKS),\
+$(eval $(call stage,bds_port,global_place,pdn,$(FLOW_DIR)/bds_port/place.mk $(FLOW_DIR)/bds_port/pins.tcl $(PLACE_HOOKS) \
+  $(SCAN_STITCH),\
   $(call orfs,bds_port) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
 $(eval $(call stage,bds_port,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,bds_port) do-3_4_place_resized))
 $(eval $(call stage,bds_port,detail_place,resize,,$(call orfs,bds_port) do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,bds_port,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $(call constraints,bds_port,shift),\
   $(call checks_recipe,bds_port)))
+
+# placed netlist of the partition, for the shift simulation and the equivalence check
+$(eval $(call stage,bds_port,netlist,detail_place,$(FLOW_DIR)/common/write_netlist.tcl,\
+  $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist))
 
 # abstract of the placed partition for the top, one session a corner
 $(eval $(call stage,bds_port,abstract,detail_place,$(FLOW_DIR)/common/abstract.tcl,\
@@ -138,7 +145,7 @@ $(call stamps,kamakura_bds)/synth.sha $(call stamps,kamakura_bds)/synth.done: $(
 $(eval $(call stage,kamakura_bds,synth,,$(SYNTH_INPUTS) $(call constraints,kamakura_bds,func) $(PORT_ABSTRACT),\
   $(call synth_recipe,kamakura_bds,bds_port),$(SYNTH_SETTINGS)))
 $(eval $(call stage,kamakura_bds,floorplan,synth,$(FLOW_DIR)/kamakura_bds/config.mk $(FLOW_DIR)/kamakura_bds/floorplan.tcl \
-  $(FLOW_DIR)/common/scan_swap.tcl,$(call orfs,kamakura_bds) do-2_1_floorplan))
+  $(SCAN_SWAP),$(call orfs,kamakura_bds) do-2_1_floorplan))
 $(eval $(call stage,kamakura_bds,macro_place,floorplan,$(FLOW_DIR)/kamakura_bds/macro_place.tcl,\
   $(call orfs,kamakura_bds) do-2_2_floorplan_macro))
 $(eval $(call stage,kamakura_bds,tapcell,macro_place,,$(call orfs,kamakura_bds) do-2_3_floorplan_tapcell))
@@ -155,12 +162,20 @@ $(eval $(call stage,kamakura_bds,checks,detail_place,$(FLOW_DIR)/common/checks.t
 floorplan_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
   RUN_LOG_NAME_STEM=check_floorplan CHECK_LAYOUT=$(2)
 
+# a deliberately faulty layout must fail that check with the finding named; $(1) level, $(2) layout, $(3) finding
+logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+define floorplan_fault
+	@if $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_case \
+	  CHECK_LAYOUT=$(CURDIR)/$(2) > /dev/null 2>&1; then echo "$(2): passed the floorplan check"; exit 1; fi
+	@grep -h 'FLW-0920' $(call logs,$(1))/check_case.log | sed 's|^|$(2): |'
+	@grep -q '$(3)' $(call logs,$(1))/check_case.log || { echo "$(2): no finding '$(3)'"; exit 1; }
+endef
+
 # equivalence of the partition's last netlist against its RTL, scan held off; several clocks, so the
 # pulse rule is off and crossings go unchecked; eqcheck refuses links, so it runs in the real folder
 EQUIV_DIR = $(shell mkdir -p $(FLOW_BUILD)/equiv && cd $(FLOW_BUILD)/equiv && pwd -P)
-equiv-bds_port: bds_port-detail_place
+equiv-bds_port: bds_port-netlist
 	@rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
-	$(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
 	cp $(call results,bds_port)/3_place_equiv.v $(EQUIV_DIR)/in/bds_port_placed.v
 	cp -r $(FLOW_BUILD)/bds_port/synth/stages $(EQUIV_DIR)/in/stages
 	cd $(CURDIR) && $(SYNTH_EXE) ref --top bds_port $(foreach lib,$(SYNTH_CELL_LIBS),--lib $(lib)) \
@@ -196,3 +211,5 @@ def-bds_port: bds_port-detail_place
 def-kamakura_bds: kamakura_bds-detail_place
 	$(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def
 .PHONY: def-bds_port def-kamakura_bds
+
+include $(CURDIR)/tools/shift_sim.mk
