@@ -1,6 +1,6 @@
 # physical design flow; the tools behind each step are named in tools/
 .PHONY: all synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
-.PHONY: check-floorplan check-floorplan-port check-floorplan-top equiv-port picture ci-flow
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top check-floorplan-cases equiv-port shift-port picture ci-flow
 
 all: place-port place-top check-floorplan
 
@@ -24,20 +24,29 @@ check-floorplan-port: bds_port-detail_place
 check-floorplan-top: kamakura_bds-detail_place
 	$(call floorplan_check,kamakura_bds,$(call results,kamakura_bds)/3_place.odb)
 
+# layouts with known faults, which the floorplan check must find
+check-floorplan-cases: abstract-port
+	$(call floorplan_fault,kamakura_bds,tests/cases/floorplan_faults.def,is turned R270)
+	$(call floorplan_fault,bds_port,tests/cases/scan_chain_broken.def,scan chain 1 breaks)
+
 # the partition's placed netlist against its RTL
 equiv-port: equiv-bds_port
+
+# every scan chain of the placed partition flushed in shift mode
+shift-port: shift-bds_port
 
 # pictures of both placed levels
 picture: picture-bds_port picture-kamakura_bds
 
-# continuous integration: the partition placed and checked, its equivalence and views, the top
-# synthesized, placed and checked, and the floorplan targets of both levels
-ci-flow: place-port equiv-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top
+# continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
+# the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
+ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
+  check-floorplan-cases
 
 # sign-off checks run in CI: sources and bench at both levels, and the early constraint checks
 # of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
 CI_OUT = build/ci
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 PORT_PLACED_DEF = $(call results,bds_port)/3_place.def
 TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 

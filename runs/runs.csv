@@ -17,3 +17,5 @@ ci_flow_1,2026-12-25,bds_port,func,detail placement,126.8,0.0,-0.3,n/a,n/a,2643,
 ci_flow_1,2026-12-25,bds_port,shift,detail placement,739.0,0.0,-0.3,n/a,n/a,2643,12913,64.4
 ci_flow_1,2026-12-25,kamakura_bds,func,detail placement,-68.3,-16935.3,-15.3,n/a,n/a,8743,55655,34.5
 ci_flow_1,2026-12-25,kamakura_bds,shift,detail placement,5597.0,0.0,-15.3,n/a,n/a,8743,55655,34.5
+scan_port_1,2026-12-25,bds_port,func,detail placement,107.5,0.0,-12.6,n/a,n/a,2636,12958,64.2
+scan_port_1,2026-12-25,bds_port,shift,detail placement,499.2,0.0,-12.6,n/a,n/a,2636,12958,64.2

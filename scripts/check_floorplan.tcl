@@ -137,8 +137,9 @@ proc utilization {} {
   return [expr { 100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area) }]
 }
 
-# scan: every flop with a scan twin is a scan flop on scan_en; once stitched, every scan flop is on a chain
-proc check_scan { chains } {
+# scan: every flop with a scan twin, synchronizers aside, is a scan flop on scan_en; once stitched, every
+# scan flop is on exactly one chain, which runs from its scan_in to its scan_out on its own clock
+proc check_scan { chain_clocks stitched } {
   set block [ord::get_db_block]
   if { [$block findBTerm scan_en] eq "NULL" } {
     fault "no port scan_en"
@@ -148,7 +149,7 @@ proc check_scan { chains } {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if { [regexp {^DFFHQNx[123]_} $name] } {
+    if { [regexp {^DFFHQNx[123]_} $name] && ![synchronizer $inst] } {
       fault "flop [$inst getName] ($name) was not swapped for a scan flop"
     } elseif { [regexp {^SDFH} $name] } {
       lappend scan_flops $inst
@@ -157,6 +158,7 @@ proc check_scan { chains } {
       }
     }
   }
+  set chains [llength $chain_clocks]
   for { set chain 0 } { $chain < $chains } { incr chain } {
     foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
       if { [$block findBTerm $name] eq "NULL" } {
@@ -165,37 +167,140 @@ proc check_scan { chains } {
       }
     }
   }
-  set first_input [[$block findBTerm scan_in\[0\]] getNet]
-  if { $first_input eq "NULL" || [llength [scan_loads $first_input]] == 0 } {
-    utl::report "scan: [llength $scan_flops] scan flops, chains not stitched yet"
-    return
-  }
-  set on_chain 0
+  set loaded 0
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    if { $net ne "NULL" && [llength [lindex [scan_sinks $net] 0]] } {
+      incr loaded
+    }
+  }
+  if { $loaded == 0 } {
+    if { $stitched } {
+      fault "[llength $scan_flops] scan flops, and no chain is stitched"
+    } else {
+      utl::report "scan: [llength $scan_flops] scan flops, chains not stitched yet"
+    }
+    return
+  }
+
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set clock [lindex $chain_clocks $chain]
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set length 0
-    set ends_out 0
-    while { $net ne "NULL" } {
-      if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] scan_out\[$chain\]] >= 0 } {
-        set ends_out 1
+    set last "scan_in\[$chain\]"
+    set foreign {}
+    set synchronizers {}
+    while { 1 } {
+      if { $net eq "NULL" } {
+        fault "scan chain $chain breaks after $length flops, at $last"
         break
       }
-      set next [scan_loads $net]
-      if { [llength $next] != 1 } {
+      lassign [scan_sinks $net] flops ports
+      if { [llength $flops] + [llength $ports] == 0 } {
+        fault "scan chain $chain breaks after $length flops, at $last"
         break
       }
+      if { [llength $flops] + [llength $ports] > 1 } {
+        fault "scan chain $chain forks after $length flops, at $last"
+        break
+      }
+      if { [llength $ports] } {
+        if { [lindex $ports 0] ne "scan_out\[$chain\]" } {
+          fault "scan chain $chain ends on [lindex $ports 0]"
+        }
+        break
+      }
+      set inst [lindex $flops 0]
+      if { [info exists on_chain($inst)] } {
+        fault "scan flop [$inst getName] is reached twice, from chain $on_chain($inst) and chain $chain"
+        break
+      }
+      set on_chain($inst) $chain
       incr length
-      set net [[[lindex $next 0] findITerm QN] getNet]
+      if { [clock_root $inst] ne $clock } {
+        lappend foreign [$inst getName]
+      }
+      if { [synchronizer $inst] } {
+        lappend synchronizers [$inst getName]
+      }
+      set last [$inst getName]
+      set net [[$inst findITerm QN] getNet]
     }
-    if { !$ends_out } {
-      fault "scan chain $chain does not reach scan_out\[$chain\]"
+    if { [llength $foreign] } {
+      fault "scan chain $chain holds [llength $foreign] flops not clocked by $clock: [join [lrange $foreign 0 3] {, }]"
     }
-    incr on_chain $length
-    utl::report "scan: chain $chain holds $length flops"
+    if { [llength $synchronizers] } {
+      fault "scan chain $chain holds [llength $synchronizers] synchronizer flops: [join [lrange $synchronizers 0 3] {, }]"
+    }
+    lappend lengths($clock) $length
+    utl::report "scan: chain $chain on $clock holds $length flops"
   }
-  if { $on_chain != [llength $scan_flops] } {
-    fault "[expr { [llength $scan_flops] - $on_chain }] scan flops are on no chain"
+  set unchained [llength [lmap inst $scan_flops { expr { [info exists on_chain($inst)] ? [continue] : $inst } }]]
+  if { $unchained } {
+    fault "$unchained scan flops are on no chain"
   }
+
+  # chains of one clock within 2% of each other's length
+  foreach clock [array names lengths] {
+    set longest [tcl::mathfunc::max {*}$lengths($clock)]
+    set shortest [tcl::mathfunc::min {*}$lengths($clock)]
+    if { $longest - $shortest > max(1, 0.02 * $longest) } {
+      fault "scan chains on $clock hold $shortest to $longest flops, not balanced"
+    }
+  }
+}
+
+# clock port behind a register, through buffers, inverters and clock gates
+proc clock_root { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    set pin [expr { [string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A" }]
+    if { ![regexp {^(ICG|BUF|INV|HB)} [[$cell getMaster] getName]] } {
+      break
+    }
+    set net [[$cell findITerm $pin] getNet]
+  }
+  return ""
+}
+
+# a flop of a listed synchronizer, or one whose D comes from another clock port's flop through buffers
+proc synchronizer { inst } {
+  if { [info exists ::env(SYNCHRONIZERS)] } {
+    foreach pattern $::env(SYNCHRONIZERS) {
+      if { [string match $pattern [$inst getName]] } {
+        return 1
+      }
+    }
+  }
+  set net [[$inst findITerm D] getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [regexp {^(DFF|SDF|DHL|DLL)} $master] } {
+      set source [clock_root $cell]
+      set own [clock_root $inst]
+      return [expr { $source ne "" && $own ne "" && $source ne $own }]
+    }
+    if { ![regexp {^(BUF|INV|HB)} $master] } {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
 }
 
 # the net that drives this one through buffers and pairs of inverters
@@ -217,26 +322,33 @@ proc buffered_from { net } {
   return [expr { $inverted ? "NULL" : $net }]
 }
 
-# scan flops whose SI a net reaches, through buffers
-proc scan_loads { net } {
-  set found {}
+# the scan flops whose SI a net reaches, and the scan_out ports, through buffers and inverters
+proc scan_sinks { net { depth 0 } } {
+  set flops {}
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      lappend ports [$bterm getName]
+    }
+  }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] eq "SI" } {
-      lappend found $inst
-    } elseif { [string match BUF* $master] } {
+      lappend flops $inst
+    } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $depth < 64 } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend found {*}[scan_loads [$output getNet]]
+          lassign [scan_sinks [$output getNet] [expr { $depth + 1 }]] more_flops more_ports
+          lappend flops {*}$more_flops
+          lappend ports {*}$more_ports
         }
       }
     }
   }
-  return $found
+  return [list $flops $ports]
 }
 
 if { $level eq "bds_port" } {
@@ -257,7 +369,7 @@ if { $level eq "bds_port" } {
 
   expect_top_layer M6
   expect_supply_pins M6
-  check_scan 4
+  check_scan {core_clk core_clk core_clk port_clk} 1
 } elseif { $level eq "kamakura_bds" } {
   set ratio [expr { double([$die dx]) / [$die dy] }]
   if { $ratio < 1.6 || $ratio > 2.2 } {
@@ -407,7 +519,12 @@ if { $level eq "bds_port" } {
 
   expect_top_layer M7
   expect_supply_pins M7
-  check_scan 20
+  # chains of the top are not stitched yet
+  set chain_clocks {}
+  foreach port { 0 1 2 3 } {
+    lappend chain_clocks core_clk core_clk core_clk port_clk$port
+  }
+  check_scan [concat $chain_clocks core_clk core_clk core_clk core_clk] 0
 } else {
   fault "no targets for level $level"
 }

@@ -23,6 +23,11 @@ export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/bds_port/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
+# scan: three chains on core_clk and one on port_clk; the synchronizers stay plain flops
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk port_clk
+export SYNCHRONIZERS = u_core_reset.* u_fifo_wr_reset.* u_fifo_rd_reset.* u_port_reset.* u_port_up_sync.* \
+  u_fifo.u_rd_sync.* u_fifo.u_pub_sync.*
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,5 +1,6 @@
 # plain flops become scan flops of the same drive: DFFHQNx<n> to SDFHx<n>
 # a flop with an asynchronous reset has no scan twin and stays, as do the synchronizers built of them
+source $::env(FLOW_DIR)/common/scan_rules.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -9,9 +10,14 @@ if { $scan_enable eq "NULL" } {
 }
 
 set swapped 0
+set synchronizers 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt] } {
+    continue
+  }
+  if { [scan_is_synchronizer $inst] } {
+    incr synchronizers
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -31,7 +37,7 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $data
   incr swapped
 }
-utl::report "scan swap: $swapped flops replaced by scan flops"
+utl::report "scan swap: $swapped flops replaced by scan flops, $synchronizers synchronizer flops kept plain"
 
 set remaining [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
 utl::report "scan swap: $remaining flops left without a scan twin"

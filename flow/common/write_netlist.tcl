@@ -1,10 +1,13 @@
-# the unstitched scan outputs are left out, as they are of the reference, and so are the tap cells
+# the placed netlist without tap cells, whole for the shift simulation, and without the scan outputs
+# for the equivalence check, as the reference has none
 read_db $::env(RESULTS_DIR)/3_place.odb
+set taps [concat $::env(TAP_CELL_NAME)]
+write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place.v
+
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if { [string match scan_out* [$bterm getName]] } {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells [lmap master_name [concat $::env(TAP_CELL_NAME)] { set master_name }] \
-  $::env(RESULTS_DIR)/3_place_equiv.v
+write_verilog -remove_cells $taps $::env(RESULTS_DIR)/3_place_equiv.v
