@@ -3,6 +3,7 @@
   "files": [
     "rtl/bds_pkg.sv",
     "rtl/bds_sync.sv",
+    "rtl/bds_clock_mux.sv",
     "rtl/bds_reset_sync.sv",
     "rtl/bds_clock_gate.sv",
     "rtl/bds_crc32.sv",
