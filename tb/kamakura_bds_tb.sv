@@ -7,6 +7,7 @@ module kamakura_bds_tb;
   localparam realtime PORT_PERIOD_NS = 1.28;
   localparam realtime PORT_PIPELINE_NS = 3.84;
   localparam realtime PORT_RESET_MIN_NS = 10.25;
+  localparam realtime LANE_SKEW_NS = 0.12;
   localparam int CORE_RESET_MIN_CYCLES = 16;
   localparam int CFG_RESET_MIN_CYCLES = 8;
   localparam int HEADER_CYCLES = 10;
@@ -246,6 +247,8 @@ module kamakura_bds_tb;
   realtime lane_end_ns [4];
   int lane_slot [4];
   int lane_edges [4][4];
+  realtime lane_clk_rise_ns [4][4];
+  realtime lane_change_ns [4][4];
   realtime cfg_edge_ns;
 
   // credits
@@ -256,6 +259,12 @@ module kamakura_bds_tb;
   realtime credit_deadline [16][$];
   longint credit_deadline_words [16][$];
   bit cfg_up_before;
+  int cfg_edges;
+  int axil_sample_edge;
+  bit axil_open;
+  bit axil_accept_next;
+  bit axil_respond_next;
+  bit axil_ready_before;
 
   // host stream
   bds_packet tx_queue [16][$];
@@ -363,6 +372,22 @@ module kamakura_bds_tb;
     end
     for (int i = 0; i < port_reset_from[p].size(); i++) begin
       if (port_reset_from[p][i] <= from && port_reset_to[p][i] >= to) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // in reset for at least span, or out of it for less than span: the lane stage needs two port_clk edges
+  // to go idle, and the next header comes only after the core side has seen the release and a slot start
+  function automatic bit reset_shadow(int p, realtime t, realtime span);
+    for (int i = 0; i < core_reset_from.size(); i++) begin
+      if (core_reset_from[i] + span <= t && core_reset_to[i] + span >= t) begin
+        return 1;
+      end
+    end
+    for (int i = 0; i < port_reset_from[p].size(); i++) begin
+      if (port_reset_from[p][i] + span <= t && port_reset_to[p][i] + span >= t) begin
         return 1;
       end
     end
@@ -833,8 +858,8 @@ module kamakura_bds_tb;
       end
       return;
     end
-    if (reset_held(p, $realtime - 4.0 * PORT_PERIOD_NS, $realtime)) begin
-      fail($sformatf("port %0d marker high while the port is in reset", p));
+    if (reset_shadow(p, $realtime, 4.0 * PORT_PERIOD_NS)) begin
+      fail($sformatf("port %0d marker high while the port is in reset or within 4 cycles after it", p));
     end
     if (!lane_active[p]) begin
       lane_active[p] = 1;
@@ -876,6 +901,29 @@ module kamakura_bds_tb;
     for (genvar gl = 0; gl < 4; gl++) begin : g_lane_clock
       always @(posedge lane_clk[gp][gl]) begin
         lane_edges[gp][gl]++;
+        lane_clk_rise_ns[gp][gl] = $realtime;
+      end
+
+      // data and marker are edge-aligned, so they change only with a rising edge of their own lane clock
+      always @(lane_data[gp][gl] or lane_marker[gp][gl]) begin
+        lane_change_ns[gp][gl] = $realtime;
+        #0.001;
+        if (monitor_on && !finished && lane_clk_rise_ns[gp][gl] != lane_change_ns[gp][gl]) begin
+          fail($sformatf("port %0d lane %0d data or marker changed at %0.3f ns, its clock rose last at %0.3f ns",
+                         gp, gl, lane_change_ns[gp][gl], lane_clk_rise_ns[gp][gl]));
+        end
+      end
+
+      // lane clocks of one port within 120 ps of each other
+      if (gl > 0) begin : g_skew
+        always @(posedge lane_clk[gp][gl]) begin
+          #(LANE_SKEW_NS + 0.001);
+          if (monitor_on && !finished && (lane_clk_rise_ns[gp][gl] - lane_clk_rise_ns[gp][0] > LANE_SKEW_NS
+                                         || lane_clk_rise_ns[gp][0] - lane_clk_rise_ns[gp][gl] > LANE_SKEW_NS)) begin
+            fail($sformatf("port %0d lane %0d clock rose at %0.3f ns, lane 0 at %0.3f ns", gp, gl,
+                           lane_clk_rise_ns[gp][gl], lane_clk_rise_ns[gp][0]));
+          end
+        end
       end
     end
   end
@@ -959,6 +1007,68 @@ module kamakura_bds_tb;
       end
     end
     cfg_up_before = cfg_rst_n === 1'b1;
+  end
+
+  // axi4-lite handshakes, sampled in the low phase of cfg_clk_out where every signal is settled for the
+  // next rising edge. A ready comes only with its request, for one cycle, and never while a transaction
+  // waits for its response. cfg_clk_out stops during a core reset, so a cycle is counted by its edges.
+  always @(posedge cfg_clk_out) begin
+    cfg_edges++;
+  end
+
+  function automatic void check_axil_handshake();
+    bit read_ready;
+    bit write_ready;
+
+    read_ready = s_axil_arready === 1'b1;
+    write_ready = s_axil_awready === 1'b1 || s_axil_wready === 1'b1;
+    if (s_axil_awready !== s_axil_wready) begin
+      fail($sformatf("s_axil_awready %b and s_axil_wready %b differ", s_axil_awready, s_axil_wready));
+    end
+    if (read_ready && s_axil_arvalid !== 1'b1) begin
+      fail("s_axil_arready high without a read request");
+    end
+    if (write_ready && (s_axil_awvalid !== 1'b1 || s_axil_wvalid !== 1'b1)) begin
+      fail("s_axil_awready high without a write request");
+    end
+    if (read_ready && write_ready) begin
+      fail("a read and a write accepted together");
+    end
+    if (cfg_edges == axil_sample_edge) begin
+      return;
+    end
+    axil_sample_edge = cfg_edges;
+    if (cfg_rst_n !== 1'b1) begin
+      axil_open = 0;
+      axil_accept_next = 0;
+      axil_respond_next = 0;
+      axil_ready_before = 0;
+      return;
+    end
+
+    // handshakes of the edge just passed
+    if (axil_accept_next) begin
+      axil_open = 1;
+    end
+    if (axil_respond_next) begin
+      axil_open = 0;
+    end
+    if ((read_ready || write_ready) && axil_ready_before) begin
+      fail("AXI4-Lite ready high for more than one cycle");
+    end else if ((read_ready || write_ready) && axil_open) begin
+      fail("AXI4-Lite ready high while a transaction waits for its response");
+    end
+    axil_ready_before = read_ready || write_ready;
+    axil_accept_next = (read_ready && s_axil_arvalid === 1'b1)
+                       || (write_ready && s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1);
+    axil_respond_next = (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1)
+                        || (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (monitor_on && !finished && cfg_clk_out === 1'b0) begin
+      check_axil_handshake();
+    end
   end
 
   // host stream
@@ -1854,37 +1964,42 @@ module kamakura_bds_tb;
     check_counters("sizes");
   endtask
 
-  // one interleave group read by all four ports
+  // one interleave group read by all four ports, group 0 and then group 1
   task automatic test_samegroup();
     logic [27:0] entries [$];
     int k;
 
     power_up(0);
-    entries.push_back(make_entry(200, 0, 4, 8, 12));
-    entries.push_back(make_entry(200, 4, 8, 12, 0));
-    load_schedule(entries, 8);
-    for (int d = 0; d < 16; d += 4) begin
-      fill_dests(d, d, 64, 64);
-    end
-    wait_host_filled(2000);
-    k = slots.size();
-    start_run(4'hF);
-    wait_slots(5);
-    for (int p = 0; p < 4; p++) begin
-      if (slots[k].burst_bytes[p] != slots[k].capacity_low(p)) begin
-        fail($sformatf("full rings of 64-byte packets in one group gave port %0d a burst of %0d bytes, capacity %0d",
-                       p, slots[k].burst_bytes[p], slots[k].capacity_low(p)));
+    for (int g = 0; g < 2; g++) begin
+      entries.delete();
+      entries.push_back(make_entry(200, g, g + 4, g + 8, g + 12));
+      entries.push_back(make_entry(200, g + 4, g + 8, g + 12, g));
+      load_schedule(entries, 8);
+      for (int d = g; d < 16; d += 4) begin
+        fill_dests(d, d, 64, 64);
       end
-    end
+      wait_host_filled(2000);
+      k = slots.size();
+      start_run(4'hF);
+      wait_slots(5);
+      for (int p = 0; p < 4; p++) begin
+        if (slots[k].burst_bytes[p] != slots[k].capacity_low(p)) begin
+          fail($sformatf("full rings of 64-byte packets in group %0d gave port %0d a burst of %0d bytes, capacity %0d",
+                         g, p, slots[k].burst_bytes[p], slots[k].capacity_low(p)));
+        end
+      end
 
-    // appends of mixed lengths to the same group during the drains
-    for (int d = 0; d < 16; d += 4) begin
-      fill_high[d] = 300;
+      // appends of mixed lengths to the same group during the drains
+      for (int d = g; d < 16; d += 4) begin
+        fill_high[d] = 300;
+      end
+      wait_slots(5);
+      drain(16, $sformatf("same group %0d", g));
+      pause_and_close();
+      check_counters($sformatf("same group %0d", g));
+      reg_write(REG_CONTROL, {24'd0, port_enable_model, 4'd0});
+      core_cycles(32);
     end
-    wait_slots(5);
-    drain(16, "same group");
-    pause_and_close();
-    check_counters("same group");
   endtask
 
   // port resets
@@ -2617,6 +2732,12 @@ module kamakura_bds_tb;
     core_reset_hit = 0;
     core_up_before = 0;
     cfg_up_before = 0;
+    cfg_edges = 0;
+    axil_sample_edge = -1;
+    axil_open = 0;
+    axil_accept_next = 0;
+    axil_respond_next = 0;
+    axil_ready_before = 0;
     cfg_edge_ns = 0.0;
     empty_credits = 0;
     measure_first_slot = 0;
@@ -2679,6 +2800,8 @@ module kamakura_bds_tb;
       skip_maybe[p] = 0;
       for (int l = 0; l < 4; l++) begin
         lane_edges[p][l] = 0;
+        lane_clk_rise_ns[p][l] = -1.0e6;
+        lane_change_ns[p][l] = -1.0e6;
       end
     end
     short_sure = 0;
