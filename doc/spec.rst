@@ -1166,7 +1166,12 @@ Every run checks that:
 - every credit is returned within the time given in the interface specification, section Credits, and
   no credit pulse returns nothing,
 - no port accepts a transfer while the logic behind it is in reset, and no lane carries a burst while
-  its port is in reset.
+  its port is in reset or in the 4 port clock cycles after it,
+- each lane's data and marker change only at a rising edge of that lane's own clock, and the four lane
+  clocks of a port rise within 120 ps of each other,
+- every AXI4-Lite ready is high only while its request is valid, for one cycle, never while a
+  transaction waits for its response, with awready equal to wready, and never for a read and a write
+  together.
 
 The RTL carries its own assertions, among them exactly one commit per slot command, ``busy`` lowered
 only by its own port's commit, no word read of a ring word that is still staged, no FIFO write during a
@@ -1199,7 +1204,8 @@ defined in section Latency.
        wrong prefix among them.
    * - ``test=samegroup``
      - Entries {0, 4, 8, 12} and {4, 8, 12, 0} with 64-byte packets in every VOQ, then packets of mixed
-       lengths appended during the drains. No refill stall, bytes compared.
+       lengths appended during the drains, and the same two phases on bank group 1 (entries
+       {1, 5, 9, 13} and {5, 9, 13, 1}). No refill stall, bytes compared.
    * - ``test=portreset``
      - A port reset held across a slot, each port's reset released one cycle before ``slot_start``,
        resets of minimum length during bursts and swept across the transfers of bursts into the port
