@@ -19,3 +19,7 @@ ci_flow_1,2026-12-25,kamakura_bds,func,detail placement,-68.3,-16935.3,-15.3,n/a
 ci_flow_1,2026-12-25,kamakura_bds,shift,detail placement,5597.0,0.0,-15.3,n/a,n/a,8743,55655,34.5
 scan_port_1,2026-12-25,bds_port,func,detail placement,107.5,0.0,-12.6,n/a,n/a,2636,12958,64.2
 scan_port_1,2026-12-25,bds_port,shift,detail placement,499.2,0.0,-12.6,n/a,n/a,2636,12958,64.2
+ci_flow_2,2026-12-25,bds_port,func,detail placement,107.5,0.0,-12.6,n/a,n/a,2636,12958,64.2
+ci_flow_2,2026-12-25,bds_port,shift,detail placement,499.2,0.0,-12.6,n/a,n/a,2636,12958,64.2
+ci_flow_2,2026-12-25,kamakura_bds,func,detail placement,-64.8,-16939.8,-16.2,n/a,n/a,8897,56761,35.0
+ci_flow_2,2026-12-25,kamakura_bds,shift,detail placement,5548.3,0.0,-16.2,n/a,n/a,8897,56761,35.0
