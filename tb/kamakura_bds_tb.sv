@@ -2411,6 +2411,26 @@ module kamakura_bds_tb;
     drain(16, "counters");
     pause_and_close();
     check_counters("counters");
+
+    // slots skipped while port 0 still drains, the skip's null commit swept across the burst's commit
+    stop_run();
+    entries.delete();
+    entries.push_back(make_entry(120, 0, -1, -1, -1));
+    load_schedule(entries, 8);
+    fill_dests(0, 0, 64, 64);
+    wait_host_filled(1000);
+    start_run(4'hF);
+    wait_slots(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int gap = 80; gap <= 100; gap++) begin
+        cycles_to_slot = gap;
+        wait_slots(2);
+      end
+    end
+    stop_fill();
+    drain(16, "skips across a commit");
+    pause_and_close();
+    check_counters("skips across a commit");
   endtask
 
   // register access rules and run control
