@@ -54,9 +54,12 @@ Open:
 - Design review row D10: with slot starts earlier than the slot length and destinations shared between
   ports, a burst can start with its read-ahead incomplete and its line can run dry. No bench run covers
   it yet.
-- Mutant survivors at the partition level: a reset synchronizer's scan bypass, a descriptor request and
-  a pending null commit across a core reset, and the first ring word of a carried packet. At the top,
-  three survivors change no output under legal inputs and one changes only credit timing.
+- Mutant survivors, each with a written reason and no pin-level test: at the partition, a reset
+  synchronizer's scan bypass (seen only with scan_mode at 1 in functional operation), a descriptor
+  request left for one cycle of a core reset (the top's queue is in reset on the same edges), and a
+  register loaded in extra states that it never reads then; at the top, three that change no output
+  under legal inputs and one in a bank group's round-robin pointer that changes only credit timing
+  within the specification's rules.
 - The top's scan chains, clock trees, routing, GDS, the partition's routed views, the lane table, IR
   drop, DRC and LVS, and `make signoff` are not built yet. The top's IR analysis must also carry the
   partitions' current, as the specification requires.
