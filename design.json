@@ -85,7 +85,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=credits",

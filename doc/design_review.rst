@@ -260,7 +260,11 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        follows in the same slot. Found by a directed stress outside the bench.
      - serious for a fabric that sends early slot starts, none while slot starts keep to the
        schedule's lengths
-     - none yet. Either a read-ahead check that holds in every state before a burst may start, or a
-       defined delay of the burst start.
-     - open
-     - none in the bench yet
+     - A burst starts only if its read-ahead is complete at edge E3 (specification, section Latency),
+       with ``PREFETCH_WORDS`` payload words or the whole shorter burst packed into the FIFO. A burst
+       prepared again after a port reset already had this check. Otherwise the port skips the slot as
+       for a late VOQ answer (D9), with a null commit with enable 1 counted in SKIP_COUNT. The check is
+       registered with the other outcome terms, so the header latency is unchanged.
+     - fixed
+     - ``test=conflict`` (destination 5 alternating between ports 0 and 1 in 100-word slots, each
+       slot of port 1 starting 70 to 130 cycles after that of port 0)

@@ -528,17 +528,19 @@ conflict loser, which commits with enable 0, never lowers the winner's count.
      - null, enable 1
      - nothing, and no header is sent
    * - 7
-     - the burst is being prepared again after a port reset, and its read-ahead is not complete
+     - the read-ahead is not complete at edge E3 (section Latency), which includes a VOQ answer that
+       has not arrived
      - null, enable 1
      - skip
    * - 8
-     - the VOQ answer has arrived
+     - the read-ahead is complete
      - burst and its commit
      - burst
-   * - 9
-     - the VOQ answer has not arrived
-     - null, enable 1
-     - skip
+
+The read-ahead is complete once ``PREFETCH_WORDS`` payload words, or every payload word of a shorter
+burst, have been packed into the FIFO behind the header. A burst that started on fewer words could run
+dry on the line, so the rule holds for every burst, whether its VOQ answer came late or it was
+prepared again after a port reset.
 
 A skip pulses ``event_skip``, sets STATUS.skip and counts in SKIP_COUNT of the port. A short budget
 pulses ``event_short`` and sets STATUS.short. The ports' pulses of one slot come in one cycle and count
@@ -567,8 +569,8 @@ VOQ answer late
    comes and is discarded. The query of the next command is sent only after it, and until then the
    port skips its slots (row 5). The host's spacing of ``slot_start`` (interface specification,
    section Slot start) keeps every query answered before its slot starts. An answer that arrives only
-   a few cycles before ``slot_go`` can start a burst whose read-ahead is not complete, which the design
-   review lists as open, row D10.
+   a few cycles before ``slot_go`` leaves too little time for the read-ahead, and that slot is skipped
+   as well (row 7).
 
 Schedule, GUARD and WINDOW writes while the sequencer runs
    A value is used for the command issued at a slot start if its write response came before the
@@ -592,9 +594,7 @@ Port reset between prefetch and slot start
    While the core side sees the port reset, the prepared header is held back, so that the read-ahead
    collects in the word buffer instead of being flushed with the FIFO. If the reset flushed a header
    already written, the partition prepares the burst again from a new VOQ query for the same command.
-   In both cases the slot is skipped unless the ``PREFETCH_WORDS`` read-ahead words, or the whole short
-   burst, have been packed into the FIFO again by the slot start, because a burst that started on fewer
-   words could run dry on the line.
+   In both cases the slot is skipped unless the read-ahead is complete again in time (row 7).
 
 Latched tail
    A packet appended after the VOQ answer waits for the destination's next burst, even if the burst
@@ -1220,6 +1220,10 @@ defined in section Latency.
        around slot starts.
    * - ``test=conflict``
      - One destination on two and on three ports of an entry, conflicts next to busy destinations.
+       Then destination 5 alternates between ports 0 and 1 in slots of 100 words, each slot of port 1
+       starting 70 to 130 cycles after that of port 0, so that its VOQ answer comes after, just before
+       and well before its slot start. Port 1 may skip, but no burst runs dry and no slot has a
+       second burst (design review, row D10).
    * - ``test=latetail``
      - Packets completed in the cycles around the VOQ answer and the slot start. One port draining a
        destination in every slot, so that each answer waits for its own commit.
@@ -1228,7 +1232,8 @@ defined in section Latency.
        clears against new events.
    * - ``test=registers``
      - Reset values, access types, ``wstrb``, unmapped addresses, reads and writes pending together,
-       port enables and run cleared during traffic.
+       responses held unchanged while ``s_axil_bready`` or ``s_axil_rready`` comes 4 cycles late, port
+       enables and run cleared during traffic.
    * - ``test=random``
      - Random schedules, packet sizes, slot lengths and port resets.
 

@@ -117,7 +117,6 @@ module bds_drain
   logic     start_burst;
   logic     replace;
   logic     restart;
-  logic     rebuild;
   logic     pre_ready;
   logic     abort_now;
   logic     abort_q;
@@ -206,7 +205,7 @@ module bds_drain
       verdict = V_SKIP;
     end else if (phase == PH_EMPTY) begin
       verdict = V_EMPTY;
-    end else if (rebuild || (phase != PH_FILL)) begin
+    end else if (!pre_ready) begin
       verdict = V_SKIP;
     end else begin
       verdict = V_BURST;
@@ -222,11 +221,13 @@ module bds_drain
   assign cmd_consume = go_now && cmd_valid;
 
   // a port reset that flushed the prepared header is over before slot start,
-  // so the prefetch starts again for the same command. A burst prepared
-  // across a port reset is skipped unless its read-ahead is complete again at
-  // slot start, as a burst that starts on fewer words can run dry on the line
+  // so the prefetch starts again for the same command
   assign restart = lost && port_up && !abort_q && !slot_go;
   assign cmd_restart = restart;
+
+  // a burst starts only on a complete read-ahead, because one that starts on
+  // fewer words can run dry on the line. This holds after a late VOQ answer
+  // as much as after a port reset
   assign pre_ready = (phase == PH_FILL) && (out_state == OUT_PRE) && !abort_q &&
                      ((pf_taken == 5'(PREFETCH_WORDS)) || (issued_all && buffer_empty));
   assign ctx_go = start_burst;
@@ -239,7 +240,6 @@ module bds_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_q <= V_NONE;
-      rebuild <= 1'b0;
       abort_q <= 1'b0;
       null_pending <= 1'b0;
       null_enable <= 1'b0;
@@ -253,12 +253,6 @@ module bds_drain
       event_burst <= start_burst;
       event_skip <= null_now && (verdict_q == V_SKIP);
       event_short <= null_now && (verdict_q == V_SHORT);
-
-      if (restart || (!port_up && (phase == PH_FILL))) begin
-        rebuild <= 1'b1;
-      end else if (slot_go || pre_ready) begin
-        rebuild <= 1'b0;
-      end
 
       if (null_now) begin
         null_pending <= 1'b1;

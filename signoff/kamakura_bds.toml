@@ -65,3 +65,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[coverage.exclude]]
+module = "bds_regs"
+text = ["default: begin"]
+reason = "state resets to IDLE and loads only state_next, which is always one of the nine named codes, so only a corrupted state code reaches the default item, which returns it to IDLE"
+
+[[coverage.exclude]]
+module = "bds_bank_group"
+text = ["if (!aged) begin"]
+reason = "an aged staged beat is written to every pending way in the same cycle, so staged_free is high and the branch that keeps the beat is never entered with aged high"
+
+[[coverage.exclude]]
+module = "bds_stream_in"
+text = ["assign bytes_total = byte_sum[12]"]
+reason = "the byte count reaches 4,096 only in a packet longer than 2,048 bytes, which needs more than the 256 word credits that a destination holds (interface specification, section Credits)"

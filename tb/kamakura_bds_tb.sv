@@ -15,6 +15,10 @@ module kamakura_bds_tb;
   // behind two beats of its group, each written within 9 cycles of entering the staging (30 cycles),
   // and its descriptor write behind up to 24 prefetch reads and a few refills of its macro.
   localparam int INCLUDE_MARGIN_CYCLES = 64;
+  // a burst flushed by a port reset is prepared again from a new VOQ query, and its slot is skipped
+  // until the read-ahead is complete. Query, descriptors and 16 words need about 50 cycles after the
+  // release, and twice that is allowed.
+  localparam int REBUILD_MARGIN_CYCLES = 96;
   localparam int RANDOM_DRAIN_SLOTS = 120;
   localparam int STALL_LIMIT_CYCLES = 32;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
@@ -288,6 +292,7 @@ module kamakura_bds_tb;
   bit axil_write_request;
   bit axil_read_request;
   bit axil_at_once;
+  int axil_ready_delay;
   logic [11:0] axil_write_addr;
   logic [31:0] axil_write_data;
   logic [3:0] axil_write_strb;
@@ -551,6 +556,10 @@ module kamakura_bds_tb;
         continue;
       end
       if (s.burst_seen[p]) begin
+        continue;
+      end
+      if (reset_near(p, s.start_ns - REBUILD_MARGIN_CYCLES * period_ns, s.start_ns)) begin
+        skip_maybe[p]++;
         continue;
       end
 
@@ -1227,6 +1236,9 @@ module kamakura_bds_tb;
     bit ar_done;
     bit write_open;
     bit read_open;
+    bit write_response_seen;
+    bit read_response_seen;
+    logic [31:0] response_data;
     int cycles;
     int accepted;
 
@@ -1250,22 +1262,35 @@ module kamakura_bds_tb;
         s_axil_wdata = axil_write_data;
         s_axil_wstrb = axil_write_strb;
         s_axil_wvalid = 1'b1;
-        s_axil_bready = 1'b1;
+        s_axil_bready = axil_ready_delay == 0;
       end
       if (read_open) begin
         s_axil_araddr = axil_read_addr;
         s_axil_arvalid = 1'b1;
-        s_axil_rready = 1'b1;
+        s_axil_rready = axil_ready_delay == 0;
       end
       cycles = 0;
       accepted = 0;
+      write_response_seen = 0;
+      read_response_seen = 0;
+      response_data = '0;
       axil_response_cycles = 0;
       while (write_open || read_open) begin
         @(posedge cfg_clk_out);
         if (cfg_rst_n !== 1'b1) begin
           break;
         end
-        if (write_open && aw_done && w_done && s_axil_bvalid === 1'b1) begin
+        // a response stays valid and unchanged until its ready
+        if (write_response_seen && write_open && s_axil_bvalid !== 1'b1) begin
+          fail($sformatf("write response to 0x%03h dropped before s_axil_bready", axil_write_addr));
+        end
+        if (read_response_seen && read_open && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== response_data)) begin
+          fail($sformatf("read response to 0x%03h changed before s_axil_rready", axil_read_addr));
+        end
+        write_response_seen = write_open && s_axil_bvalid === 1'b1;
+        read_response_seen = read_open && s_axil_rvalid === 1'b1;
+        response_data = s_axil_rdata;
+        if (write_open && aw_done && w_done && s_axil_bvalid === 1'b1 && s_axil_bready) begin
           write_open = 0;
           axil_write_done = 1;
           if (s_axil_bresp !== 2'b00) begin
@@ -1273,7 +1298,7 @@ module kamakura_bds_tb;
           end
           axil_response_cycles = cycles - accepted;
         end
-        if (read_open && ar_done && s_axil_rvalid === 1'b1) begin
+        if (read_open && ar_done && s_axil_rvalid === 1'b1 && s_axil_rready) begin
           read_open = 0;
           axil_read_done = 1;
           axil_read_data = s_axil_rdata;
@@ -1301,16 +1326,12 @@ module kamakura_bds_tb;
         if (w_done) begin
           s_axil_wvalid = 1'b0;
         end
-        if (!write_open) begin
-          s_axil_bready = 1'b0;
-        end
         if (ar_done) begin
           s_axil_arvalid = 1'b0;
         end
-        if (!read_open) begin
-          s_axil_rready = 1'b0;
-        end
         cycles++;
+        s_axil_bready = write_open && cycles >= axil_ready_delay;
+        s_axil_rready = read_open && cycles >= axil_ready_delay;
         if (cycles > AXIL_TIMEOUT_CYCLES) begin
           fail($sformatf("AXI4-Lite access not answered (write 0x%03h %0b, read 0x%03h %0b)", axil_write_addr,
                          write_open, axil_read_addr, read_open));
@@ -2063,7 +2084,7 @@ module kamakura_bds_tb;
       port_reset_pulse(i % 4, PORT_RESET_MIN_NS, 0);
     end
     wait_slots(2);
-    drain(24, "port resets");
+    drain(drain_slots_needed("port resets"), "port resets");
     pause_and_close();
     for (int p = 0; p < 4; p++) begin
       reg_expect_range(REG_SKIP_COUNT + 4 * p, skip_sure[p], skip_sure[p] + skip_maybe[p],
@@ -2306,6 +2327,56 @@ module kamakura_bds_tb;
     drain(16, "conflict");
     pause_and_close();
     check_counters("conflict");
+
+    // early slot starts on a destination shared by ports 0 and 1
+    test_early_answer();
+  endtask
+
+  // port 1's VOQ answer for destination 5 follows port 0's commit, and port 1's slot starts 70 to 130
+  // cycles after port 0's, so that the answer comes after it, a few cycles before it and early enough
+  // for the read-ahead. A burst started on an incomplete read-ahead runs dry on the line, which the
+  // lane monitor reports as a burst without its trailer and a second burst in the slot.
+  task automatic test_early_answer();
+    logic [27:0] entries [$];
+    int sent;
+    int skipped;
+    int k;
+
+    entries.push_back(make_entry(100, 5, -1, -1, -1));
+    entries.push_back(make_entry(100, -1, 5, -1, -1));
+    load_schedule(entries, 8);
+    fill_dests(5, 5, 64, 64);
+    wait_host_filled(1000);
+    start_run(4'hF);
+    wait_slots(2);
+    while (slots[slots.size() - 1].index != 0) begin
+      wait_slots(1);
+    end
+    sent = 0;
+    skipped = 0;
+    for (int gap = 70; gap <= 130; gap += 2) begin
+      cycles_to_slot = gap;
+      wait_slots(1);
+      k = slots.size() - 1;
+      wait_slots(1);
+      if (verbose) begin
+        $display("early slot %0d after %0d cycles: port 1 %s", k, gap, slots[k].burst_seen[1] ? "burst" : "skip");
+      end
+      if (slots[k].burst_seen[1]) begin
+        sent++;
+      end else begin
+        skipped++;
+      end
+    end
+    if (sent == 0 || skipped == 0) begin
+      fail($sformatf("early slot starts: port 1 sent %0d bursts and skipped %0d slots, the sweep must give both",
+                     sent, skipped));
+    end
+    $display("early slot starts: port 1 sent %0d bursts and skipped %0d slots", sent, skipped);
+    stop_fill();
+    drain(16, "early slot starts");
+    pause_and_close();
+    check_counters("early slot starts");
   endtask
 
   // packets completed around the VOQ answer and the slot start
@@ -2495,6 +2566,23 @@ module kamakura_bds_tb;
     end
     reg_expect(REG_GUARD, 32'h10, "GUARD after the write");
     note_write(REG_GUARD, 32'h10, 4'hF);
+
+    // responses waiting for a late ready
+    axil_ready_delay = 4;
+    axil_write(REG_GUARD, 32'h0000_0014, 4'hF, 0, done);
+    if (!done) begin
+      fail("GUARD write with a late s_axil_bready not answered");
+    end
+    note_write(REG_GUARD, 32'h14, 4'hF);
+    axil_read(REG_GUARD, 0, data, done);
+    if (!done || data !== 32'h14) begin
+      fail($sformatf("GUARD read with a late s_axil_rready returned 0x%08h", data));
+    end
+    axil_read(REG_SCHEDULE + 4 * 9, 0, data, done);
+    if (!done || data !== values[9]) begin
+      fail($sformatf("schedule entry 9 read with a late s_axil_rready returned 0x%08h", data));
+    end
+    axil_ready_delay = 0;
 
     // slot index, port enable, run cleared during traffic and restarted
     entries.push_back(make_entry(60, 0, 1, 2, 3));
@@ -2759,6 +2847,7 @@ module kamakura_bds_tb;
     axil_respond_next = 0;
     axil_ready_before = 0;
     cfg_edge_ns = 0.0;
+    axil_ready_delay = 0;
     empty_credits = 0;
     measure_first_slot = 0;
     measure_last_slot = 0;
