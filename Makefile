@@ -63,3 +63,4 @@ ci-early: def-bds_port def-kamakura_bds abstract-port
 
 include model/model.mk
 include tools/sim.mk
+include tools/xcheck.mk
