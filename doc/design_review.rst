@@ -244,7 +244,7 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - A VOQ query still waiting behind another port's burst when its own slot starts is blocked by the
        ``busy`` count that this slot start gave its own port. The answer never comes, and the port
        skips every later slot until a core reset. A ``slot_start`` earlier than the slot length can
-       cause it. Found by reasoning, and shown by the model ``slot_messages`` (``EARLY_SLOT_START``).
+       cause it. Found by reasoning, and shown by the model ``slot_messages`` (``WAIT_FOR_ANSWER``).
      - serious
      - A port whose VOQ answer has not arrived at ``slot_go`` skips the slot with a null commit with
        enable 1, counted in SKIP_COUNT, which lowers the port's ``busy`` count. The late answer is

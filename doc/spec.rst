@@ -1243,18 +1243,25 @@ Protocol models
 Two Murphi models check the drain and commit protocol between the partitions and the VOQ table, with
 two ports, two destinations, a ring of 4 words and 2 descriptors per destination. The message model
 (``slot_messages``) covers the sequencer, conflicts, ``busy`` and its owner, the latched tail, the
-drain with refill and carry split, the commit and the credits. The cycle model (``drain_pipeline``)
-covers the register stages from ``slot_start`` to the commit, the word request queue with stalls at
-the way, and the credit register. Both check ownership, that every payload word is sent once and in
-order, the accounting of freed words and descriptors, and deadlock.
+skip on a late VOQ answer, the drain with refill and carry split, the commit and the credits. The
+cycle model (``drain_pipeline``) covers the register stages from ``slot_start`` to the commit, the
+slot outcome registered a cycle before ``slot_go``, the skip on a late answer or an incomplete
+read-ahead, the word request queue with stalls at the way, and the credit register. In both a skip
+drops the answer or the read-ahead word that is still due when it arrives. Both check ownership,
+that every payload word is sent once and in order, the accounting of freed words and descriptors,
+that no unit gets a message it does not expect, and deadlock. A cover for each kind of skip makes a
+run fail if that skip is never reached.
 
-The models leave out port resets, drops, sequence numbers, the CRC, descriptor read latency, the write
-staging, more than 4 descriptors per destination and a read-ahead of more than one word. The cycle
-model sends packets to one destination only, with budgets of 2 payload words, read stalls of at most
-2 cycles and slot starts at least 12 cycles apart. Neither has a burst that overruns its slot, so the
-``busy`` counts and the spare commit register are outside them. Both models commit after the last
-response, while the RTL commits when the last read has been issued and holds the credit behind the
-read fence (section Credits). The fence rests on the bench and on the RTL's assertions.
+The models leave out port resets, drops, sequence numbers, the CRC, the event counters, descriptor
+read latency, the write staging, more than 2 descriptors per destination and a read-ahead of more
+than one word. The cycle model sends packets to one destination only, with budgets of 2 payload
+words and read stalls of at most 2 cycles. In both models a slot starts only once every command of
+the previous slot has committed, so a slot start during a burst, the ``busy`` counts and the spare
+commit register are outside them. Both models commit after the last response, while the RTL commits
+when the last read has been issued and holds the credit behind the read fence (section Credits).
+The fence rests on the bench and on the RTL's assertions. The line side is outside the models as
+well. They show that a skip on an incomplete read-ahead keeps the protocol intact, not that a burst
+started on fewer words would run dry.
 
 The models forced these rules, each shown by a counterexample when its fault switch is set:
 
@@ -1280,15 +1287,15 @@ The models forced these rules, each shown by a counterexample when its fault swi
      - No freed ring word is returned to the host while a read of it can still be served. The RTL
        keeps the rule with the read fence.
      - ``test=samegroup`` (reads stall at a way while rings are refilled)
-   * - ``EARLY_SLOT_START``
+   * - ``WAIT_FOR_ANSWER``
      - A port never waits at its slot start for a query that is still unanswered, because the count
-       that this slot start raised for the port blocks the answer. The RTL skips the slot.
+       that this slot start raised for the port blocks the answer. The port skips the slot.
      - none yet (design review, row D9)
 
 The models also took a rule that the RTL follows. ``slot_go`` and a next command can reach a port in
-the same cycle, and the port makes the old next command current first. In the models a port whose VOQ
-answer has not arrived at ``slot_go`` still waits for it, while the RTL skips that slot (section Slot
-protocol, Special cases).
+the same cycle, and the port makes the old next command current first. As in section Slot protocol,
+Special cases, a port whose VOQ answer has not arrived at ``slot_go`` skips the slot, and the cycle
+model also skips a burst whose read-ahead is not complete at ``slot_go`` (design review, row D10).
 
 Other checks
 ------------

@@ -7,7 +7,6 @@ const
   BUDGET_WORDS: 2;
   QUEUE_DEPTH: 2;
   MAX_READ_WAIT: 2;
-  SLOT_CYCLES: 12;
 
   -- fault switches, all false in the committed run
   COMMIT_AT_ISSUE: false;
@@ -58,8 +57,8 @@ type
     descs: free_descs_t;
   end;
 
-  prefetch_state_t: enum { EMPTY, ASKED, ANSWERED, READING, READY };
-  drain_state_t: enum { IDLE, WAITING, ISSUING, RETURNING };
+  prefetch_state_t: enum { EMPTY, ASKED, READING, READY, DISCARD };
+  drain_state_t: enum { IDLE, STARTING, ISSUING, RETURNING };
 
   port_state_t: record
     go_in: boolean;
@@ -77,6 +76,8 @@ type
     prefetch_tail: index_t;
     prefetch_carry: unit_t;
     prefetch_word: word_t;
+    ready: boolean;
+    drop_read: boolean;
 
     current_valid: boolean;
     current: command_t;
@@ -119,7 +120,6 @@ type
 
 var
   running: boolean;
-  timer: 0..SLOT_CYCLES;
   capture: boolean;
   issued: array [port_t] of command_t;
   awaiting_commit: array [port_t] of boolean;
@@ -236,7 +236,6 @@ end;
 startstate "reset"
 begin
   running := false;
-  timer := 0;
   capture := false;
   undefine issued;
   for p: port_t do
@@ -252,6 +251,8 @@ begin
     undefine port[p].request_dest;
     port[p].response_valid := false;
     clear_prefetch(p);
+    port[p].ready := false;
+    port[p].drop_read := false;
     end_drain(p);
     port[p].read_count := 0;
     undefine port[p].reads;
@@ -297,7 +298,6 @@ ruleset field0: 0..DESTS; field1: 0..DESTS do
       port[p].next_in_valid := true;
       port[p].next_in := issued[p];
     endfor;
-    timer := 0;
   end;
 end;
 
@@ -308,7 +308,7 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         stall0: boolean; stall1: boolean do
   rule "core cycle"
     running &
-    (!start | timer = SLOT_CYCLES) &
+    (!start | (!capture & forall p: port_t do !awaiting_commit[p] end)) &
     (capture | (field0 = 0 & field1 = 0)) &
     (append <= MAX_PACKET_WORDS) &
     (!stall0 | (port[0].read_count > 0 & port[0].read_wait < MAX_READ_WAIT)) &
@@ -337,13 +337,8 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
     stall[0] := stall0;
     stall[1] := stall1;
 
-    -- slot_start capture flop and slot timer
+    -- slot_start capture flop
     capture := start;
-    if start then
-      timer := 0;
-    elsif timer < SLOT_CYCLES then
-      timer := timer + 1;
-    endif;
 
     -- sequencer: busy for the winners, slot_go and the next entry to the port registers
     if old_capture then
@@ -470,7 +465,9 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
     for p: port_t do
       -- word read: the head request reads its way unless stalled, data in the next cycle
       if old_port[p].read_data_valid then
-        if old_port[p].read_data_prefetch then
+        if old_port[p].read_data_prefetch & old_port[p].drop_read then
+          port[p].drop_read := false;
+        elsif old_port[p].read_data_prefetch then
           port[p].prefetch_word := old_port[p].read_data;
           port[p].prefetch := READY;
         else
@@ -491,13 +488,14 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         if stall[p] then
           port[p].read_wait := old_port[p].read_wait + 1;
         else
-          if old_port[p].reads[0].prefetch then
-            d := old_port[p].prefetch_dest;
-          else
-            d := old_port[p].current.dest;
-          endif;
           port[p].read_data_valid := true;
-          port[p].read_data := ring[d][old_port[p].reads[0].position];
+          if old_port[p].reads[0].prefetch & old_port[p].drop_read then
+            undefine port[p].read_data;
+          elsif old_port[p].reads[0].prefetch then
+            port[p].read_data := ring[old_port[p].prefetch_dest][old_port[p].reads[0].position];
+          else
+            port[p].read_data := ring[old_port[p].current.dest][old_port[p].reads[0].position];
+          endif;
           port[p].read_data_prefetch := old_port[p].reads[0].prefetch;
           port[p].read_data_last := old_port[p].reads[0].last;
           port[p].reads[0] := port[p].reads[1];
@@ -512,7 +510,9 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         clear_commit(p);
       endif;
 
-      -- partition: slot_go makes the next command current
+      -- partition: slot_go makes the next command current. The outcome was registered a cycle
+      -- earlier, so a prefetch that completes in the cycle of slot_go is still skipped.
+      port[p].ready := old_port[p].prefetch = READY;
       if old_port[p].go_in then
         assert old_port[p].next_valid "slot start without a next command";
         assert !old_port[p].current_valid "slot start while the drain of the previous command runs";
@@ -523,8 +523,24 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         if !port[p].current.enable then
           commit_out(p, true);
           end_drain(p);
+        elsif old_port[p].ready then
+          port[p].drain := STARTING;
         else
-          port[p].drain := WAITING;
+          -- skip: null commit, and whatever is still due for this prefetch is dropped on return
+          cover "skip on a late answer" old_port[p].prefetch = ASKED;
+          cover "skip on an incomplete read-ahead" old_port[p].prefetch = READING;
+          cover "skip before the prefetch has started" old_port[p].prefetch = EMPTY | old_port[p].prefetch = DISCARD;
+          if port[p].prefetch = ASKED then
+            clear_prefetch(p);
+            port[p].prefetch := DISCARD;
+          elsif port[p].prefetch = READING then
+            clear_prefetch(p);
+            port[p].drop_read := true;
+          elsif port[p].prefetch = READY then
+            clear_prefetch(p);
+          endif;
+          commit_out(p, true);
+          end_drain(p);
         endif;
       endif;
 
@@ -543,8 +559,12 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         port[p].prefetch_dest := old_port[p].next.dest;
       endif;
 
-      -- partition: the response reads the head descriptor and requests the first payload word
-      if old_port[p].response_valid then
+      -- partition: the response reads the head descriptor and requests the first payload word,
+      -- once a dropped read-ahead word has returned
+      if old_port[p].response_valid & port[p].prefetch = DISCARD then
+        port[p].response_valid := false;
+        clear_prefetch(p);
+      elsif old_port[p].response_valid & !old_port[p].drop_read then
         port[p].response_valid := false;
         d := old_port[p].prefetch_dest;
         if old_port[p].prefetch_head = old_port[p].prefetch_tail then
@@ -557,8 +577,9 @@ ruleset start: boolean; field0: 0..DESTS; field1: 0..DESTS; append: 0..DESTS*MAX
         endif;
       endif;
 
-      -- drain: waits for the prefetch, then issues one word read a cycle
-      if old_port[p].drain = WAITING & old_port[p].prefetch = READY then
+      -- drain: header and prefetched word, then one word read a cycle
+      if old_port[p].drain = STARTING then
+        assert old_port[p].prefetch = READY "burst start without its read-ahead";
         if old_port[p].prefetch_head = old_port[p].prefetch_tail & old_port[p].prefetch_carry = 0 then
           clear_prefetch(p);
           commit_out(p, true);

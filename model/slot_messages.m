@@ -11,7 +11,7 @@ const
   -- fault switches, all false in the committed run
   LOSER_CLEARS_BUSY: false;
   LIVE_TAIL: false;
-  EARLY_SLOT_START: false;
+  WAIT_FOR_ANSWER: false;
 
 type
   port_t: 0..PORTS-1;
@@ -55,7 +55,7 @@ type
     start_carry: unit_t;
   end;
 
-  prefetch_state_t: enum { EMPTY, ASKED, READY };
+  prefetch_state_t: enum { EMPTY, ASKED, READY, DISCARD };
   drain_state_t: enum { IDLE, WAITING, BURST };
 
   port_state_t: record
@@ -74,7 +74,6 @@ type
 
     current_valid: boolean;
     current: command_t;
-    skipped: boolean;
     drain: drain_state_t;
   end;
 
@@ -93,7 +92,6 @@ type
 
 var
   running: boolean;
-  issued: array [port_t] of command_t;
   awaiting_commit: array [port_t] of boolean;
   query: array [port_t] of query_t;
   commit: array [port_t] of commit_t;
@@ -137,6 +135,14 @@ begin
          (port[p].prefetch = READY & port[p].prefetch_dest = d);
 end;
 
+-- A query that busy does not hold back is answered before any other move except a slot start.
+-- Every other move is independent of the answer, or for a host append gives the same answer when
+-- taken before the query, so this only removes interleavings.
+function answer_due(): boolean;
+begin
+  return exists p: port_t do query[p].valid & !voq[query[p].dest].busy end;
+end;
+
 procedure take_next(p: port_t; command: command_t);
 begin
   if port[p].next_valid then
@@ -147,16 +153,19 @@ begin
 end;
 
 -- conflict: the lowest enabled port keeps the destination, the other gets enable low
-procedure issue_entry(enable0: boolean; dest0: dest_t; enable1: boolean; dest1: dest_t; budget: budget_t);
+procedure issue_entry(enable0: boolean; dest0: dest_t; enable1: boolean; dest1: dest_t; full: boolean);
 var command: command_t;
 begin
   command.enable := enable0;
   command.dest := dest0;
-  command.budget := budget;
+  if full then
+    command.budget := MAX_PAYLOAD_WORDS;
+  else
+    command.budget := 1;
+  endif;
   if !enable0 then
     undefine command.dest;
   endif;
-  issued[0] := command;
   take_next(0, command);
 
   command.enable := enable1 & !(enable0 & dest0 = dest1);
@@ -164,7 +173,6 @@ begin
   if !enable1 then
     undefine command.dest;
   endif;
-  issued[1] := command;
   take_next(1, command);
 end;
 
@@ -195,22 +203,41 @@ begin
   undefine commit[p].start_carry;
 end;
 
+-- A null commit with enable 0 changes nothing in the VOQ table, so it is applied in the step that
+-- sends it, except where LOSER_CLEARS_BUSY gives it an effect.
 procedure send_null_commit(p: port_t);
 begin
   assert !commit[p].valid "second commit for one slot command";
-  commit[p].valid := true;
-  if isundefined(port[p].current.dest) then
-    undefine commit[p].dest;
+  if port[p].current.enable | LOSER_CLEARS_BUSY then
+    commit[p].valid := true;
+    if isundefined(port[p].current.dest) then
+      undefine commit[p].dest;
+    else
+      commit[p].dest := port[p].current.dest;
+    endif;
+    commit[p].enable := port[p].current.enable;
+    commit[p].null := true;
   else
-    commit[p].dest := port[p].current.dest;
+    assert awaiting_commit[p] "commit without a slot command";
+    awaiting_commit[p] := false;
   endif;
-  commit[p].enable := port[p].current.enable;
-  commit[p].null := true;
 
   port[p].current_valid := false;
   undefine port[p].current;
-  undefine port[p].skipped;
   port[p].drain := IDLE;
+end;
+
+-- A skip consumes nothing. An answer still on its way is dropped when it comes, and the port
+-- sends no new query before that.
+procedure skip_slot(p: port_t);
+begin
+  if port[p].prefetch = ASKED then
+    clear_prefetch(p);
+    port[p].prefetch := DISCARD;
+  elsif port[p].prefetch = READY then
+    clear_prefetch(p);
+  endif;
+  send_null_commit(p);
 end;
 
 -- burst start or null commit once the prefetch of the current command is in
@@ -223,8 +250,7 @@ begin
     tail := port[p].prefetch_tail;
   endif;
 
-  if !port[p].current.enable | port[p].skipped |
-     (port[p].prefetch_head = tail & port[p].prefetch_carry = 0) then
+  if port[p].prefetch_head = tail & port[p].prefetch_carry = 0 then
     clear_prefetch(p);
     send_null_commit(p);
   else
@@ -239,6 +265,10 @@ var d: dest_t;
     offset: unit_t;
     budget: budget_t;
 begin
+  if port[p].prefetch = DISCARD then
+    clear_prefetch(p);
+    return;
+  endif;
   if port[p].prefetch != ASKED then
     error "voq response without a query";
   endif;
@@ -293,23 +323,27 @@ begin
   endif;
   port[p].current_valid := true;
   port[p].current := port[p].next;
-  port[p].skipped := skip;
   port[p].next_valid := false;
   undefine port[p].next;
 
   if !port[p].current.enable then
     send_null_commit(p);
+  elsif skip then
+    skip_slot(p);
   elsif port[p].prefetch = READY then
     start_drain(p);
-  else
+  elsif WAIT_FOR_ANSWER then
     port[p].drain := WAITING;
+  else
+    cover "skip on a late answer" port[p].prefetch = ASKED;
+    cover "skip while a dropped answer is due" port[p].prefetch = DISCARD;
+    skip_slot(p);
   endif;
 end;
 
 startstate "reset"
 begin
   running := false;
-  undefine issued;
   for p: port_t do
     awaiting_commit[p] := false;
     query[p].valid := false;
@@ -320,7 +354,6 @@ begin
     clear_prefetch(p);
     port[p].current_valid := false;
     undefine port[p].current;
-    undefine port[p].skipped;
     port[p].drain := IDLE;
   endfor;
   for d: dest_t do
@@ -338,43 +371,43 @@ begin
 end;
 
 -- sequencer: run, slot start, next entry
-ruleset enable0: boolean; dest0: dest_t; enable1: boolean; dest1: dest_t; budget: budget_t do
+-- budgets of one word or of the full three words, and a field without a destination takes one
+-- value for it only
+ruleset enable0: boolean; dest0: dest_t; enable1: boolean; dest1: dest_t; full: boolean do
 
-  -- budgets of one word and of the full three words
   rule "run"
-    !running & (budget = 1 | budget = MAX_PAYLOAD_WORDS)
+    !running & (enable0 | dest0 = dest1) & (enable1 | dest1 = dest0)
   ==>
   begin
     running := true;
-    issue_entry(enable0, dest0, enable1, dest1, budget);
+    issue_entry(enable0, dest0, enable1, dest1, full);
   end;
 
-  -- Slot starts are spaced so that every drain has committed and every prefetch query has been
-  -- answered before the next slot start. A skip stands for every null commit with enable high
-  -- (port in reset, burst still in the FIFO, port disabled, budget below 3 words).
+  -- A slot starts once every drain has committed and every winner has sent its VOQ query, whether
+  -- or not the query has been answered. A free skip stands for the other null commits with enable
+  -- high (port in reset, burst still in the FIFO, port disabled, budget below 3 words).
   ruleset skip0: boolean; skip1: boolean do
     rule "slot start"
-      running & (budget = 1 | budget = MAX_PAYLOAD_WORDS) &
-      (!skip0 | issued[0].enable) & (!skip1 | issued[1].enable) &
+      (enable0 | dest0 = dest1) & (enable1 | dest1 = dest0) & running &
+      (!skip0 | port[0].next.enable) & (!skip1 | port[1].next.enable) &
       forall p: port_t do
-        !awaiting_commit[p] &
-        (EARLY_SLOT_START | (!query[p].valid & (!issued[p].enable | port[p].prefetch != EMPTY)))
+        !awaiting_commit[p] & (!port[p].next.enable | port[p].prefetch != EMPTY)
       end
     ==>
     begin
       for p: port_t do
-        if issued[p].enable then
-          if voq[issued[p].dest].busy then
+        if port[p].next.enable then
+          if voq[port[p].next.dest].busy then
             error "busy set at slot start while its owner drains";
           endif;
-          voq[issued[p].dest].busy := true;
-          voq[issued[p].dest].owner := p;
+          voq[port[p].next.dest].busy := true;
+          voq[port[p].next.dest].owner := p;
         endif;
         awaiting_commit[p] := true;
       endfor;
       take_go(0, skip0);
       take_go(1, skip1);
-      issue_entry(enable0, dest0, enable1, dest1, budget);
+      issue_entry(enable0, dest0, enable1, dest1, full);
     end;
   end;
 
@@ -382,9 +415,9 @@ end;
 
 ruleset p: port_t do
 
-  -- port: prefetch query for the next command, or for the current one if its slot came first
+  -- port: prefetch query for the next command, or for the current one while it waits for it
   rule "port asks voq"
-    port[p].prefetch = EMPTY &
+    !answer_due() & port[p].prefetch = EMPTY &
     (port[p].drain = WAITING | (port[p].next_valid & port[p].next.enable & port[p].drain = IDLE))
   ==>
   var d: dest_t;
@@ -415,7 +448,7 @@ ruleset p: port_t do
 
   -- port: the whole burst in one step, one payload word per pass
   rule "port drains burst"
-    port[p].drain = BURST
+    port[p].drain = BURST & !answer_due()
   ==>
   var d: dest_t;
       index: index_t;
@@ -504,13 +537,12 @@ ruleset p: port_t do
     clear_prefetch(p);
     port[p].current_valid := false;
     undefine port[p].current;
-    undefine port[p].skipped;
     port[p].drain := IDLE;
   end;
 
   -- voq table: commit, credit return
   rule "voq applies commit"
-    commit[p].valid
+    commit[p].valid & !answer_due()
   ==>
   var d: dest_t;
       index: index_t;
@@ -562,7 +594,7 @@ end;
 -- word has left staging when the tail advances
 ruleset d: dest_t; length: length_t do
   rule "host appends packet"
-    running & host[d].free_words >= length & host[d].free_descs >= 1
+    running & host[d].free_words >= length & host[d].free_descs >= 1 & !answer_due()
   ==>
   begin
     if !isundefined(lengths[d][entry_of(voq[d].tail)]) then
@@ -589,7 +621,7 @@ invariant "one port per destination"
   forall d: dest_t do
     forall p: port_t do
       forall q: port_t do
-        p = q | !holds(p, d) | !holds(q, d)
+        p >= q | !holds(p, d) | !holds(q, d)
       end
     end
   end;
