@@ -105,7 +105,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(CURDIR)/tools/synth.tcl $(FLOW_DIR)/common/flow.sd
 SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 PLACE_HOOKS = $(FLOW_DIR)/common/place.tcl
 SCAN_SWAP = $(FLOW_DIR)/common/scan_swap.tcl $(FLOW_DIR)/common/scan_rules.tcl
-SCAN_STITCH = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_rules.tcl
+SCAN_STITCH = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_rules.tcl $(FLOW_DIR)/common/scan_chain.tcl
 
 # bds_port
 $(eval $(call stage,bds_port,synth,,$(SYNTH_INPUTS) $(call constraints,bds_port,func),$(call synth_recipe,bds_port,),$(SYNTH_SETTINGS)))
@@ -123,12 +123,22 @@ $(eval $(call stage,bds_port,detail_place,resize,,$(call orfs,bds_port) do-3_5_p
 $(eval $(call stage,bds_port,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $(call constraints,bds_port,shift),\
   $(call checks_recipe,bds_port)))
 
+# clock tree, routing, fill and GDS of the partition
+ROUTE_HOOKS = $(FLOW_DIR)/common/post_cts.tcl $(PLACE_HOOKS)
+$(eval $(call stage,bds_port,cts,detail_place,$(FLOW_DIR)/bds_port/route.mk $(ROUTE_HOOKS),\
+  $(call orfs,bds_port) do-4_1_cts do-4_cts))
+$(eval $(call stage,bds_port,global_route,cts,,$(call orfs,bds_port) do-5_1_grt))
+$(eval $(call stage,bds_port,detail_route,global_route,,$(call orfs,bds_port) do-5_2_route))
+$(eval $(call stage,bds_port,final,detail_route,,\
+  $(call orfs,bds_port) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call stage,bds_port,gds,final,,$(call orfs,bds_port) do-gds))
+
 # placed netlist of the partition, for the shift simulation and the equivalence check
 $(eval $(call stage,bds_port,netlist,detail_place,$(FLOW_DIR)/common/write_netlist.tcl,\
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist))
 
-# abstract of the placed partition for the top, one session a corner
-$(eval $(call stage,bds_port,abstract,detail_place,$(FLOW_DIR)/common/abstract.tcl,\
+# abstract of the routed partition for the top, one session a corner
+$(eval $(call stage,bds_port,abstract,gds,$(FLOW_DIR)/common/abstract.tcl,\
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow && \
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical && \
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast))
@@ -151,7 +161,8 @@ $(eval $(call stage,kamakura_bds,macro_place,floorplan,$(FLOW_DIR)/kamakura_bds/
 $(eval $(call stage,kamakura_bds,tapcell,macro_place,,$(call orfs,kamakura_bds) do-2_3_floorplan_tapcell))
 $(eval $(call stage,kamakura_bds,pdn,tapcell,$(FLOW_DIR)/kamakura_bds/pdn.tcl,\
   $(call orfs,kamakura_bds) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(PLACE_HOOKS),\
+$(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(PLACE_HOOKS) \
+  $(FLOW_DIR)/kamakura_bds/scan_stitch.tcl $(SCAN_STITCH),\
   $(call orfs,kamakura_bds) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
 $(eval $(call stage,kamakura_bds,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,kamakura_bds) do-3_4_place_resized))
 $(eval $(call stage,kamakura_bds,detail_place,resize,,$(call orfs,kamakura_bds) do-3_5_place_dp do-3_place do-3_place.sdc))
