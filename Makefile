@@ -11,6 +11,9 @@ synth-port: bds_port-synth
 floorplan-port: bds_port-pdn
 place-port: bds_port-checks
 abstract-port: bds_port-abstract
+cts-port: bds_port-cts
+route-port: bds_port-final
+gds-port: bds_port-gds
 
 # top level, with the partitions as abstracts
 synth-top: kamakura_bds-synth

@@ -190,19 +190,35 @@ proc check_scan { chain_clocks stitched } {
     set last "scan_in\[$chain\]"
     set foreign {}
     set synchronizers {}
+    set passes 0
     while { 1 } {
       if { $net eq "NULL" } {
         fault "scan chain $chain breaks after $length flops, at $last"
         break
       }
-      lassign [scan_sinks $net] flops ports
-      if { [llength $flops] + [llength $ports] == 0 } {
+      lassign [scan_sinks $net] flops ports blocks
+      if { [llength $flops] + [llength $ports] + [llength $blocks] == 0 } {
         fault "scan chain $chain breaks after $length flops, at $last"
         break
       }
-      if { [llength $flops] + [llength $ports] > 1 } {
+      if { [llength $flops] + [llength $ports] + [llength $blocks] > 1 } {
         fault "scan chain $chain forks after $length flops, at $last"
         break
+      }
+      # a hardened partition's chain runs from its scan_in to its scan_out of the same index
+      if { [llength $blocks] } {
+        set block_input [lindex $blocks 0]
+        set partition [$block_input getInst]
+        set name [string map {scan_in scan_out} [[$block_input getMTerm] getName]]
+        if { [info exists through($partition,$name)] } {
+          fault "scan chain $chain passes [$partition getName] $name twice"
+          break
+        }
+        set through($partition,$name) $chain
+        incr passes
+        set last "[$partition getName]/$name"
+        set net [[$partition findITerm $name] getNet]
+        continue
       }
       if { [llength $ports] } {
         if { [lindex $ports 0] ne "scan_out\[$chain\]" } {
@@ -232,8 +248,14 @@ proc check_scan { chain_clocks stitched } {
     if { [llength $synchronizers] } {
       fault "scan chain $chain holds [llength $synchronizers] synchronizer flops: [join [lrange $synchronizers 0 3] {, }]"
     }
-    lappend lengths($clock) $length
-    utl::report "scan: chain $chain on $clock holds $length flops"
+    if { $length == 0 && $passes == 0 } {
+      fault "scan chain $chain holds no flops"
+    }
+    # chains that only pass through a partition have no flops of this level to balance
+    if { $length > 0 } {
+      lappend lengths($clock) $length
+    }
+    utl::report "scan: chain $chain on $clock holds $length flops of this level and passes $passes partitions"
   }
   set unchained [llength [lmap inst $scan_flops { expr { [info exists on_chain($inst)] ? [continue] : $inst } }]]
   if { $unchained } {
@@ -252,8 +274,13 @@ proc check_scan { chain_clocks stitched } {
 
 # clock port behind a register, through buffers, inverters and clock gates
 proc clock_root { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+  return [net_root [[$inst findITerm CLK] getNet] 0]
+}
+
+# the scan clock mux (AO22) passes its clock port input in shift, so the input that reaches a port other
+# than its select, scan_mode, is followed
+proc net_root { net depth } {
+  for { } { $net ne "NULL" && $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
         return [$bterm getName]
@@ -264,10 +291,20 @@ proc clock_root { inst } {
       break
     }
     set cell [$driver getInst]
-    set pin [expr { [string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A" }]
-    if { ![regexp {^(ICG|BUF|INV|HB)} [[$cell getMaster] getName]] } {
+    set master [[$cell getMaster] getName]
+    if { [string match AO22* $master] } {
+      foreach input { A1 A2 B1 B2 } {
+        set root [net_root [[$cell findITerm $input] getNet] [expr { $depth + 1 }]]
+        if { $root ni { "" scan_mode } } {
+          return $root
+        }
+      }
       break
     }
+    if { ![regexp {^(ICG|BUF|INV|HB)} $master] } {
+      break
+    }
+    set pin [expr { [string match ICG* $master] ? "CLK" : "A" }]
     set net [[$cell findITerm $pin] getNet]
   }
   return ""
@@ -326,6 +363,7 @@ proc buffered_from { net } {
 proc scan_sinks { net { depth 0 } } {
   set flops {}
   set ports {}
+  set blocks {}
   foreach bterm [$net getBTerms] {
     if { [string match scan_out* [$bterm getName]] } {
       lappend ports [$bterm getName]
@@ -338,17 +376,20 @@ proc scan_sinks { net { depth 0 } } {
     set inst [$iterm getInst]
     if { [[$iterm getMTerm] getName] eq "SI" } {
       lappend flops $inst
+    } elseif { [[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
+      lappend blocks $iterm
     } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $depth < 64 } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lassign [scan_sinks [$output getNet] [expr { $depth + 1 }]] more_flops more_ports
+          lassign [scan_sinks [$output getNet] [expr { $depth + 1 }]] more_flops more_ports more_blocks
           lappend flops {*}$more_flops
           lappend ports {*}$more_ports
+          lappend blocks {*}$more_blocks
         }
       }
     }
   }
-  return [list $flops $ports]
+  return [list $flops $ports $blocks]
 }
 
 if { $level eq "bds_port" } {
@@ -519,12 +560,12 @@ if { $level eq "bds_port" } {
 
   expect_top_layer M7
   expect_supply_pins M7
-  # chains of the top are not stitched yet
+  # chain 4p+3 runs on through port p's lane registers, and chains 16 to 19 hold the top's core_clk flops
   set chain_clocks {}
   foreach port { 0 1 2 3 } {
     lappend chain_clocks core_clk core_clk core_clk port_clk$port
   }
-  check_scan [concat $chain_clocks core_clk core_clk core_clk core_clk] 0
+  check_scan [concat $chain_clocks core_clk core_clk core_clk core_clk] 1
 } else {
   fault "no targets for level $level"
 }

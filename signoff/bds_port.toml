@@ -69,3 +69,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_data[19]", "desc_rsp_data[20]", "desc_rsp_data[21]", "desc_rsp_data[22]", "desc_rsp_data[23]",
+  "desc_rsp_data[24]", "desc_rsp_data[25]", "desc_rsp_data[26]", "desc_rsp_data[27]", "desc_rsp_data[28]",
+  "desc_rsp_data[29]", "desc_rsp_data[30]", "desc_rsp_data[31]"]
+reason = "the descriptor's tag field, bits 31 to 19, is carried for the host and not used by the drain"

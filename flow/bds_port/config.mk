@@ -22,6 +22,7 @@ export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/bds_port/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # scan: three chains on core_clk and one on port_clk; the synchronizers stay plain flops
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk port_clk
@@ -38,3 +39,4 @@ export IO_PLACER_V = M5
 export PDN_TCL = $(FLOW_DIR)/bds_port/pdn.tcl
 
 include $(FLOW_DIR)/bds_port/place.mk
+include $(FLOW_DIR)/bds_port/route.mk

@@ -1,7 +1,12 @@
 # clock port behind a register, through buffers, inverters and clock gates; empty if none is found
 proc scan_clock_root { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+  return [scan_net_root [[$inst findITerm CLK] getNet] 0]
+}
+
+# the scan clock mux (AO22) passes its clock port input in shift, so the input that reaches a port other
+# than its select, scan_mode, is followed
+proc scan_net_root { net depth } {
+  for { } { $net ne "NULL" && $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
         return [$bterm getName]
@@ -17,6 +22,14 @@ proc scan_clock_root { inst } {
       set net [[$cell findITerm CLK] getNet]
     } elseif { [regexp {^(BUF|INV|HB)} $master] } {
       set net [[$cell findITerm A] getNet]
+    } elseif { [string match AO22* $master] } {
+      foreach input { A1 A2 B1 B2 } {
+        set root [scan_net_root [[$cell findITerm $input] getNet] [expr { $depth + 1 }]]
+        if { $root ni { "" scan_mode } } {
+          return $root
+        }
+      }
+      break
     } else {
       break
     }

@@ -20,6 +20,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_FAST_LIB)
 # floorplan: the die follows from the partition's size, which the floorplan hook reads from its abstract
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kamakura_bds/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/macro_place.tcl
 
 # every macro is placed by script; the memories' halos are set there, the partitions have none

@@ -8,6 +8,7 @@ export GPL_KEEP_OVERFLOW = 0
 # pins are constrained once the macros stand, after the first placement without them
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/kamakura_bds/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place.tcl
