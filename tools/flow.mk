@@ -143,11 +143,12 @@ $(eval $(call stage,bds_port,abstract,gds,$(FLOW_DIR)/common/abstract.tcl,\
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical && \
   $(call orfs,bds_port) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast))
 
-PORT_ABSTRACT := $(call results,bds_port)/bds_port.lef $(call results,bds_port)/bds_port_slow.lib \
+PORT_ABSTRACT := $(call results,bds_port)/bds_port.lef $(call results,bds_port)/6_final.gds $(call results,bds_port)/bds_port_slow.lib \
   $(call results,bds_port)/bds_port_typical.lib $(call results,bds_port)/bds_port_fast.lib
 export PORT_LEF := $(call results,bds_port)/bds_port.lef
 export PORT_SLOW_LIB := $(call results,bds_port)/bds_port_slow.lib
 export PORT_FAST_LIB := $(call results,bds_port)/bds_port_fast.lib
+export PORT_GDS := $(call results,bds_port)/6_final.gds
 
 # kamakura_bds, with the partition as a black box and then as its abstract
 # the top's database takes the partition's abstract from its first step on
@@ -168,6 +169,15 @@ $(eval $(call stage,kamakura_bds,resize,global_place,$(FLOW_DIR)/common/repair.t
 $(eval $(call stage,kamakura_bds,detail_place,resize,,$(call orfs,kamakura_bds) do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,kamakura_bds,checks,detail_place,$(FLOW_DIR)/common/checks.tcl $(call constraints,kamakura_bds,shift),\
   $(call checks_recipe,kamakura_bds)))
+
+# clock tree, routing, fill and GDS of the top
+$(eval $(call stage,kamakura_bds,cts,detail_place,$(FLOW_DIR)/kamakura_bds/route.mk $(FLOW_DIR)/kamakura_bds/clock_edits.tcl \
+  $(ROUTE_HOOKS),$(call orfs,kamakura_bds) do-4_1_cts do-4_cts))
+$(eval $(call stage,kamakura_bds,global_route,cts,,$(call orfs,kamakura_bds) do-5_1_grt))
+$(eval $(call stage,kamakura_bds,detail_route,global_route,,$(call orfs,kamakura_bds) do-5_2_route))
+$(eval $(call stage,kamakura_bds,final,detail_route,,\
+  $(call orfs,kamakura_bds) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call stage,kamakura_bds,gds,final,,$(call orfs,kamakura_bds) do-gds))
 
 # floorplan and scan check of a placed level; $(1) level, $(2) layout
 floorplan_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
