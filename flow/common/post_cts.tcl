@@ -6,6 +6,13 @@ set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/common/place.tcl
 estimate_parasitics -placement
+# the level's own clock edits move arrivals, so the constraints are read once more after them
+if { [info exists ::env(CLOCK_EDITS_TCL)] } {
+  source $::env(CLOCK_EDITS_TCL)
+  read_sdc $::env(FLOW_DIR)/common/flow.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,7 @@ export SDC_FILE = $(FLOW_SDC)
 # the partitions are placed as abstracts, the memories as macros
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PORT_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_GDS = $(PORT_GDS)
 
 # timing at both corners, slow first; the memories have a typical view only
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -41,3 +42,4 @@ export IO_PLACER_V = M5
 export PDN_TCL = $(FLOW_DIR)/kamakura_bds/pdn.tcl
 
 include $(FLOW_DIR)/kamakura_bds/place.mk
+include $(FLOW_DIR)/kamakura_bds/route.mk

@@ -20,3 +20,11 @@ utl::report [format "top: partition %.1f x %.1f um, die %.2f x %.2f um" $partiti
 
 # the flow repairs timing in this step too, and must keep to the barred cells
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the forwarding cell of each lane clock stays as the RTL places it, so that the lane's clock leaves
+# through its own cell beside the lane registers
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^u_lane_out[0-3]\.u_fwd[0-3]\.u_fwd$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}

@@ -25,7 +25,7 @@ proc master_size { master_name } {
 # the halo goes to the macro placer in the macro's own frame, whose left edge holds the pins, and it turns
 # it into a soft blockage; the instance keeps it in the die's frame for the floorplan check
 proc place_with_halo { name x y orientation pin_side other_sides } {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set_macro_halo -macro_name $name -halo [list $pin_side $other_sides $other_sides $other_sides]
 
   set block [ord::get_db_block]
@@ -51,7 +51,7 @@ set partition_left [expr { ($die_width - $row_width) / 2 }]
 set port 0
 foreach name $partitions {
   set x($port) [expr { $partition_left + $port * ($partition_width + $partition_channel) }]
-  place_macro -macro_name $name -location [list $x($port) $partition_lift] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x($port) $partition_lift] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   incr port
 }

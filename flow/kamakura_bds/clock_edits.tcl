@@ -1,0 +1,343 @@
+# clock edits after the tree, ahead of timing repair
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# a clock buffer whose net drives nothing now goes, and so on up the tree
+proc drop_idle_branch { net } {
+  while { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    if { ![regexp {^(BUF|INV)} [[$cell getMaster] getName]] } {
+      break
+    }
+    set above [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+proc place_at { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+# cfg_clk leaves the divider's register through an inverter, the scan clock mux and a small tree, about
+# 210 ps in all at SS. Hung on a leaf, the register put cfg_clk some 200 ps behind core_clk at the
+# other flops; on the root of the core_clk tree it brings the two domains together
+set divider {}
+foreach inst [$block getInsts] {
+  if { [string match {u_clk_div.divided*} [$inst getName]] } {
+    lappend divider $inst
+  }
+}
+if { [llength $divider] != 1 } {
+  utl::error FLW 940 "expected one divider register u_clk_div.divided, found [llength $divider]"
+}
+set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+if { ![string match BUF* [[$root getMaster] getName]] } {
+  utl::error FLW 941 "core_clk drives [$root getName], not a tree buffer"
+}
+set clock_pin [[lindex $divider 0] findITerm CLK]
+set leaf [$clock_pin getNet]
+$clock_pin disconnect
+$clock_pin connect [[$root findITerm Y] getNet]
+drop_idle_branch $leaf
+utl::report "cfg_clk: the divider register is clocked from [$root getName]"
+
+# lanes: each lane's sixteen data registers, its marker copy and its forwarding cell on one leaf of
+# its own, with delay cells ahead of the forwarding cell so that the clock leaves just behind the data
+foreach inst [$block getInsts] {
+  if { [regexp {^u_lane_out([0-3])\.data\\?\[([0-9]+)\\?\]} [$inst getName] -> port bit] } {
+    lappend lane_registers($port,[expr { $bit / 16 }]) $inst
+  } elseif { [regexp {^u_lane_out([0-3])\.marker\\?\[([0-3])\\?\]} [$inst getName] -> port lane] } {
+    lappend lane_registers($port,$lane) $inst
+  }
+}
+
+set leaf_master [$db findMaster $::env(LANE_LEAF_BUFFER)]
+set register_master [$db findMaster $::env(LANE_REGISTER)]
+foreach port { 0 1 2 3 } {
+  foreach lane { 0 1 2 3 } {
+    set registers $lane_registers($port,$lane)
+    set forward [$block findInst u_lane_out$port.u_fwd$lane.u_fwd]
+    if { [llength $registers] != 17 || $forward eq "NULL" } {
+      utl::error FLW 942 "lane $port.$lane: [llength $registers] registers and forwarding cell $forward"
+    }
+    # kept since the floorplan, and kept again below once rewired
+    $forward setDoNotTouch 0
+
+    # the leaf's input is the net above the leaf that the tree gave the first register
+    set first_leaf [[[lindex $registers 0] findITerm CLK] getNet]
+    set driver [$first_leaf getFirstOutput]
+    set parent $first_leaf
+    if { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+
+    set lane_net [odb::dbNet_create $block lane_clock_${port}_$lane]
+    set leaf [odb::dbInst_create $block $leaf_master lane_leaf_${port}_$lane]
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm Y] connect $lane_net
+    set sum_x 0
+    set sum_y 0
+    set old_leaves {}
+    foreach register $registers {
+      $register swapMaster $register_master
+      set pin [$register findITerm CLK]
+      lappend old_leaves [$pin getNet]
+      $pin disconnect
+      $pin connect $lane_net
+      set box [$register getBBox]
+      set sum_x [expr { $sum_x + [$box xMin] }]
+      set sum_y [expr { $sum_y + [$box yMin] }]
+    }
+    place_at $leaf [expr { $sum_x / 17 }] [expr { $sum_y / 17 }]
+    set pin [$forward findITerm A]
+    lappend old_leaves [$pin getNet]
+    $pin disconnect
+    $pin connect $lane_net
+    foreach net [lsort -unique $old_leaves] {
+      drop_idle_branch $net
+    }
+    set lane_leaf($port,$lane) $leaf
+  }
+}
+
+# arrival of a clock's rising edge at a pin, early and late, from the timer's report
+proc edge_arrival { pin clock scene } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  set early 1e9
+  set late -1e9
+  foreach line [split $text "\n"] {
+    if { [regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late] } {
+      foreach value [list $rise_early $fall_early] {
+        if { [string is double -strict $value] } {
+          set early [expr { min($early, $value) }]
+        }
+      }
+      foreach value [list $rise_late $fall_late] {
+        if { [string is double -strict $value] } {
+          set late [expr { max($late, $value) }]
+        }
+      }
+    }
+  }
+  if { $early > $late } {
+    utl::error FLW 943 "no arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  return [list $early $late]
+}
+
+# margins of a lane at the pins in one scene: the data no later than 5 ps after its clock, and no
+# earlier than 30 ps before it, the window that the lane constraints leave with their uncertainty,
+# with the pessimism of the path up to the leaf taken back
+proc lane_margins { port lane scene } {
+  set block [ord::get_db_block]
+  set clock_driver [[[$block findBTerm port${port}_lane${lane}_clk] getNet] getFirstOutput]
+  set clock_pin [get_pins [[$clock_driver getInst] getName]/[[$clock_driver getMTerm] getName]]
+  lassign [edge_arrival $clock_pin port_clk$port $scene] clock_early clock_late
+  set data_early 1e9
+  set data_late -1e9
+  set names [list port${port}_lane${lane}_marker]
+  for { set bit 0 } { $bit < 16 } { incr bit } {
+    lappend names port${port}_lane${lane}_data\[$bit\]
+  }
+  foreach name $names {
+    lassign [edge_arrival [get_ports $name] port_clk$port $scene] early late
+    set data_early [expr { min($data_early, $early) }]
+    set data_late [expr { max($data_late, $late) }]
+  }
+  # data and clock part at the lane's leaf, so the spread of the leaf's own arrival is common to both
+  set leaf_pin [get_pins lane_leaf_${port}_$lane/Y]
+  lassign [edge_arrival $leaf_pin port_clk$port $scene] leaf_early leaf_late
+  set common [expr { $leaf_late - $leaf_early }]
+  return [list [expr { $clock_early + 5 - $data_late + $common }] [expr { $data_early - $clock_late + 30 + $common }]]
+}
+
+proc lane_worst { port lane } {
+  set worst 1e9
+  foreach scene { slow fast } {
+    lassign [lane_margins $port $lane $scene] setup hold
+    set worst [expr { min($worst, $setup, $hold) }]
+  }
+  return $worst
+}
+
+# a delay cell goes in, or the last one comes out, just ahead of the forwarding cell
+proc insert_delay { forward port lane index master } {
+  set block [ord::get_db_block]
+  set pin [$forward findITerm A]
+  set feed [$pin getNet]
+  set cell [odb::dbInst_create $block $master lane_delay_${port}_${lane}_$index]
+  set net [odb::dbNet_create $block lane_delay_net_${port}_${lane}_$index]
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  set box [$forward getBBox]
+  place_at $cell [$box xMin] [$box yMin]
+}
+
+proc remove_delay { forward port lane index } {
+  set block [ord::get_db_block]
+  set cell [$block findInst lane_delay_${port}_${lane}_$index]
+  set net [[$cell findITerm Y] getNet]
+  set feed [[$cell findITerm A] getNet]
+  set pin [$forward findITerm A]
+  $pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $pin connect $feed
+}
+
+# every data path of a lane the same: register, inverter and output buffer. The path that repairs
+# left between the register and its output buffer, such as hold buffers against the ideal lane
+# clock, goes, and a new inverter takes the register's output to the output buffer
+set inverter_master [$db findMaster $::env(LANE_DATA_INVERTER)]
+set output_master [$db findMaster $::env(LANE_OUTPUT_BUFFER)]
+foreach key [array names lane_registers] {
+  lassign [split $key ,] port lane
+  foreach register $lane_registers($key) {
+    if { [regexp {data\\?\[([0-9]+)\\?\]} [$register getName] -> bit] } {
+      set name port${port}_lane${lane}_data\[[expr { $bit % 16 }]\]
+    } else {
+      set name port${port}_lane${lane}_marker
+    }
+    set port_net [[$block findBTerm $name] getNet]
+    set output [[$port_net getFirstOutput] getInst]
+    if { ![string match BUF* [[$output getMaster] getName]] } {
+      utl::error FLW 944 "lane pin $name is driven by [$output getName], not an output buffer"
+    }
+
+    # the old path must lead back from the output buffer to this register
+    set old [[$output findITerm A] getNet]
+    set net $old
+    set inverters 0
+    for { set depth 0 } { $depth < 12 && $net ne [[$register findITerm QN] getNet] } { incr depth } {
+      set cell [[$net getFirstOutput] getInst]
+      if { ![regexp {^(BUF|INV)} [[$cell getMaster] getName]] } {
+        break
+      }
+      if { [string match INV* [[$cell getMaster] getName]] } {
+        incr inverters
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if { $net ne [[$register findITerm QN] getNet] || $inverters % 2 != 1 } {
+      utl::error FLW 945 "lane pin $name is not driven from [$register getName] through an odd count of inverters"
+    }
+
+    set inverter [odb::dbInst_create $block $inverter_master lane_inverter_${port}_${lane}_[$register getId]]
+    set data_net [odb::dbNet_create $block lane_data_${port}_${lane}_[$register getId]]
+    [$inverter findITerm A] connect [[$register findITerm QN] getNet]
+    [$inverter findITerm Y] connect $data_net
+    [$output findITerm A] disconnect
+    [$output findITerm A] connect $data_net
+    $output swapMaster $output_master
+    set box [$register getBBox]
+    place_at $inverter [$box xMin] [$box yMin]
+    drop_idle_branch $old
+  }
+}
+
+set delay_master [$db findMaster $::env(LANE_DELAY_CELL)]
+estimate_parasitics -placement
+foreach port { 0 1 2 3 } {
+  foreach lane { 0 1 2 3 } {
+    set forward [$block findInst u_lane_out$port.u_fwd$lane.u_fwd]
+
+    # delay cells go in one at a time while the data is later than the window's middle at SS
+    set count 0
+    while { $count < $::env(LANE_DELAY_MAX) } {
+      lassign [lane_margins $port $lane slow] setup hold
+      if { $setup >= $hold } {
+        break
+      }
+      insert_delay $forward $port $lane $count $delay_master
+      incr count
+      estimate_parasitics -placement
+    }
+
+    # the balance lies between one cell fewer and the count reached, so that last cell goes out and
+    # the one before it is tried in slower sizes and flavours, against the count reached as it stands
+    if { $count > 0 } {
+      set kept_worst [lane_worst $port $lane]
+      remove_delay $forward $port $lane [incr count -1]
+      estimate_parasitics -placement
+      set trim_master ""
+      set trim_worst [lane_worst $port $lane]
+      if { $count > 0 } {
+        set cell [$block findInst lane_delay_${port}_${lane}_[expr { $count - 1 }]]
+        set plain [[$cell getMaster] getName]
+        set trim_master $plain
+        foreach name $::env(LANE_DELAY_TRIMS) {
+          $cell swapMaster [$db findMaster $name]
+          set worst [lane_worst $port $lane]
+          if { $worst > $trim_worst } {
+            set trim_worst $worst
+            set trim_master $name
+          }
+        }
+        $cell swapMaster [$db findMaster $trim_master]
+      }
+      if { $kept_worst > $trim_worst } {
+        if { $trim_master ne "" } {
+          $cell swapMaster [$db findMaster $plain]
+        }
+        insert_delay $forward $port $lane $count $delay_master
+        incr count
+        estimate_parasitics -placement
+      }
+    }
+
+    lassign [lane_margins $port $lane slow] slow_setup slow_hold
+    lassign [lane_margins $port $lane fast] fast_setup fast_hold
+    utl::report [format "lane %d.%d: %d delay cells, margins setup %.1f hold %.1f ps at SS, %.1f and %.1f ps at FF" \
+      $port $lane $count $slow_setup $slow_hold $fast_setup $fast_hold]
+  }
+}
+
+# the lane's cells and nets stay as built here: timing repair judges a forwarded clock with both
+# corners loaded, which mixes their delays
+foreach port { 0 1 2 3 } {
+  foreach lane { 0 1 2 3 } {
+    set cells [list $lane_leaf($port,$lane) [$block findInst u_lane_out$port.u_fwd$lane.u_fwd]]
+    set nets [list [[$lane_leaf($port,$lane) findITerm Y] getNet]]
+    for { set count 0 } { [$block findInst lane_delay_${port}_${lane}_$count] ne "NULL" } { incr count } {
+      set cell [$block findInst lane_delay_${port}_${lane}_$count]
+      lappend cells $cell
+      lappend nets [[$cell findITerm Y] getNet]
+    }
+    foreach register $lane_registers($port,$lane) {
+      lappend cells $register
+      set net [[$register findITerm QN] getNet]
+      for { set depth 0 } { $depth < 8 && $net ne "NULL" && [llength [$net getBTerms]] == 0 } { incr depth } {
+        lappend nets $net
+        set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+        if { $depth == 0 } {
+          set loads [lmap iterm $loads { expr { [string match INV* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue] } }]
+        }
+        if { [llength $loads] != 1 } {
+          break
+        }
+        set cell [[lindex $loads 0] getInst]
+        lappend cells $cell
+        set output [lindex [lmap iterm [$cell getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+        set net [$output getNet]
+      }
+      if { $net ne "NULL" } {
+        lappend nets $net
+      }
+    }
+    foreach cell $cells {
+      $cell setDoNotTouch 1
+    }
+    foreach net $nets {
+      $net setDoNotTouch 1
+    }
+  }
+}

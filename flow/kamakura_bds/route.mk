@@ -1,0 +1,24 @@
+# clock tree; timing repair follows in the hook, after the clock edits, against the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/common/place.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export CLOCK_EDITS_TCL = $(FLOW_DIR)/kamakura_bds/clock_edits.tcl
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+
+# lane stage: SLVT registers on a leaf of their own, and delay cells ahead of each forwarding cell
+export LANE_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
+export LANE_REGISTER = SDFHx2_ASAP7_75t_SL
+export LANE_DATA_INVERTER = INVx2_ASAP7_75t_SL
+export LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+export LANE_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export LANE_DELAY_MAX = 12
+export LANE_DELAY_TRIMS = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/place.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
