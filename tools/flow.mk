@@ -148,6 +148,7 @@ PORT_ABSTRACT := $(call results,bds_port)/bds_port.lef $(call results,bds_port)/
 export PORT_LEF := $(call results,bds_port)/bds_port.lef
 export PORT_SLOW_LIB := $(call results,bds_port)/bds_port_slow.lib
 export PORT_FAST_LIB := $(call results,bds_port)/bds_port_fast.lib
+export PORT_TYPICAL_LIB := $(call results,bds_port)/bds_port_typical.lib
 export PORT_GDS := $(call results,bds_port)/6_final.gds
 
 # kamakura_bds, with the partition as a black box and then as its abstract
@@ -178,6 +179,17 @@ $(eval $(call stage,kamakura_bds,detail_route,global_route,,$(call orfs,kamakura
 $(eval $(call stage,kamakura_bds,final,detail_route,,\
   $(call orfs,kamakura_bds) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $(eval $(call stage,kamakura_bds,gds,final,,$(call orfs,kamakura_bds) do-gds))
+
+# hand-off views of the routed top: abstract and a timing view a corner, one session each, and the
+# constraints of both modes as the timer holds them
+$(eval $(call stage,kamakura_bds,abstract,gds,$(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/write_mode_sdc.tcl \
+  $(call constraints,kamakura_bds,shift),\
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow && \
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical && \
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast && \
+  $(foreach mode,func shift,$(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/write_mode_sdc.tcl \
+    RUN_LOG_NAME_STEM=write_sdc_$(mode) MODE_SDC=$(call constraints,kamakura_bds,$(mode)) \
+    MODE_SDC_OUT=$(call results,kamakura_bds)/kamakura_bds_$(mode).sdc CORNERS=slow &&) true))
 
 # floorplan and scan check of a placed level; $(1) level, $(2) layout
 floorplan_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
