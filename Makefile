@@ -19,6 +19,22 @@ gds-port: bds_port-gds
 synth-top: kamakura_bds-synth
 floorplan-top: kamakura_bds-pdn
 place-top: kamakura_bds-checks
+route-top: kamakura_bds-final
+gds-top: kamakura_bds-gds
+
+# hand-off views of the top for chip integration
+HANDOFF_DIR = build/handoff
+TOP_RESULTS = $(call results,kamakura_bds)
+.PHONY: handoff
+handoff: kamakura_bds-abstract
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/kamakura_bds.gds
+	cp $(TOP_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
+	$(foreach corner,slow typical fast,cp $(TOP_RESULTS)/kamakura_bds_$(corner).lib $(HANDOFF_DIR)/;)
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
+	$(foreach mode,func shift,cp $(TOP_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_DIR)/;)
+	@ls $(HANDOFF_DIR)
 
 # floorplan and scan targets of both placed levels
 check-floorplan: check-floorplan-port check-floorplan-top

@@ -179,7 +179,7 @@ proc insert_delay { forward port lane index master } {
   $pin disconnect
   $pin connect $net
   set box [$forward getBBox]
-  place_at $cell [$box xMin] [$box yMin]
+  place_at $cell [$box xMin] [expr { [$box yMin] + ($index + 1) * [$box dy] }]
 }
 
 proc remove_delay { forward port lane index } {
@@ -241,6 +241,45 @@ foreach key [array names lane_registers] {
     set box [$register getBBox]
     place_at $inverter [$box xMin] [$box yMin]
     drop_idle_branch $old
+  }
+}
+
+# each lane path stacked in the rows under its pin, output buffer lowest, then the inverter and the
+# register, so that every bit of a lane has the same wire to its pin; the forwarding cell under the
+# clock pin. Detailed placement legalizes them beside these places
+proc pin_x { name } {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set bottom [[$block getCoreArea] yMin]
+foreach key [array names lane_registers] {
+  lassign [split $key ,] port lane
+  foreach register $lane_registers($key) {
+    if { [regexp {data\\?\[([0-9]+)\\?\]} [$register getName] -> bit] } {
+      set name port${port}_lane${lane}_data\[[expr { $bit % 16 }]\]
+    } else {
+      set name port${port}_lane${lane}_marker
+    }
+    set output [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+    set inverter [[[[$output findITerm A] getNet] getFirstOutput] getInst]
+    set x [pin_x $name]
+    place_at $output [expr { $x - [[$output getMaster] getWidth] / 2 }] $bottom
+    place_at $inverter [expr { $x - [[$inverter getMaster] getWidth] / 2 }] [expr { $bottom + $row_height }]
+    place_at $register [expr { $x - [[$register getMaster] getWidth] / 2 }] [expr { $bottom + 2 * $row_height }]
+  }
+}
+foreach port { 0 1 2 3 } {
+  foreach lane { 0 1 2 3 } {
+    set forward [$block findInst u_lane_out$port.u_fwd$lane.u_fwd]
+    set x [pin_x port${port}_lane${lane}_clk]
+    place_at $forward [expr { $x - [[$forward getMaster] getWidth] / 2 }] $bottom
+    set sum 0
+    foreach register $lane_registers($port,$lane) {
+      set sum [expr { $sum + [[$register getBBox] xMin] }]
+    }
+    place_at $lane_leaf($port,$lane) [expr { $sum / 17 }] [expr { $bottom + 3 * $row_height }]
   }
 }
 

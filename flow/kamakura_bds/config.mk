@@ -18,8 +18,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_FAST_LIB)
 
+# the typical corner serves only the timing view written for the chip
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_TYPICAL_LIB)
+
 # floorplan: the die follows from the partition's size, which the floorplan hook reads from its abstract
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kamakura_bds/floorplan.tcl
+
+# heights of the bands that carry the horizontal wiring: the crossbar between the partitions and the
+# memory clusters, over which the partitions leave no horizontal layer, and the stream along the north edge
+export CROSSBAR_ROWS = 16.0
+export STREAM_ROWS = 19.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/macro_place.tcl

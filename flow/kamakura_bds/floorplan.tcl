@@ -5,12 +5,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition_width [expr { double([$partition getWidth]) / $dbu }]
 set width [expr { 4 * $partition_width + 3 * 8.0 + 2 * 18.0 }]
 
-# about twice as wide as tall, and at least as tall as the partition, the crossbar rows (6 um),
-# two memories with their halos and the stream rows (9 um) stacked
+# about twice as wide as tall, and at least as tall as the partition, the crossbar rows, two memories
+# with their halos and the stream rows stacked
 set memory [[ord::get_db] findMaster fakeram_256x64]
 set partition_height [expr { double([$partition getHeight]) / $dbu }]
 set memory_height [expr { double([$memory getHeight]) / $dbu }]
-set stack [expr { 3.0 + $partition_height + 6.0 + 2 * $memory_height + 4.0 + 9.0 }]
+set stack [expr { 3.0 + $partition_height + $::env(CROSSBAR_ROWS) + 2 * $memory_height + 4.0 + $::env(STREAM_ROWS) }]
 set width [expr { ceil($width / 0.216) * 0.216 }]
 set height [expr { ceil(max($width / 2, $stack) / 0.54) * 0.54 }]
 set margin 0.54

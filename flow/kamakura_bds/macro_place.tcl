@@ -71,7 +71,7 @@ proc place_cluster { names master_name centre bottom channel } {
 }
 
 # the crossbar's port registers sit between a partition and its cluster
-set cluster_lift 6.0
+set cluster_lift $::env(CROSSBAR_ROWS)
 set cluster_bottom [expr { $partition_lift + $partition_height + $cluster_lift }]
 lassign [master_size fakeram_256x64] bank_width bank_height
 set cluster_top [expr { $cluster_bottom + 2 * $bank_height + 2.0 + 2.0 }]
