@@ -268,9 +268,9 @@ pulses should be at least the current entry's slot length (in line words of 1.28
 comes earlier, while still at least 64 core cycles after the last one, is legal. It can find the
 previous burst still in the FIFO, or a port's VOQ query for its next destination still unanswered
 behind another port's burst. The affected port then skips that slot, and it never stops sending (the
-specification, section Slot protocol, Special cases). Until the fault listed as row D10 in the design
-review is fixed, such a pulse can also start a burst whose read-ahead is not complete, and the marker
-can then fall inside that burst. GUARD must be at least 8 line words.
+specification, section Slot protocol, Special cases). A port whose read-ahead is not complete at such
+a pulse skips that slot as well, so the marker never falls inside a burst. GUARD must be at least 8
+line words.
 
 
 Lanes
