@@ -20,5 +20,8 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # global and detailed routing
+# no repair after global routing: its buffers went into the channel between partitions 1 and 2, which
+# 2,550 nets already cross on 1,906 tracks, and the incremental route then failed for congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/place.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
