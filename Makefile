@@ -83,3 +83,18 @@ ci-early: def-bds_port def-kamakura_bds abstract-port
 include model/model.mk
 include tools/sim.mk
 include tools/xcheck.mk
+
+# sign-off: every level rebuilt to GDS, the sign-off command at the partition and then at the top, and
+# the project's own checks; every step runs, and the target fails if any of them failed
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff signoff-levels
+signoff-levels: gds-port abstract-port gds-top
+	status=0; \
+	signoff run signoff/bds_port.toml --out $(SIGNOFF_OUT)/bds_port || status=1; \
+	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
+	exit $$status
+signoff:
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	exit $$status

@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D10 were found in the design itself, by the testbench, the protocol models, the flow and
+second. D1 to D14 were found in the design itself, by the testbench, the protocol models, the flow and
 reasoning. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
@@ -250,9 +250,9 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        enable 1, counted in SKIP_COUNT, which lowers the port's ``busy`` count. The late answer is
        discarded, and the next command's query waits for it, so the port skips its slots until then.
      - fixed
-     - not built yet in the bench, whose run list has no free place for it. A directed run outside
-       the bench passes, with entry 0 giving destination 5 to port 1 with a 200-word slot, entry 1
-       giving it to port 0, and slot 1 starting 64 cycles after slot 0.
+     - ``test=conflict``, whose last part starts port 1's slots 70 to 130 cycles after port 0's on a
+       shared destination, so that port 1's VOQ answer comes after, just before and well before its
+       slot start
    * - D10
      - With slot starts earlier than the slot length and destinations shared between ports, a VOQ
        answer that arrives only a few cycles before ``slot_go`` starts the burst on the normal path
@@ -268,3 +268,43 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - fixed
      - ``test=conflict`` (destination 5 alternating between ports 0 and 1 in 100-word slots, each
        slot of port 1 starting 70 to 130 cycles after that of port 0)
+   * - D11
+     - The tree builder hung the clock divider's register on a leaf of the ``core_clk`` tree, 257 ps
+       from the source. ``cfg_clk`` then reached its flops 468 ps after the source, over its 420 ps
+       budget and about 210 ps after ``core_clk`` reached the core flops, and paths from ``core_clk``
+       to ``cfg_clk`` flops missed hold by up to 159 ps. Found by the first clock tree of the top.
+     - serious
+     - After the tree, the divider's register is clocked from the root buffer of ``core_clk``, so that
+       ``cfg_clk`` leaves the divider, the scan clock mux and its own small tree about when
+       ``core_clk`` reaches the core flops.
+     - fixed
+     - the top's clock tree stage, and the sign-off clock and slack checks of the routed top
+   * - D12
+     - Global routing of the top overflowed by 134,729 tracks at its first routes and 9,300 at the end,
+       almost all horizontal, in the 6 um band between the partitions and the memory clusters (the
+       partitions leave the top no horizontal layer) and across the die's centre. Found by the first
+       global route of the top.
+     - serious
+     - The crossbar band is 16 um and the stream band 19 um, which makes the die 325.7 x 192.8 um. The
+       first routes then overflow by 65,041 tracks and the end by 442, and detailed routing converges.
+       The repair after global routing, whose buffers closed the channel between partitions 1 and 2,
+       is left out.
+     - fixed
+     - global and detailed routing of the top, and the sign-off routing check
+   * - D13
+     - Placement repaired hold on the lane outputs against forwarded clocks that had no insertion yet,
+       which left hold buffers on some bits of a lane and not on others. The data of one lane then
+       spread over 14 ps, close to the whole window.
+     - serious
+     - After the tree, every data path of a lane is rebuilt as register, inverter and output buffer,
+       stacked in the rows under its pin, and kept from later repairs, and delay cells go ahead of the
+       forwarding cell until the data sits in the middle of its window.
+     - fixed in the flow, margins below 6 ps at SS
+     - the lane table from extracted parasitics at SS and FF
+   * - D14
+     - Macros placed at exact coordinates left 2,589 memory pins off the routing tracks, with no access
+       point for the router. Found by the first global route of the top.
+     - serious
+     - Macros are placed with their pins on the tracks.
+     - fixed
+     - global routing of the top

@@ -149,7 +149,7 @@ proc check_scan { chain_clocks stitched } {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if { [regexp {^DFFHQNx[123]_} $name] && ![synchronizer $inst] } {
+    if { [regexp {^DFFHQNx[123]_} $name] && ![synchronizer $inst] && ![excluded $inst] } {
       fault "flop [$inst getName] ($name) was not swapped for a scan flop"
     } elseif { [regexp {^SDFH} $name] } {
       lappend scan_flops $inst
@@ -308,6 +308,18 @@ proc net_root { net depth } {
     set net [[$cell findITerm $pin] getNet]
   }
   return ""
+}
+
+# a register named in SCAN_EXCLUDED, which drives a clock and stays off the chains
+proc excluded { inst } {
+  if { [info exists ::env(SCAN_EXCLUDED)] } {
+    foreach pattern $::env(SCAN_EXCLUDED) {
+      if { [string match $pattern [$inst getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # a flop of a listed synchronizer, or one whose D comes from another clock port's flop through buffers

@@ -71,3 +71,16 @@ proc scan_is_synchronizer { inst } {
   }
   return 0
 }
+
+# registers that stay plain flops off the chains: the synchronizers, and those named in SCAN_EXCLUDED,
+# which drive a clock
+proc scan_is_excluded { inst } {
+  if { [info exists ::env(SCAN_EXCLUDED)] } {
+    foreach pattern $::env(SCAN_EXCLUDED) {
+      if { [string match $pattern [$inst getName]] } {
+        return 1
+      }
+    }
+  }
+  return [scan_is_synchronizer $inst]
+}

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt] } {
     continue
   }
-  if { [scan_is_synchronizer $inst] } {
+  if { [scan_is_excluded $inst] } {
     incr synchronizers
     continue
   }
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $data
   incr swapped
 }
-utl::report "scan swap: $swapped flops replaced by scan flops, $synchronizers synchronizer flops kept plain"
+utl::report "scan swap: $swapped flops replaced by scan flops, $synchronizers synchronizer and clock flops kept plain"
 
 set remaining [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
 utl::report "scan swap: $remaining flops left without a scan twin"

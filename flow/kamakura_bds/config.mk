@@ -28,8 +28,16 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kamakura_bds/floorplan.tcl
 # memory clusters, over which the partitions leave no horizontal layer, and the stream along the north edge
 export CROSSBAR_ROWS = 16.0
 export STREAM_ROWS = 19.0
+
+# scan flops swapped in after the floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# the divider's register drives cfg_clk and is clocked from the root of the core_clk tree; as a scan
+# flop its output would feed the next flop's scan input some 200 ps before that flop's clock, on a net
+# that timing repair leaves alone as part of the clock network, and in shift scan_mode bypasses it
+export SCAN_EXCLUDED = u_clk_div.divided*
+
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/kamakura_bds/macro_place.tcl
 
 # every macro is placed by script; the memories' halos are set there, the partitions have none
