@@ -1009,11 +1009,14 @@ Floorplan
 =========
 
 The outline is set by die cost. It was planned from estimated cell counts and is now derived from the
-first synthesis and placement (run ci_flow_1). The partition's core is a square at 62% utilization
-with every flop counted as a scan flop. The die is four partitions wide, with three 8 um channels and
-18 um at each end, and about twice as wide as tall, but at least as tall as a partition, the crossbar
-rows, two bank macros with their halos and the stream rows stacked. The outline is fixed at RTL
-freeze.
+first synthesis and placement (run ci_flow_1) and the first global route of the top (run
+route_top_1). The partition's core is a square at 62% utilization with every flop counted as a scan
+flop. The die is four partitions wide, with three 8 um channels and 18 um at each end, and about twice
+as wide as tall, but at least as tall as a partition, a crossbar band of 16 um, two bank macros with
+their halos and a stream band of 19 um stacked. The two bands carry the top's horizontal wiring, since
+the partitions leave the top no horizontal layer over them. With bands of 6 and 9 um, global routing
+overflowed by 9,300 tracks, almost all horizontal in the crossbar band and across the die's centre
+(design review, row D12). The outline is fixed at RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1042,7 +1045,7 @@ freeze.
      - 34.5%
    * - die
      - 356 x 178 um
-     - 325.73 x 172.80 um
+     - 325.73 x 172.80 um, now 325.51 x 192.78 um with the wider bands (run route_top_2)
 
 The partition is off its planned size for the reason given in section Sizes.
 
@@ -1065,16 +1068,16 @@ the long nets between the clusters.
    * - channels between partitions
      - 8 um
    * - lane stage of port p
-     - near its pins under partition p, placed freely (every lane bit within 18 um of its pin), since a
-       region over the 3 um rows under the partition pushed the output buffers out
+     - in the rows under partition p, each bit's output buffer, inverter and register stacked under
+       its pin and each forwarding cell under its clock pin, placed so after the clock tree
    * - crossbar response registers and port command registers
-     - rows above each partition's north edge (69.4 to 75.4 um)
+     - the crossbar band above each partition's north edge (69.4 to 85.4 um)
    * - bank cluster g
-     - above partition g, macros from 75.4 um, centred over the partition (x = 51.3 + 74.4g um) where
+     - above partition g, macros from 85.4 um, centred over the partition (x = 51.3 + 74.4g um) where
        that keeps clear of the descriptor cluster, and otherwise moved outwards until it does (groups 1
        and 2)
    * - descriptor cluster
-     - centred on the die's centre (x = 162.9 um) between bank clusters 1 and 2, macros from 75.4 um
+     - centred on the die's centre between bank clusters 1 and 2, macros from 85.4 um
    * - schedule macro, VOQ table, sequencer, registers, divider
      - west end, beside the AXI4-Lite and ``slot_start`` pins
    * - stream registers
@@ -1140,9 +1143,14 @@ reset, and the clock gates pass on ``scan_en``.
      - the top's own core and ``cfg_clk`` flops
 
 A partition has four chains and the top has 20. Synchronizers and reset synchronizers stay off the
-chains, so no chain ends on a synchronizer's first stage. Every other flop has a synchronous reset so
-that it can become a scan flop. The flow swaps and stitches the chains by location, and ``scan_out`` is
-tied low in the RTL. A shift simulation flushes every chain.
+chains, so no chain ends on a synchronizer's first stage. So does the divider's register, which drives
+``cfg_clk`` and is bypassed in ``shift``. It is clocked from the root of the ``core_clk`` tree, and as a
+scan flop its output would reach the next flop's scan input about 140 ps before that flop's clock.
+Every other flop has a synchronous reset so that it can become a scan flop. The flow swaps and stitches
+the chains by location, and ``scan_out`` is tied low in the RTL. The partition's chains hold 1,556,
+1,555, 1,555 and 77 flops. The top's chains 16 to 19 hold 2,780 flops each, and chain 4p+3 continues
+through port p's 68 lane registers. Each chain ends in a buffer beside its ``scan_out`` pin. A shift
+simulation flushes every chain.
 
 
 Verification
