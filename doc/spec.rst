@@ -1016,7 +1016,12 @@ as wide as tall, but at least as tall as a partition, a crossbar band of 16 um, 
 their halos and a stream band of 19 um stacked. The two bands carry the top's horizontal wiring, since
 the partitions leave the top no horizontal layer over them. With bands of 6 and 9 um, global routing
 overflowed by 9,300 tracks, almost all horizontal in the crossbar band and across the die's centre
-(design review, row D12). The outline is fixed at RTL freeze.
+(design review, row D12).
+
+The RTL is frozen at commit defa5ec, after the first routed layouts of both levels and their sign-off
+runs, with line coverage of 100% and branch coverage of 99.7% at both levels. The outline is frozen with
+it: the top's die is 325.51 x 192.78 um and the partition's 66.36 x 66.36 um, with the placement below.
+A later change of the RTL or of the outline needs a reason from a report, a review or a failing test.
 
 .. list-table:: Outline
    :header-rows: 1

@@ -80,3 +80,18 @@ reason = "an aged staged beat is written to every pending way in the same cycle,
 module = "bds_stream_in"
 text = ["assign bytes_total = byte_sum[12]"]
 reason = "the byte count reaches 4,096 only in a packet longer than 2,048 bytes, which needs more than the 256 word credits that a destination holds (interface specification, section Credits)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states: writes to read-only or unmapped addresses are ignored and unmapped reads return 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register field lies above bit 27 (the widest is a 28-bit schedule entry), so these write data bits are ignored and read back as 0"
