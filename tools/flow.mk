@@ -175,8 +175,17 @@ $(eval $(call stage,kamakura_bds,checks,detail_place,$(FLOW_DIR)/common/checks.t
 $(eval $(call stage,kamakura_bds,cts,detail_place,$(FLOW_DIR)/kamakura_bds/route.mk $(FLOW_DIR)/kamakura_bds/clock_edits.tcl \
   $(ROUTE_HOOKS),$(call orfs,kamakura_bds) do-4_1_cts do-4_cts))
 $(eval $(call stage,kamakura_bds,global_route,cts,,$(call orfs,kamakura_bds) do-5_1_grt))
-$(eval $(call stage,kamakura_bds,detail_route,global_route,,$(call orfs,kamakura_bds) do-5_2_route))
-$(eval $(call stage,kamakura_bds,final,detail_route,,\
+$(eval $(call stage,kamakura_bds,detail_route,global_route,,$(call orfs,kamakura_bds) do-5_2_route && \
+  cp $(call results,kamakura_bds)/5_2_route.odb $(call results,kamakura_bds)/5_2_route_routed.odb,routed copy for the eco))
+
+# timing repair on the routed top, setup in a session with the slow corner alone and hold with the fast one
+ECO_SETTINGS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+$(eval $(call stage,kamakura_bds,eco,detail_route,$(FLOW_DIR)/common/eco.tcl,\
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=eco_setup CORNERS=slow \
+    ECO_REPAIR=setup ECO_INPUT=5_2_route_routed.odb ECO_OUTPUT=5_2_route_setup.odb $(ECO_SETTINGS) && \
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS=fast \
+    ECO_REPAIR=hold ECO_INPUT=5_2_route_setup.odb ECO_OUTPUT=5_2_route.odb $(ECO_SETTINGS),$(ECO_SETTINGS)))
+$(eval $(call stage,kamakura_bds,final,eco,,\
   $(call orfs,kamakura_bds) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $(eval $(call stage,kamakura_bds,gds,final,,$(call orfs,kamakura_bds) do-gds))
 
