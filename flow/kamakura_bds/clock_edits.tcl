@@ -199,6 +199,7 @@ proc remove_delay { forward port lane index } {
 # clock, goes, and a new inverter takes the register's output to the output buffer
 set inverter_master [$db findMaster $::env(LANE_DATA_INVERTER)]
 set output_master [$db findMaster $::env(LANE_OUTPUT_BUFFER)]
+set scan_master [$db findMaster $::env(LANE_SCAN_BUFFER)]
 foreach key [array names lane_registers] {
   lassign [split $key ,] port lane
   foreach register $lane_registers($key) {
@@ -229,6 +230,23 @@ foreach key [array names lane_registers] {
     }
     if { $net ne [[$register findITerm QN] getNet] || $inverters % 2 != 1 } {
       utl::error FLW 945 "lane pin $name is not driven from [$register getName] through an odd count of inverters"
+    }
+
+    # the register's scan path leaves through a buffer of its own, so that every register of a lane
+    # drives the same load whatever its scan neighbour's distance
+    set output_net [[$register findITerm QN] getNet]
+    set scan_loads [lmap iterm [$output_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $scan_loads] } {
+      set scan_buffer [odb::dbInst_create $block $scan_master lane_scan_${port}_${lane}_[$register getId]]
+      set scan_net [odb::dbNet_create $block lane_scan_net_${port}_${lane}_[$register getId]]
+      foreach iterm $scan_loads {
+        $iterm disconnect
+        $iterm connect $scan_net
+      }
+      [$scan_buffer findITerm A] connect $output_net
+      [$scan_buffer findITerm Y] connect $scan_net
+      set box [$register getBBox]
+      place_at $scan_buffer [$box xMin] [$box yMin]
     }
 
     set inverter [odb::dbInst_create $block $inverter_master lane_inverter_${port}_${lane}_[$register getId]]
