@@ -180,6 +180,7 @@ proc insert_delay { forward port lane index master } {
   $pin connect $net
   set box [$forward getBBox]
   place_at $cell [$box xMin] [expr { [$box yMin] + ($index + 1) * [$box dy] }]
+  detailed_placement
 }
 
 proc remove_delay { forward port lane index } {
@@ -192,6 +193,7 @@ proc remove_delay { forward port lane index } {
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $net
   $pin connect $feed
+  detailed_placement
 }
 
 # every data path of a lane the same: register, inverter and output buffer. The path that repairs
@@ -301,6 +303,10 @@ foreach port { 0 1 2 3 } {
   }
 }
 
+# the lane cells are legalized before they are measured, since legalizing moved some of them far from
+# their pins where the rows under a partition were full
+detailed_placement
+
 set delay_master [$db findMaster $::env(LANE_DELAY_CELL)]
 estimate_parasitics -placement
 foreach port { 0 1 2 3 } {
@@ -390,8 +396,10 @@ foreach port { 0 1 2 3 } {
         lappend nets $net
       }
     }
+    # and they stay where they were measured
     foreach cell $cells {
       $cell setDoNotTouch 1
+      $cell setPlacementStatus FIRM
     }
     foreach net $nets {
       $net setDoNotTouch 1
