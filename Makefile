@@ -84,6 +84,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/xcheck.mk
 include scripts/signoff_scripts.mk
+include scripts/flat_timing.mk
 
 # sign-off: every level rebuilt to GDS, the sign-off command at the partition and then at the top, and
 # the project's own checks; every step runs, and the target fails if any of them failed
@@ -94,7 +95,8 @@ signoff-levels: gds-port abstract-port gds-top
 	signoff run signoff/bds_port.toml --out $(SIGNOFF_OUT)/bds_port || status=1; \
 	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
 	exit $$status
-SIGNOFF_SCRIPTS = signoff-scripts signoff-scripts-faults shift-port xcheck xcheck-fault
+SIGNOFF_SCRIPTS = signoff-scripts signoff-scripts-faults flat-timing shift-port shift-top shift-top-broken xcheck \
+  xcheck-fault
 signoff:
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
