@@ -65,7 +65,7 @@ ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top chec
 # sign-off checks run in CI: sources and bench at both levels, and the early constraint checks
 # of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
 CI_OUT = build/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 PORT_PLACED_DEF = $(call results,bds_port)/3_place.def
 TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 
