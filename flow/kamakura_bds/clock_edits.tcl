@@ -377,6 +377,10 @@ foreach port { 0 1 2 3 } {
     }
     foreach register $lane_registers($port,$lane) {
       lappend cells $register
+      set scan_buffer [$block findInst lane_scan_${port}_${lane}_[$register getId]]
+      if { $scan_buffer ne "NULL" } {
+        lappend cells $scan_buffer
+      }
       set net [[$register findITerm QN] getNet]
       for { set depth 0 } { $depth < 8 && $net ne "NULL" && [llength [$net getBTerms]] == 0 } { incr depth } {
         lappend nets $net
