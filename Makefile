@@ -95,8 +95,8 @@ signoff-levels: gds-port abstract-port gds-top
 	signoff run signoff/bds_port.toml --out $(SIGNOFF_OUT)/bds_port || status=1; \
 	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
 	exit $$status
-SIGNOFF_SCRIPTS = signoff-scripts signoff-scripts-faults flat-timing shift-port shift-top shift-top-broken xcheck \
-  xcheck-fault
+SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
+  shift-top-broken xcheck xcheck-fault
 signoff:
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \

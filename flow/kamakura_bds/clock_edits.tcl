@@ -44,9 +44,19 @@ if { ![string match BUF* [[$root getMaster] getName]] } {
 set clock_pin [[lindex $divider 0] findITerm CLK]
 set leaf [$clock_pin getNet]
 $clock_pin disconnect
-$clock_pin connect [[$root findITerm Y] getNet]
 drop_idle_branch $leaf
-utl::report "cfg_clk: the divider register is clocked from [$root getName]"
+
+# a buffer beside the register takes the root net, whose edge is slow that far from its driver
+# (121 ps at the register's pin, against a limit of 60 ps)
+set divider_buffer [odb::dbInst_create $block [$db findMaster $::env(DIVIDER_CLOCK_BUFFER)] divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock]
+[$divider_buffer findITerm A] connect [[$root findITerm Y] getNet]
+[$divider_buffer findITerm Y] connect $divider_net
+$clock_pin connect $divider_net
+set box [[lindex $divider 0] getBBox]
+$divider_buffer setLocation [$box xMin] [$box yMin]
+$divider_buffer setPlacementStatus PLACED
+utl::report "cfg_clk: the divider register is clocked from [$root getName] through [$divider_buffer getName]"
 
 # lanes: each lane's sixteen data registers, its marker copy and its forwarding cell on one leaf of
 # its own, with delay cells ahead of the forwarding cell so that the clock leaves just behind the data

@@ -21,9 +21,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bds_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# memories: their M4 supply pins join M5 straps over them
+# memories: their M4 supply pins join M5 straps over them, twice as dense as the core's, since the
+# schedule memory, 1 mW on few straps, dropped 2.5% at 5.4 um where every other memory stayed under 0.7%
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} \
   -halo {1.0 0.54 1.0 0.54}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

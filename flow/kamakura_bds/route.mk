@@ -3,6 +3,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export CLOCK_EDITS_TCL = $(FLOW_DIR)/kamakura_bds/clock_edits.tcl
+export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
 # lane stage: SLVT registers on a leaf of their own, and delay cells ahead of each forwarding cell
