@@ -841,6 +841,27 @@ The macro inputs need 55 ps of hold after derating. Every macro is clocked about
 registers that drive its inputs, which meets this hold without buffer chains. The
 macro clock pins form their own group in the tree, outside the skew target.
 
+The trees are built by the flow's tree builder with SLVT buffers (BUFx4f to BUFx16f), and timing is
+repaired after them against the constraints read again, since the port budgets count from the mean
+clock arrival. Three edits follow the tree at the top:
+
+- The divider's register is clocked from the root net of ``core_clk``, through a buffer beside it
+  since that net's edge is slow far from its driver. Hung on a leaf it put ``cfg_clk`` 468 ps from
+  the source and about 210 ps behind the core flops (design review, row D11).
+- Each lane's sixteen data registers and marker copy (SLVT) and its forwarding cell hang on a leaf
+  buffer of their own, driven from the net above the leaf that the tree gave the first register.
+  Every data path is register, inverter and output buffer, stacked in the rows under its pin, and the
+  register drives its scan neighbour through a buffer of its own.
+- Delay cells go in ahead of the forwarding cell, one at a time, until the data lies in the middle of
+  the window at SS. The last is then tried in slower sizes and flavours against one cell fewer. The
+  lane cells are then kept from timing repair and fixed in place.
+
+In the routed top of run signoff_top_3 the memory clock pins arrive 234 to 267 ps after the source
+at SS, before the top's registers (up to 297 ps), and hold into the memories is met at every corner.
+Timing is repaired again on the routed top, setup with the slow corner alone and hold with the fast
+corner alone. With both corners in one session a divided clock takes the slow latency up to its
+divider at the fast corner too, which hid hold misses of paths from ``cfg_clk`` flops at FF.
+
 Crossings
 ---------
 
@@ -1315,7 +1336,31 @@ Other checks
 
 The flow checks the placed partition and top in both modes (constraints that match nothing,
 unconstrained endpoints, macro placement, supplies, the SLVT share), the equivalence of the placed
-partition with the RTL, the floorplan of both levels, and the reset crossings of the synthesized
-netlist. A scan shift simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across the hierarchy, and the worst data-to-clock offset of
-every lane at SS and FF from extracted parasitics are not built yet.
+partition with the RTL and the floorplan of both levels. Around the sign-off command, ``make signoff``
+runs the project's own checks on each level's final netlist and extracted parasitics, one corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - what it holds to its target
+   * - lane table
+     - the earliest and latest arrival of every data and marker bit of each lane against its lane
+       clock's rising edge at the pins, at SS and FF, within 40 ps, and the lane clocks of each port
+       within 120 ps of each other
+   * - clock figures
+     - insertion and skew of ``core_clk`` through the partitions, of ``cfg_clk`` and of each
+       ``port_clk`` at SS and FF, without derates, against section Clock trees; memory clock pins apart
+   * - cell mix
+     - the SLVT share of each level's cells, at most 35%
+   * - flat timing
+     - both levels' netlists linked flat, each partition instance with its own parasitics, both modes
+       at SS and FF, with hold inside the partitions reported apart
+   * - shift simulations
+     - every chain of the placed partition (4) and of the placed top (20) flushed in ``shift``
+   * - four-state check
+     - every control output known after each reset at its minimum length, with all clocks running
+
+Each of them exits non-zero on a miss and is seen to fail on a faulty input.

@@ -23,3 +23,14 @@ ci_flow_2,2026-12-25,bds_port,func,detail placement,107.5,0.0,-12.6,n/a,n/a,2636
 ci_flow_2,2026-12-25,bds_port,shift,detail placement,499.2,0.0,-12.6,n/a,n/a,2636,12958,64.2
 ci_flow_2,2026-12-25,kamakura_bds,func,detail placement,-64.8,-16939.8,-16.2,n/a,n/a,8897,56761,35.0
 ci_flow_2,2026-12-25,kamakura_bds,shift,detail placement,5548.3,0.0,-16.2,n/a,n/a,8897,56761,35.0
+route_port_1,2026-12-25,bds_port,func,GDS,113.7,0.0,7.2,1 track,0,2772,14081,68.0
+route_port_1,2026-12-25,bds_port,shift,GDS,490.2,0.0,7.2,1 track,0,2772,14081,68.0
+route_top_1,2026-12-25,kamakura_bds,func,detailed route,n/a,n/a,n/a,9306 tracks,22,n/a,n/a,n/a
+route_top_2,2026-12-25,kamakura_bds,func,GDS,n/a,n/a,n/a,442 tracks,12,n/a,n/a,n/a
+signoff_top_1,2026-12-25,kamakura_bds,func,GDS,-65.1,n/a,-19.8,442 tracks,0,8786,56143,63.4
+signoff_top_1,2026-12-25,kamakura_bds,shift,GDS,5452.6,n/a,0.4,442 tracks,0,8786,56143,63.4
+signoff_top_2,2026-12-25,kamakura_bds,func,GDS,-83.1,n/a,-9.4,442 tracks,0,8892,n/a,n/a
+signoff_port_4,2026-12-25,bds_port,func,GDS,113.7,0.0,7.2,1 track,0,2772,14081,68.0
+signoff_port_4,2026-12-25,bds_port,shift,GDS,490.2,0.0,7.2,1 track,0,2772,14081,68.0
+signoff_top_3,2026-12-25,kamakura_bds,func,GDS,-78.0,n/a,-6.0,n/a,0,8915,57589,63.6
+signoff_top_3,2026-12-25,kamakura_bds,shift,GDS,5414.8,0.0,7.5,n/a,0,8915,57589,63.6

@@ -9,64 +9,77 @@ four hardened copies of the port partition `bds_port`.
 
 ![placed top level](doc/images/kamakura_bds_placed.png)
 
-The placed top level (run ci_flow_2, drawn by `make picture`): the four partitions along the south
-edge in port order, the bank clusters above them, the descriptor macros in the middle and the schedule macro at the west end.
+The placed top level (run route_top_2, drawn by `make picture`): the four partitions along the south
+edge in port order, the crossbar band above them, the bank clusters, the descriptor macros in the
+middle, the schedule macro at the west end and the stream band along the north edge.
 
 ## Targets and results
 
-Figures come from commit a46990e: the placed figures from run ci_flow_2 (`runs/ci_flow_2.rst`), the
-bench figures from the testbench's workload run in that run's sign-off bench check. The flow has
-reached detailed placement at both levels. There is no clock tree, routing or whole sign-off run yet.
+Both levels were built to GDS from commit 450d3d7 and signed off by the installed `signoff`
+command: the partition in run signoff_port_4 and the top in run signoff_top_3 (`runs/`). Figures of
+paths that touch a memory rest on its typical-only timing view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, partition | WNS within 44 ps (5%) at placement | func +107.5 ps, shift +499.2 ps | ci_flow_2 |
-| core_clk 1.125 GHz, setup at SS, top | WNS within 44 ps (5%) at placement | func -64.8 ps, all on lane outputs against forwarded clocks without insertion; +95.1 ps without them; shift +5548 ps | ci_flow_2 |
-| hold at FF | met | -12.6 ps (partition), -16.2 ps (top), ideal clocks, no hold repair yet | ci_flow_2 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | signoff_port_4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, slack failed (lane outputs and one scan input path) | signoff_top_3 |
+| setup at SS, partition | met at 1.125 GHz | +113.7 ps func, +490 ps shift | signoff_port_4 |
+| hold at FF, partition | met | +7.2 ps | signoff_port_4 |
+| setup at SS, top | met at 1.125 GHz | -78.0 ps func (lane outputs), -51.9 ps on one scan input path in func; every other path met; shift +5414.8 ps | signoff_top_3 |
+| hold, top | met at every corner | +5.8 ps at FF; -6.0 ps at SS on lane outputs, every other path met | signoff_top_3 |
+| lane window at the pins | every bit within 40 ps of its lane clock | 15 of 16 lanes within -36.0 to +29.3 ps at SS and -23.6 to +2.3 ps at FF; port 2 lane 2 misses (+83.0 ps at SS); sign-off's lane checks with uncertainty miss by up to 78.0 ps | signoff_top_3, lane table |
+| lanes of one port | within 120 ps | within 13 ps | lane table |
+| core_clk tree | insertion 595 ps, skew 100 ps through the partitions | insertion 317 ps, skew 54 ps at SS | clock figures |
+| cfg_clk tree | insertion 420 ps | 310 ps at SS | clock figures |
+| port_clk trees | insertion 350 ps, skew 80 ps | insertion 136 ps, skew 48 ps at SS (worst port) | clock figures |
+| clock slew at register pins | at most 60 ps (TT) | 27.2 ps | signoff_top_3 |
+| IR drop | 1% in the partition, 2% in the top | 0.34% (partition), 1.93% (top) | signoff_port_4, signoff_top_3 |
+| SLVT share | at most 35% of cells | 1.9% (partition), 10.0% (top) | cell mix |
 | line rate, sustained workload | at least 189.9 Gb/s | 190.0 Gb/s | `test=workload` |
 | slot start to the header in the port FIFO | at most 10 core cycles | 6 (an upper bound measured at the pins) | `test=workload` |
-| partition cells | about 24,000 planned, 48,000 ceiling | 12,027 synthesized, 12,958 placed | ci_flow_2 |
-| top cells | about 18,000 planned; the limits give 36,000, and a synthesized netlist may hold 1.5 times that | 43,035 synthesized, 56,761 placed | ci_flow_2 |
-| partition utilization, square | 62% at the start | 64.2% placed, 66.38 x 66.38 um | ci_flow_2 |
-| top outline | about twice as wide as tall | 325.73 x 172.80 um, channels of 8 um | ci_flow_2 |
-| SLVT share | at most 35% of cells | 0.3% (partition), 14.5% (top) | ci_flow_2 |
-| lane window at the pins | within 40 ps of the lane clock, lanes of a port within 120 ps | not measured (no clock tree) | |
-| clock trees, IR drop, DRC, LVS | see the specification | not built | |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at both levels | signoff_top_3 |
+| mutants | 26 of 30 and 14 of 20 caught | partition 28/30 and 19/20, top 29/30 and 17/20 | signoff_port_4, signoff_top_3 |
+| partition cells | about 24,000 planned, 48,000 ceiling | 11,989 synthesized, 14,081 placed and routed | signoff_port_4 |
+| top cells | about 18,000 planned, 36,000 in the limits, 54,000 allowed to a synthesized netlist | 43,035 synthesized, 57,589 placed and routed | signoff_top_3 |
+| outline | partitions square at 62%, top about twice as wide as tall | partition 66.36 x 66.36 um (68.0% after routing), top 325.51 x 192.78 um | signoff_top_3 |
+| DRC, LVS | no error beyond a stock block's | none at both levels | both runs |
 
 ## Status
 
-The design is not signed off. Sign-off needs a routed layout at both levels, and that does not exist yet.
+The design is not signed off: the partition passes sign-off and the top does not. The RTL is frozen at
+commit defa5ec (specification, section Floorplan), and the outline with it.
 
-Closed: the specification, interface specification and design review; the Murphi models of the
-slot protocol; the reference model, RTL and testbench at full size, with every bench run passing in
-both simulators; constraints of both modes at both levels; synthesis, floorplan, power grid, scan swap
-and placement at both levels; the partition's four scan chains, stitched by location and flushed by a
-shift simulation; equivalence of the placed partition with its RTL; CI with the mutant check.
+Closed: the specification, interface specification and design review (rows R1 to R13, S1 to S5 and
+D1 to D14); the Murphi models with the skipped slot; the reference model, RTL and testbench at full
+size, coverage at 100% of lines and 99.7% of branches; constraints of both modes at both levels;
+synthesis, floorplan, power grid, scan, placement, clock trees, routing, timing repair after routing,
+fill and GDS at both levels; the partition's views from its routed layout, one corner a session; the
+hand-off views of the top (`make handoff`); the partition's whole sign-off run (SIGNOFF PASS); the
+scan shift simulation through all 4 chains of the partition and all 20 of the top; the four-state
+check that no control output is unknown after the resets; CI with coverage and mutants.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The top's lane outputs miss their window at placement by up to 64.8 ps, because the forwarded
-  clocks have no insertion before the clock tree. They are judged after the tree.
-- Hold misses of 12.6 and 16.2 ps at placement, left to hold repair after the clock tree.
-- The partition is about half of its planned 24,000 cells at the deepest allowed `PREFETCH_DEPTH` (24),
-  and the top is about 2.4 times its planned 18,000 cells, above the limits' 36,000 but inside the
-  54,000 that the size check allows a synthesized netlist. Neither is padded or cut.
-- Design review row D10: with slot starts earlier than the slot length and destinations shared between
-  ports, a burst can start with its read-ahead incomplete and its line can run dry. No bench run covers
-  it yet.
-- Mutant survivors, each with a written reason and no pin-level test: at the partition, a reset
-  synchronizer's scan bypass (seen only with scan_mode at 1 in functional operation), a descriptor
-  request left for one cycle of a core reset (the top's queue is in reset on the same edges), and a
-  register loaded in extra states that it never reads then; at the top, three that change no output
-  under legal inputs and one in a bank group's round-robin pointer that changes only credit timing
-  within the specification's rules.
-- The top's scan chains, clock trees, routing, GDS, the partition's routed views, the lane table, IR
-  drop, DRC and LVS, and `make signoff` are not built yet. The top's IR analysis must also carry the
-  partitions' current, as the specification requires.
-- The protocol models still model a drain that waits for a late VOQ answer, where the RTL now skips.
+- The lane outputs miss their window at the pins: setup -78.0 ps at SS on 33 of 351 bits and hold
+  -6.0 ps on 50, because routes in the 3 um of rows under the partitions detour (the worst bit's
+  inverter drives 27.9 fF to a buffer 3 um away). In the lane table 15 of 16 lanes stay inside
+  ±40 ps. The next steps are more room under the partitions and a lane repair on the routed layout.
+- One scan input path in func mode, `scan_in[2]` to partition 0, misses setup by 51.9 ps: a long wire
+  from the east edge that the repair on the routed layout did not buffer in this run.
+- Flat timing of both levels fails on the same paths; hold inside the partitions equals their own run.
+- The partition is about half of its planned 24,000 cells at the deepest allowed `PREFETCH_DEPTH`
+  (24), and the top's synthesized netlist (43,035 cells) is about 2.4 times its plan, above the limits'
+  36,000 and inside the 54,000 that the size check allows. Neither is padded or cut.
+- Twelve router violations are left after detailed routing of the top; sign-off's routing and DRC
+  checks pass on the final layout.
+- The top's IR analysis leaves the partitions' current out (specification, section Power and IR
+  drop), so the top's 1.93% understates the drop.
 
-`signoff/pending` is empty: every sign-off check that CI runs passes. The items above wait for the
-layout stages that the remaining sign-off checks read.
+Mutant survivors, each with a written reason and no pin-level test, are listed in the sign-off reports
+of both levels: at the partition a reset synchronizer's scan bypass, a descriptor request left for one
+cycle of a core reset and a register loaded in states that never read it; at the top mutants that
+change no output under legal inputs and one in a bank group's round-robin pointer that changes only
+credit timing within the specification's rules.
 
 ## Use
 
@@ -74,35 +87,40 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off command on the sources and the testbench at both levels, the partition's flow
-to detailed placement with its checks, equivalence and timing views, the top's placement, the
-floorplan checks, and the early constraint checks of both levels. Other targets:
+It runs the sign-off command on the sources, the testbench, coverage and mutants at both levels, the
+partition's flow to GDS with its checks, equivalence, shift simulation and timing views, the top's
+placement with its twenty scan chains, the floorplan checks, and the early constraint checks of both
+levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan swap and placement of one level, with the placed checks in both modes |
+| `make signoff` | every level rebuilt to GDS, the sign-off command at the partition and then at the top, then the project's own checks: lane table, clock figures, cell mix, flat timing, both shift simulations and the four-state check, each with its seen failure |
+| `make gds-port`, `make gds-top` | one level from synthesis to GDS |
+| `make place-port`, `make place-top` | one level to detailed placement, with the placed checks in both modes |
+| `make handoff` | the top's GDS, abstract, timing views at three corners, netlist, parasitics and the constraints of both modes in `build/handoff` |
 | `make equiv-port` | equivalence of the placed partition with its RTL |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
-| `make shift-port` | shift simulation through every scan chain of the placed partition |
+| `make shift-port`, `make shift-top` | shift simulation through every scan chain of a placed level |
+| `make xcheck` | four-state simulation of the resets, every control output checked |
 | `make sim` | every testbench run in the four-state simulator |
 | `make model` | the Murphi protocol models (outside CI, needs the Debian package rumur) |
 | `make picture` | pictures of both placed levels |
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator, KLayout and Python 3.
-The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one
-runs are given in [tools/README.rst](tools/README.rst).
+off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenSTA, Verilator, KLayout and
+Python 3. The synthesis, place-and-route, simulation and equivalence tools, their versions and the
+step each one runs are given in [tools/README.rst](tools/README.rst).
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | reference model, testbench and macro models |
+| `tb/` | reference model, testbench, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/`, `tools/`, `scripts/` | layout scripts, the tool layer, floorplan check and pictures |
+| `flow/`, `tools/`, `scripts/` | layout scripts, the tool layer, the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification and design review |
-| `runs/` | table of runs and records of the runs that decided something |
+| `runs/` | table of runs, sign-off records and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
