@@ -1,7 +1,7 @@
 signoff_top_1: the first whole sign-off of the routed top
 =========================================================
 
-The top of run route_top_2 (commit 229750e's flow) was signed off whole, after the partition had passed
+The top of run route_top_2 (commit 2c9c43a's flow) was signed off whole, after the partition had passed
 its own whole run on the same GDS (signoff_port_3). It took 29 min 33 s at ten cores and ended in
 SIGNOFF FAIL with 25 checks passed and four failed::
 

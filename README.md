@@ -15,7 +15,7 @@ middle, the schedule macro at the west end and the stream band along the north e
 
 ## Targets and results
 
-Both levels were built to GDS from commit 450d3d7 and signed off by the installed `signoff`
+Both levels were built to GDS from commit 55e3fe7 and signed off by the installed `signoff`
 command: the partition in run signoff_port_4 and the top in run signoff_top_3 (`runs/`). Figures of
 paths that touch a memory rest on its typical-only timing view and are estimates.
 
