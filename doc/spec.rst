@@ -1174,7 +1174,7 @@ chains, so no chain ends on a synchronizer's first stage. So does the divider's 
 scan flop its output would reach the next flop's scan input about 140 ps before that flop's clock.
 Every other flop has a synchronous reset so that it can become a scan flop. The flow swaps and stitches
 the chains by location, and ``scan_out`` is tied low in the RTL. The partition's chains hold 1,556,
-1,555, 1,555 and 77 flops. The top's chains 16 to 19 hold 2,780 flops each, and chain 4p+3 continues
+1,555, 1,555 and 77 flops. The top's chains 16 to 19 hold 2,779 to 2,780 flops each, and chain 4p+3 continues
 through port p's 68 lane registers. Each chain ends in a buffer beside its ``scan_out`` pin. A shift
 simulation flushes every chain.
 
