@@ -34,3 +34,4 @@ signoff_port_4,2026-12-25,bds_port,func,GDS,113.7,0.0,7.2,1 track,0,2772,14081,6
 signoff_port_4,2026-12-25,bds_port,shift,GDS,490.2,0.0,7.2,1 track,0,2772,14081,68.0
 signoff_top_3,2026-12-25,kamakura_bds,func,GDS,-78.0,n/a,-6.0,n/a,0,8915,57589,63.6
 signoff_top_3,2026-12-25,kamakura_bds,shift,GDS,5414.8,0.0,7.5,n/a,0,8915,57589,63.6
+make_signoff_1,2026-12-25,both,func,GDS,-78.0,n/a,-6.0,n/a,0,n/a,n/a,n/a

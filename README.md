@@ -16,13 +16,16 @@ middle, the schedule macro at the west end and the stream band along the north e
 ## Targets and results
 
 Both levels were built to GDS from commit 55e3fe7 and signed off by the installed `signoff`
-command: the partition in run signoff_port_4 and the top in run signoff_top_3 (`runs/`). Figures of
-paths that touch a memory rest on its typical-only timing view and are estimates.
+command: the partition in run signoff_port_4 and the top in run signoff_top_3 (`runs/`). A
+`make signoff` from a clean checkout of commit 83770e0 (run make_signoff_1) rebuilt both levels with
+the same figures and ended SIGNOFF PASS at the partition and SIGNOFF OPEN at the top, where only the
+slack items listed in `signoff/pending` fail. Figures of paths that touch a memory rest on its
+typical-only timing view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | signoff_port_4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, slack failed (lane outputs and one scan input path) | signoff_top_3 |
+| sign-off, top | SIGNOFF PASS | 28 checks passed, slack failed (lane outputs and one scan input path); SIGNOFF OPEN with these listed | signoff_top_3, make_signoff_1 |
 | setup at SS, partition | met at 1.125 GHz | +113.7 ps func, +490 ps shift | signoff_port_4 |
 | hold at FF, partition | met | +7.2 ps | signoff_port_4 |
 | setup at SS, top | met at 1.125 GHz | -78.0 ps func (lane outputs), -51.9 ps on one scan input path in func; every other path met; shift +5414.8 ps | signoff_top_3 |
