@@ -7,6 +7,13 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/common/flow.sdc
 set_propagated_clock [all_clocks]
+
+# the lane cells stay as the clock tree step built them (they are kept from repair), so a lane output
+# at the head of the list stopped the setup repair before it reached any other path; in this session
+# only, the lane outputs are left out of repair, and the lane trim stage after this one judges them
+if { [llength [get_ports -quiet {port*_lane*_data* port*_lane*_marker}]] } {
+  set_false_path -to [get_ports {port*_lane*_data* port*_lane*_marker}]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -117,65 +117,8 @@ foreach port { 0 1 2 3 } {
   }
 }
 
-# arrival of a clock's rising edge at a pin, early and late, from the timer's report
-proc edge_arrival { pin clock scene } {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  set early 1e9
-  set late -1e9
-  foreach line [split $text "\n"] {
-    if { [regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late] } {
-      foreach value [list $rise_early $fall_early] {
-        if { [string is double -strict $value] } {
-          set early [expr { min($early, $value) }]
-        }
-      }
-      foreach value [list $rise_late $fall_late] {
-        if { [string is double -strict $value] } {
-          set late [expr { max($late, $value) }]
-        }
-      }
-    }
-  }
-  if { $early > $late } {
-    utl::error FLW 943 "no arrival of $clock at [get_full_name $pin] in scene $scene"
-  }
-  return [list $early $late]
-}
-
-# margins of a lane at the pins in one scene: the data no later than 5 ps after its clock, and no
-# earlier than 30 ps before it, the window that the lane constraints leave with their uncertainty,
-# with the pessimism of the path up to the leaf taken back
-proc lane_margins { port lane scene } {
-  set block [ord::get_db_block]
-  set clock_driver [[[$block findBTerm port${port}_lane${lane}_clk] getNet] getFirstOutput]
-  set clock_pin [get_pins [[$clock_driver getInst] getName]/[[$clock_driver getMTerm] getName]]
-  lassign [edge_arrival $clock_pin port_clk$port $scene] clock_early clock_late
-  set data_early 1e9
-  set data_late -1e9
-  set names [list port${port}_lane${lane}_marker]
-  for { set bit 0 } { $bit < 16 } { incr bit } {
-    lappend names port${port}_lane${lane}_data\[$bit\]
-  }
-  foreach name $names {
-    lassign [edge_arrival [get_ports $name] port_clk$port $scene] early late
-    set data_early [expr { min($data_early, $early) }]
-    set data_late [expr { max($data_late, $late) }]
-  }
-  # data and clock part at the lane's leaf, so the spread of the leaf's own arrival is common to both
-  set leaf_pin [get_pins lane_leaf_${port}_$lane/Y]
-  lassign [edge_arrival $leaf_pin port_clk$port $scene] leaf_early leaf_late
-  set common [expr { $leaf_late - $leaf_early }]
-  return [list [expr { $clock_early + 5 - $data_late + $common }] [expr { $data_early - $clock_late + 30 + $common }]]
-}
-
-proc lane_worst { port lane } {
-  set worst 1e9
-  foreach scene { slow fast } {
-    lassign [lane_margins $port $lane $scene] setup hold
-    set worst [expr { min($worst, $setup, $hold) }]
-  }
-  return $worst
-}
+# lane margins at the pins: edge_arrival, lane_margins and lane_worst
+source $::env(FLOW_DIR)/kamakura_bds/lane_timing.tcl
 
 # a delay cell goes in, or the last one comes out, just ahead of the forwarding cell
 proc insert_delay { forward port lane index master } {
@@ -206,11 +149,10 @@ proc remove_delay { forward port lane index } {
   detailed_placement
 }
 
-# every data path of a lane the same: register, inverter and output buffer. The path that repairs
-# left between the register and its output buffer, such as hold buffers against the ideal lane
-# clock, goes, and a new inverter takes the register's output to the output buffer
+# every data path of a lane the same: register and inverter, which drives the pin. The path that
+# repairs left between the register and the pin, such as the output buffer and hold buffers against
+# the ideal lane clock, goes, and a new inverter takes the register's output to the pin
 set inverter_master [$db findMaster $::env(LANE_DATA_INVERTER)]
-set output_master [$db findMaster $::env(LANE_OUTPUT_BUFFER)]
 set scan_master [$db findMaster $::env(LANE_SCAN_BUFFER)]
 foreach key [array names lane_registers] {
   lassign [split $key ,] port lane
@@ -261,22 +203,26 @@ foreach key [array names lane_registers] {
       place_at $scan_buffer [$box xMin] [$box yMin]
     }
 
+    # the output buffer goes, and the inverter drives the pin
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $output
+    drop_idle_branch $old
     set inverter [odb::dbInst_create $block $inverter_master lane_inverter_${port}_${lane}_[$register getId]]
-    set data_net [odb::dbNet_create $block lane_data_${port}_${lane}_[$register getId]]
     [$inverter findITerm A] connect [[$register findITerm QN] getNet]
-    [$inverter findITerm Y] connect $data_net
-    [$output findITerm A] disconnect
-    [$output findITerm A] connect $data_net
-    $output swapMaster $output_master
+    [$inverter findITerm Y] connect $port_net
     set box [$register getBBox]
     place_at $inverter [$box xMin] [$box yMin]
-    drop_idle_branch $old
   }
 }
 
-# each lane path stacked in the rows under its pin, output buffer lowest, then the inverter and the
-# register, so that every bit of a lane has the same wire to its pin; the forwarding cell under the
-# clock pin. Detailed placement legalizes them beside these places
+source $::env(FLOW_DIR)/common/lane_slots.tcl
+
+# each lane path stacked in the rows under its pin: the inverter in the lowest row, the register in
+# the second or third row by its pin's slot (a register is wider than the slot pitch) and its scan
+# buffer above; the forwarding cell under the clock pin and the leaf above the lane's middle.
+# Detailed placement legalizes them beside these places
 proc pin_x { name } {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
   return [expr { ([$box xMin] + [$box xMax]) / 2 }]
@@ -289,15 +235,19 @@ foreach key [array names lane_registers] {
   foreach register $lane_registers($key) {
     if { [regexp {data\\?\[([0-9]+)\\?\]} [$register getName] -> bit] } {
       set name port${port}_lane${lane}_data\[[expr { $bit % 16 }]\]
+      set parity [expr { [lane_slot data $lane [expr { $bit % 16 }]] % 2 }]
     } else {
       set name port${port}_lane${lane}_marker
+      set parity [expr { [lane_slot marker $lane] % 2 }]
     }
-    set output [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
-    set inverter [[[[$output findITerm A] getNet] getFirstOutput] getInst]
+    set inverter [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
     set x [pin_x $name]
-    place_at $output [expr { $x - [[$output getMaster] getWidth] / 2 }] $bottom
-    place_at $inverter [expr { $x - [[$inverter getMaster] getWidth] / 2 }] [expr { $bottom + $row_height }]
-    place_at $register [expr { $x - [[$register getMaster] getWidth] / 2 }] [expr { $bottom + 2 * $row_height }]
+    place_at $inverter [expr { $x - [[$inverter getMaster] getWidth] / 2 }] $bottom
+    place_at $register [expr { $x - [[$register getMaster] getWidth] / 2 }] [expr { $bottom + (1 + $parity) * $row_height }]
+    set scan_buffer [$block findInst lane_scan_${port}_${lane}_[$register getId]]
+    if { $scan_buffer ne "NULL" } {
+      place_at $scan_buffer [expr { $x - [[$scan_buffer getMaster] getWidth] / 2 }] [expr { $bottom + 3 * $row_height }]
+    }
   }
 }
 foreach port { 0 1 2 3 } {
@@ -309,7 +259,7 @@ foreach port { 0 1 2 3 } {
     foreach register $lane_registers($port,$lane) {
       set sum [expr { $sum + [[$register getBBox] xMin] }]
     }
-    place_at $lane_leaf($port,$lane) [expr { $sum / 17 }] [expr { $bottom + 3 * $row_height }]
+    place_at $lane_leaf($port,$lane) [expr { $sum / 17 }] [expr { $bottom + 4 * $row_height }]
   }
 }
 

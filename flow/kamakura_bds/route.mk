@@ -9,8 +9,8 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_
 # lane stage: SLVT registers on a leaf of their own, and delay cells ahead of each forwarding cell
 export LANE_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
 export LANE_REGISTER = SDFHx2_ASAP7_75t_SL
-export LANE_DATA_INVERTER = INVx2_ASAP7_75t_SL
-export LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+# the inverter drives the pin: one register and one driver after the leaf, about 70 ps at SS
+export LANE_DATA_INVERTER = INVx3_ASAP7_75t_SL
 export LANE_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 export LANE_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export LANE_DELAY_MAX = 12
