@@ -115,7 +115,7 @@ $(eval $(call stage,bds_port,macro_place,floorplan,,$(call orfs,bds_port) do-2_2
 $(eval $(call stage,bds_port,tapcell,macro_place,,$(call orfs,bds_port) do-2_3_floorplan_tapcell))
 $(eval $(call stage,bds_port,pdn,tapcell,$(FLOW_DIR)/bds_port/pdn.tcl,\
   $(call orfs,bds_port) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,bds_port,global_place,pdn,$(FLOW_DIR)/bds_port/place.mk $(FLOW_DIR)/bds_port/pins.tcl $(PLACE_HOOKS) \
+$(eval $(call stage,bds_port,global_place,pdn,$(FLOW_DIR)/bds_port/place.mk $(FLOW_DIR)/bds_port/pins.tcl $(FLOW_DIR)/common/lane_slots.tcl $(PLACE_HOOKS) \
   $(SCAN_STITCH),\
   $(call orfs,bds_port) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
 $(eval $(call stage,bds_port,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,bds_port) do-3_4_place_resized))
@@ -163,7 +163,7 @@ $(eval $(call stage,kamakura_bds,macro_place,floorplan,$(FLOW_DIR)/kamakura_bds/
 $(eval $(call stage,kamakura_bds,tapcell,macro_place,,$(call orfs,kamakura_bds) do-2_3_floorplan_tapcell))
 $(eval $(call stage,kamakura_bds,pdn,tapcell,$(FLOW_DIR)/kamakura_bds/pdn.tcl,\
   $(call orfs,kamakura_bds) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(PLACE_HOOKS) \
+$(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(FLOW_DIR)/common/lane_slots.tcl $(PLACE_HOOKS) \
   $(FLOW_DIR)/kamakura_bds/scan_stitch.tcl $(SCAN_STITCH),\
   $(call orfs,kamakura_bds) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
 $(eval $(call stage,kamakura_bds,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,kamakura_bds) do-3_4_place_resized))
@@ -173,6 +173,7 @@ $(eval $(call stage,kamakura_bds,checks,detail_place,$(FLOW_DIR)/common/checks.t
 
 # clock tree, routing, fill and GDS of the top
 $(eval $(call stage,kamakura_bds,cts,detail_place,$(FLOW_DIR)/kamakura_bds/route.mk $(FLOW_DIR)/kamakura_bds/clock_edits.tcl \
+  $(FLOW_DIR)/kamakura_bds/lane_timing.tcl $(FLOW_DIR)/common/lane_slots.tcl \
   $(ROUTE_HOOKS),$(call orfs,kamakura_bds) do-4_1_cts do-4_cts))
 $(eval $(call stage,kamakura_bds,global_route,cts,,$(call orfs,kamakura_bds) do-5_1_grt))
 $(eval $(call stage,kamakura_bds,detail_route,global_route,,$(call orfs,kamakura_bds) do-5_2_route && \
@@ -184,8 +185,14 @@ $(eval $(call stage,kamakura_bds,eco,detail_route,$(FLOW_DIR)/common/eco.tcl,\
   $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=eco_setup CORNERS=slow \
     ECO_REPAIR=setup ECO_INPUT=5_2_route_routed.odb ECO_OUTPUT=5_2_route_setup.odb $(ECO_SETTINGS) && \
   $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS=fast \
-    ECO_REPAIR=hold ECO_INPUT=5_2_route_setup.odb ECO_OUTPUT=5_2_route.odb $(ECO_SETTINGS),$(ECO_SETTINGS)))
-$(eval $(call stage,kamakura_bds,final,eco,,\
+    ECO_REPAIR=hold ECO_INPUT=5_2_route_setup.odb ECO_OUTPUT=5_2_route_eco.odb $(ECO_SETTINGS),$(ECO_SETTINGS)))
+
+# lane trim on the routed top: threshold flavours of the lane cells, with both corners loaded
+LANE_TRIM_SETTINGS = LANE_TRIM_STEPS=12
+$(eval $(call stage,kamakura_bds,lane_trim,eco,$(FLOW_DIR)/kamakura_bds/lane_trim.tcl $(FLOW_DIR)/kamakura_bds/lane_timing.tcl,\
+  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/lane_trim.tcl RUN_LOG_NAME_STEM=lane_trim \
+    LANE_TRIM_INPUT=5_2_route_eco.odb LANE_TRIM_OUTPUT=5_2_route.odb $(LANE_TRIM_SETTINGS),$(LANE_TRIM_SETTINGS)))
+$(eval $(call stage,kamakura_bds,final,lane_trim,,\
   $(call orfs,kamakura_bds) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $(eval $(call stage,kamakura_bds,gds,final,,$(call orfs,kamakura_bds) do-gds))
 
