@@ -34,6 +34,8 @@ handoff: kamakura_bds-abstract
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
 	$(foreach mode,func shift,cp $(TOP_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_DIR)/;)
+	@test -f $(SIGNOFF_REPORTS)/lane_table.txt || { echo "handoff: no lane table in $(SIGNOFF_REPORTS): run make signoff first"; exit 1; }
+	cp $(SIGNOFF_REPORTS)/lane_table.txt $(HANDOFF_DIR)/kamakura_bds_lane_table.txt
 	@ls $(HANDOFF_DIR)
 
 # floorplan and scan targets of both placed levels
