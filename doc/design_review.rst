@@ -163,10 +163,10 @@ the bench run, the timing or flow check that covers a row, or says that it is no
    * - S5
      - The top's IR analysis leaves out the current that the partitions draw through the top's grid.
      - minor
-     - The top's IR analysis will carry the partitions' current, from the sustained workload, at their
-       M6 connections once the top is routed.
-     - not built yet
-     - not built yet
+     - The top's IR analysis carries each partition's power from its own run of the sustained workload,
+       drawn at the partition's supply pins (specification, section Power and IR drop).
+     - fixed
+     - the sign-off drop analysis of the routed top (run signoff_top_4: 4.93 mW a partition, 1.93%)
    * - D1
      - The first live payload word reached the FIFO about 13 core cycles after the header, after the
        8 read-ahead words had left the line, and later still with four ports reading one bank group,
@@ -296,9 +296,9 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        which left hold buffers on some bits of a lane and not on others. The data of one lane then
        spread over 14 ps, close to the whole window.
      - serious
-     - After the tree, every data path of a lane is rebuilt as register, inverter and output buffer,
-       stacked in the rows under its pin, and kept from later repairs, and delay cells go ahead of the
-       forwarding cell until the data sits in the middle of its window.
+     - After the tree, every data path of a lane is rebuilt as register and inverter (with an output
+       buffer until row D15), stacked in the rows under its pin, and kept from later repairs, and delay
+       cells go ahead of the forwarding cell until the data sits in the middle of its window.
      - fixed in the flow, margins below 6 ps at SS
      - the lane table from extracted parasitics at SS and FF
    * - D14
@@ -308,3 +308,17 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - Macros are placed with their pins on the tracks.
      - fixed
      - global routing of the top
+   * - D15
+     - The pin placer put each port's 72 lane pins, and the partition's lane word pins above them, as
+       one ordered group into 7 um at one end of the partition, at 0.096 um apart. The 68 lane
+       registers, 1.4 um wide each, then spread over the rows beside them, some wires ran 40 um
+       along the 3 um of rows under the partition, and one data net detoured over the partition
+       through the channel (27.9 fF, its bit 83 ps late at SS). Found by the sign-off of the routed top
+       (run signoff_top_3).
+     - serious
+     - The partition and the top place a port's south pins on 74 shared slots 0.864 um apart across
+       the partition's width (specification, section Placement), each lane bit's register and
+       inverter stacked between its two pins. The data path after the leaf is register and inverter,
+       with no output buffer, about 70 ps at SS.
+     - fixed
+     - the lane table and the sign-off slack check of the routed top

@@ -850,14 +850,18 @@ clock arrival. Three edits follow the tree at the top:
   the source and about 210 ps behind the core flops (design review, row D11).
 - Each lane's sixteen data registers and marker copy (SLVT) and its forwarding cell hang on a leaf
   buffer of their own, driven from the net above the leaf that the tree gave the first register.
-  Every data path is register, inverter and output buffer, stacked in the rows under its pin, and the
-  register drives its scan neighbour through a buffer of its own.
+  Every data path is a register and an inverter that drives the pin, stacked in the rows under the
+  pin, and the register drives its scan neighbour through a buffer of its own.
 - Delay cells go in ahead of the forwarding cell, one at a time, until the data lies in the middle of
   the window at SS. The last is then tried in slower sizes and flavours against one cell fewer. The
   lane cells are then kept from timing repair and fixed in place.
+- On the routed top, after the timing repair, each lane's forwarding cell, delay cells and data
+  inverters may be swapped between the threshold flavours of their footprint (SLVT, LVT, RVT), which
+  share every pin shape and leave the wires as routed, while a swap raises the lane's worst margin at
+  SS and FF on extracted wires (the lane trim stage).
 
-In the routed top of run signoff_top_3 the memory clock pins arrive 234 to 267 ps after the source
-at SS, before the top's registers (up to 297 ps), and hold into the memories is met at every corner.
+In the routed top of run signoff_top_4 the memory clock pins arrive 242 to 260 ps after the source
+at SS, before the top's registers (up to 300 ps), and hold into the memories is met at every corner.
 Timing is repaired again on the routed top, setup with the slow corner alone and hold with the fast
 corner alone. With both corners in one session a divided clock takes the slow latency up to its
 divider at the fast corner too, which hid hold misses of paths from ``cfg_clk`` flops at FF.
@@ -896,12 +900,20 @@ The lane registers, marker copies and forwarding cell of a lane hang on one leaf
 ``port_clk<p>`` tree in the top, so common path pessimism removes every delay up to the leaf. The
 window of the interface specification, section Lanes, with 35 ps of setup and 10 ps of hold
 uncertainty, leaves the data between -30 and +5 ps of its lane clock at the pins. After the leaf the
-data path (register, buffer, route) and the clock path (forwarding cell, buffer, route) are about
-100 ps each. 5% OCV on each takes 10 ps from each side of the window, so the data must lie between
--20 and -5 ps of the clock, a window of about 15 ps. The lane clock is therefore placed about 12 ps
-behind its data, with SLVT cells, one register and one buffer on each path and matched routes, so the
-paths scale together at FF. The four lanes of a port hang on four leaves of one tree, which keeps their
-clocks within the 80 ps tree skew and well inside 120 ps of each other.
+data path is one register and one inverter that drives the pin (SLVT), about 70 ps at SS, and the
+clock path three delay cells and the forwarding cell, about as long. 5% OCV on both takes about 7 ps
+from each side of the window, and a bit's rising and falling edges lie about 3 ps apart, which
+leaves the routes and the spread between bits about 18 ps. With an output buffer after the inverter
+both paths were about 100 ps, and on a lane as routed the setup and hold slacks added up to -2 ps
+(run route_top_3, on the layout of signoff_top_3). Each lane bit stands on its pin's slot, with the
+register above the inverter and the partition's ``lane_word`` pin above both (section Placement), so
+the bits of a lane have alike wires. The lane clock is placed by its delay cells where the setup and
+hold margins at SS are equal. The four lanes of a port hang on four leaves of one tree, which keeps
+their clocks within the 80 ps tree skew and well inside 120 ps of each other.
+
+In the signed-off top (run signoff_top_4) every lane lies within -26.5 to +0.8 ps of its clock at
+SS and -15.8 to -1.6 ps at FF, and the worst lane output has 4.2 ps of setup and 3.5 ps of hold
+slack at SS in sign-off.
 
 Inside a partition the lane stage would be timed through its timing model, where a lane's data and
 clock arcs share no common path. That is why the lane stage is in the top.
@@ -1020,10 +1032,10 @@ inside the partition. The SRAM models carry no power, so the analyses count 4.0 
 ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 1.0 mW per ``fakeram7_64x28``, 75 mW in all.
 Cell activity comes from the sustained workload. SLVT cells are at most 35% of each level's cells.
 
-The top's analysis must carry the partitions' current, applied at the M6 connections where the top's
-M7 straps join each partition's grid, with each partition's power taken from its own analysis of the
-sustained workload. This is not built yet. Until it is, the top's figure leaves the partitions' current
-out and understates the drop.
+The top's analysis carries the partitions' current: the sign-off command's drop analysis of the top
+gives each partition instance the power of the partition's own run of the sustained workload (4.93 mW
+in run signoff_port_6) and draws it at the partition's supply pins, where the top's M7 straps join
+its M6 grid. In run signoff_top_4 the top's worst drop is 1.93% with it.
 
 
 Floorplan
@@ -1094,8 +1106,9 @@ the long nets between the clusters.
    * - channels between partitions
      - 8 um
    * - lane stage of port p
-     - in the rows under partition p, each bit's output buffer, inverter and register stacked under
-       its pin and each forwarding cell under its clock pin, placed so after the clock tree
+     - in the rows under partition p, each bit's inverter under its pin and its register above the
+       inverter, with the partition's lane word pin above both; each forwarding cell under its clock
+       pin; placed so after the clock tree
    * - crossbar response registers and port command registers
      - the crossbar band above each partition's north edge (69.4 to 85.4 um)
    * - bank cluster g
@@ -1135,10 +1148,23 @@ and MY only.
    * - south
      - under partition p, lanes 0 to 3 from west to east, each lane's clock pin in the middle of its
        data and marker pins, ``port_clk<p>`` between lanes 1 and 2, ``port_rst_n[p]``
-     - ``lane_word``, ``port_clk``, ``port_rst_n``, ``scan_in[3]``, ``scan_out[3]``
+     - ``lane_word``, ``port_clk``, ``port_rst_n``, ``scan_in[3]``, ``scan_out[3]``, on the slots of
+       the top's pins below them (see below)
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      -
+
+A port's south pins stand on 74 slots 0.864 um (18 M5 tracks) apart, centred on the partition's
+width, which the partition and the top share: lanes 0 and 1, then ``port_clk<p>`` and
+``port_rst_n[p]``, then lanes 2 and 3, from west to east, and in each lane data bits 0 to 7, the lane
+clock, data bits 8 to 15 and the marker. The partition's ``lane_word`` bit for lane l, bit b
+(``lane_word[16l+b]``) stands on the slot of ``port<p>_lane<l>_data[b]``, its ``port_clk`` and
+``port_rst_n`` on those of the top's, the marker bit ``lane_word[64]`` on lane 1's marker slot, and
+``scan_in[3]`` and ``scan_out[3]`` on the clock slots of lanes 0 and 2. Each lane bit then runs
+straight down from the partition's pin through its register and inverter to the top's pin, and a
+lane spans about 15 um. Left to the pin placer as one ordered group, the 72 lane pins of a port
+took 7 um at one end of the partition, and the lane cells spread over the rows beside them (design
+review, row D15).
 
 The partitions route on M1 to M6 with their supply pins on M6. The top routes on M1 to M7, and its M7
 straps cross the partitions and join their M6 grid.

@@ -35,3 +35,9 @@ signoff_port_4,2026-12-25,bds_port,shift,GDS,490.2,0.0,7.2,1 track,0,2772,14081,
 signoff_top_3,2026-12-25,kamakura_bds,func,GDS,-78.0,n/a,-6.0,n/a,0,8915,57589,63.6
 signoff_top_3,2026-12-25,kamakura_bds,shift,GDS,5414.8,0.0,7.5,n/a,0,8915,57589,63.6
 make_signoff_1,2026-12-25,both,func,GDS,-78.0,n/a,-6.0,n/a,0,n/a,n/a,n/a
+signoff_port_5,2026-12-26,bds_port,func,GDS,45.9,0.0,6.4,n/a,0,2772,n/a,n/a
+route_top_3,2026-12-26,kamakura_bds,func,GDS,n/a,n/a,n/a,1591 tracks,12,n/a,n/a,n/a
+signoff_port_6,2026-12-26,bds_port,func,GDS,53.1,0.0,4.4,n/a,0,2783,14436,68.3
+signoff_port_6,2026-12-26,bds_port,shift,GDS,496.3,0.0,4.4,n/a,0,2783,14436,68.3
+signoff_top_4,2026-12-26,kamakura_bds,func,GDS,4.2,0.0,3.5,n/a,0,8844,57232,63.5
+signoff_top_4,2026-12-26,kamakura_bds,shift,GDS,5472.9,0.0,8.4,n/a,0,8844,57232,63.5

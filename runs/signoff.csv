@@ -1,32 +1,32 @@
 name,figure,value
 bds_port,bench_line_gbps,190
 bds_port,bench_slot_latency_cycles,6
-bds_port,cell_area_um2,2772.15
+bds_port,cell_area_um2,2782.87
 bds_port,core_area_um2,4105.09
 bds_port,die_area_um2,4403.65
 bds_port,excepted_endpoints,1740
 bds_port,exceptions,10
-bds_port,hold_slack_ns,0.00717
+bds_port,hold_slack_ns,0.00438
 bds_port,max_delays_ns,10.8889
 bds_port,period_ns,0.8889
-bds_port,power_mw,4.92235
-bds_port,setup_slack_ns,0.113728
+bds_port,power_mw,4.92645
+bds_port,setup_slack_ns,0.053097
 bds_port,synth_cells,11989
 bds_port,timed_endpoints,19422
-bds_port,wire_length_um,75632.6
+bds_port,wire_length_um,73967.4
 kamakura_bds,bench_line_gbps,190
 kamakura_bds,bench_slot_latency_cycles,6
-kamakura_bds,cell_area_um2,8915.1
+kamakura_bds,cell_area_um2,8844.18
 kamakura_bds,core_area_um2,62193.6
 kamakura_bds,die_area_um2,62752.2
 kamakura_bds,excepted_endpoints,22340
 kamakura_bds,exceptions,13
-kamakura_bds,hold_slack_ns,-0.006048
+kamakura_bds,hold_slack_ns,0.003523
 kamakura_bds,max_delays_ns,12.6667
 kamakura_bds,multicycles,-1
 kamakura_bds,period_ns,0.8889
-kamakura_bds,power_mw,193.697
-kamakura_bds,setup_slack_ns,-0.077968
+kamakura_bds,power_mw,192.819
+kamakura_bds,setup_slack_ns,0.004165
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
-kamakura_bds,wire_length_um,626502
+kamakura_bds,wire_length_um,595780
