@@ -158,6 +158,33 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
 utl::report [format "timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $mode $setup_wns $setup_tns $hold_wns]
 
+# the lane outputs of the top are timed against forwarded clocks that have no insertion delay before the
+# clock tree, so their placed slack says little; the figures without them are reported beside
+set lane_ports [get_ports -quiet {port*_lane*_data* port*_lane*_marker}]
+if { [llength $lane_ports] } {
+  set lane_names [lmap port $lane_ports { get_full_name $port }]
+  # the worst endpoints of each path group, the lane outputs left out
+  set other {}
+  foreach kind { max min } {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 100 -endpoint_path_count 1] {
+      if { [get_full_name [get_property $path endpoint]] ni $lane_names } {
+        set worst [expr { min($worst, [get_property $path slack]) }]
+      }
+    }
+    lappend other $worst
+  }
+  lassign $other other_wns other_hold
+  set other_tns 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if { [get_full_name [get_property $path endpoint]] ni $lane_names } {
+      set other_tns [expr { $other_tns + [get_property $path slack] }]
+    }
+  }
+  utl::report [format "timing %s without the %d lane outputs: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
+    $mode [llength $lane_names] $other_wns $other_tns $other_hold]
+}
+
 # cell counts without taps and end caps, utilization of the rows that macros leave free
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
