@@ -41,3 +41,7 @@ signoff_port_6,2026-12-26,bds_port,func,GDS,53.1,0.0,4.4,n/a,0,2783,14436,68.3
 signoff_port_6,2026-12-26,bds_port,shift,GDS,496.3,0.0,4.4,n/a,0,2783,14436,68.3
 signoff_top_4,2026-12-26,kamakura_bds,func,GDS,4.2,0.0,3.5,n/a,0,8844,57232,63.5
 signoff_top_4,2026-12-26,kamakura_bds,shift,GDS,5472.9,0.0,8.4,n/a,0,8844,57232,63.5
+place_port_2,2026-12-26,bds_port,func,detail placement,58.2,0.0,-12.8,n/a,n/a,2636,13004,64.2
+place_port_2,2026-12-26,bds_port,shift,detail placement,477.7,0.0,-12.8,n/a,n/a,2636,13004,64.2
+place_top_5,2026-12-26,kamakura_bds,func,detail placement,-62.3,-16832.8,-11.4,n/a,n/a,8564,54141,26.9
+place_top_5,2026-12-26,kamakura_bds,shift,detail placement,5542.3,0.0,-11.4,n/a,n/a,8564,54141,26.9

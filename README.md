@@ -46,6 +46,20 @@ Figures of paths that touch a memory rest on its typical-only timing view and ar
 | outline | partitions square at 62%, top about twice as wide as tall | partition 66.36 x 66.36 um (68.3% after routing), top 325.51 x 192.78 um (63.5%) | signoff_top_4 |
 | DRC, LVS | no error beyond a stock block's | none at both levels | both runs |
 
+Placed timing at SS with scan flops, 5% OCV and the specified uncertainty, ideal clocks (runs
+place_port_2 and place_top_5, `make place-port place-top` at commit 1523655); hold is repaired after the
+clock tree:
+
+| level | mode | setup WNS | setup TNS | hold WNS | cells placed | utilization |
+|---|---|---|---|---|---|---|
+| partition | func | +58.2 ps | 0.0 ps | -12.8 ps | 13,004 | 64.2% |
+| partition | shift | +477.7 ps | 0.0 ps | -12.8 ps | 13,004 | 64.2% |
+| top | func | -62.3 ps on the lane outputs, +75.6 ps on every other path | -16,832.8 ps, 0.0 ps without the lane outputs | -11.4 ps | 54,141 | 26.9% of the rows beside the macros and partitions |
+| top | shift | +5542.3 ps | 0.0 ps | -11.4 ps | 54,141 | 26.9% |
+
+At placement the 272 lane outputs are timed against forwarded clocks that have no insertion delay
+yet; after the clock tree and routing they meet their window (table above, run signoff_top_4).
+
 ## Status
 
 Both levels are signed off: the partition and the top pass the sign-off command (runs signoff_port_6
