@@ -520,13 +520,15 @@ if { $level eq "bds_port" } {
   expect_side { scan_* } east
   expect_side { port_clk* port_rst_n* port*_lane* } south
 
-  # each port's pins beside its partition, lanes in PHY order
+  # each port's pins beside its partition, lanes in PHY order from west to east, and in each lane the
+  # clock between its data bits 0 and 15, the marker last (specification, section Placement, pin sides)
   set port 0
   foreach partition $partitions {
     set box [$partition getBBox]
     set last -1
     foreach lane { 0 1 2 3 } {
-      foreach name [list port${port}_lane${lane}_data\[0\] port${port}_lane${lane}_data\[15\] port${port}_lane${lane}_clk] {
+      foreach name [list port${port}_lane${lane}_data\[0\] port${port}_lane${lane}_clk port${port}_lane${lane}_data\[15\] \
+        port${port}_lane${lane}_marker] {
         set bterm [$block findBTerm $name]
         if { $bterm eq "NULL" } {
           fault "no port $name"
