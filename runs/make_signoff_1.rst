@@ -1,5 +1,5 @@
 make_signoff_1: make signoff from a clean checkout
-=================================================
+==================================================
 
 ``make signoff FLOW_THREADS=8`` ran in a fresh clone of commit 83770e0 with an empty build folder. It
 rebuilt the partition and the top to GDS, ran the sign-off command at the partition and then at the

@@ -22,18 +22,18 @@ exists, so these slacks are not judged here. After the tree, data and clock both
 latency, and the window is met only if the forwarded clock's path is some 65 to 100 ps longer than the
 data registers' clock path.
 
-========================  ==============  ==============
-slow corner, placed       place_top_0     place_top_1
-========================  ==============  ==============
-func WNS / TNS (ps)       -154.1 / -39187 -105.1 / -17328
-func WNS without lanes    -154.1          met
-shift WNS / TNS (ps)      -250.1 / -6850  +5580.0 / 0
-hold WNS, fast (ps)       -16.0           -16.0
-cells                     61,794          59,597
-cell area (um2)           8,965           8,881
-utilization               36.4%           35.0%
-SLVT share                11.4%           14.1%
-========================  ==============  ==============
+========================  ================  ================
+slow corner, placed       place_top_0       place_top_1
+========================  ================  ================
+func WNS / TNS (ps)       -154.1 / -39187   -105.1 / -17328
+func WNS without lanes    -154.1            met
+shift WNS / TNS (ps)      -250.1 / -6850    +5580.0 / 0
+hold WNS, fast (ps)       -16.0             -16.0
+cells                     61,794            59,597
+cell area (um2)           8,965             8,881
+utilization               36.4%             35.0%
+SLVT share                11.4%             14.1%
+========================  ================  ================
 
 The shift miss of place_top_0 came from the constraints, which bounded ``core_rst_n`` through the reset
 bypass to one core_clk period; they now bound it to the shift period. Hold misses only at the memories'

@@ -13,13 +13,13 @@ behind the registers out of the strip::
 
     port3_lane0_data   slack -202.4 ps   distance 24.9 um   wire length 261.9 um
 
-========================  ==============  ==============
-slow corner, placed       place_top_1     place_top_2
-========================  ==============  ==============
-func WNS / TNS (ps)       -105.1 / -17328 -202.4 / -26022
-worst lane wire (um)      68              262
-cells                     59,597          59,709
-========================  ==============  ==============
+========================  ================  ================
+slow corner, placed       place_top_1       place_top_2
+========================  ================  ================
+func WNS / TNS (ps)       -105.1 / -17328   -202.4 / -26022
+worst lane wire (um)      68                262
+cells                     59,597            59,709
+========================  ================  ================
 
 The region was taken out again. The spread of the lane bits is to be settled with the clock tree, where
 the lane window can be judged; a lift of the partitions above 3 um, or pins spread along the partition,

@@ -1,5 +1,5 @@
 signoff_top_2: the routed top after the timing repair on its routed layout
-=========================================================================
+==========================================================================
 
 The top was rebuilt with the divider's register off the chains, the register interface's constant
 outputs and unread inputs listed, and the eco stage (run eco_top_1), and signed off whole after the

@@ -1,5 +1,5 @@
 signoff_top_3: the top with the divider's own clock buffer and denser memory straps
-==================================================================================
+===================================================================================
 
 Against signoff_top_2, the divider's register takes the root net of ``core_clk`` through a buffer
 beside it, the memories' M5 straps stand 2.7 um apart instead of 5.4, and each lane register's scan
