@@ -45,3 +45,4 @@ place_port_2,2026-12-26,bds_port,func,detail placement,58.2,0.0,-12.8,n/a,n/a,26
 place_port_2,2026-12-26,bds_port,shift,detail placement,477.7,0.0,-12.8,n/a,n/a,2636,13004,64.2
 place_top_5,2026-12-26,kamakura_bds,func,detail placement,-62.3,-16832.8,-11.4,n/a,n/a,8564,54141,26.9
 place_top_5,2026-12-26,kamakura_bds,shift,detail placement,5542.3,0.0,-11.4,n/a,n/a,8564,54141,26.9
+make_signoff_2,2026-12-26,both,func,GDS,4.2,0.0,3.5,n/a,0,n/a,n/a,n/a

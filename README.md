@@ -18,7 +18,10 @@ the stream band along the north edge.
 
 Both levels were built to GDS from commit c0151a4 and signed off by the installed `signoff` command:
 the partition in run signoff_port_6 and the top in run signoff_top_4 (`runs/`), each SIGNOFF PASS.
-Figures of paths that touch a memory rest on its typical-only timing view and are estimates.
+A `make signoff` from a clean checkout of commit dc159b0 (run make_signoff_2, 67 min 35 s) rebuilt
+both levels with the same figures, passed sign-off at both levels and every check of the project's
+own, and exited with status 0. Figures of paths that touch a memory rest on its typical-only timing
+view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
