@@ -2,7 +2,7 @@
 # its port budgets are derived from the top level and kept with the implementation
 kind = "block"
 kit = "asap7"
-cells = 48000                      # ceiling: twice the planned 24,000 cells
+cells = 24000                      # ceiling: twice the 12,000 cells of the first synthesis at PREFETCH_DEPTH 24, which corrected the planned 24,000
 
 [limits]
 ir_drop_pct = 1.0                  # 3% per rail, shared as 2% in the top and 1% in each port partition
@@ -36,3 +36,8 @@ name = ["port_clk"]
 modes = ["func"]
 period_ns = 1.28                   # 781.25 MHz
 uncertainty_ns = [0.010, 0.035]
+
+# outline fixed at RTL freeze: 66.36 x 66.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 4404

@@ -1,7 +1,7 @@
 # kamakura-bds top level, limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000 cells of the top's own logic
+cells = 86000                      # ceiling: twice the 43,000 cells of the first synthesis, which corrected the planned 18,000
 
 [limits]
 ir_drop_pct = 2.0                  # 3% per rail, shared as 2% in the top and 1% in each port partition
@@ -102,3 +102,8 @@ min = 189.9                        # 4 x 50 Gb/s x 190 payload words of 200; the
 [[goal]]
 figure = "bench_slot_latency_cycles"
 max = 10                           # slot start to the burst's first word in the port FIFO
+
+# outline fixed at RTL freeze: 325.51 x 192.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 62753
