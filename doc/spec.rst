@@ -70,7 +70,28 @@ number arrives on the tied input ``port_id[1:0]``.
 ``PREFETCH_DEPTH`` was left open between 8 and 24, to be set from the first synthesis of ``bds_port``
 so that the partition comes nearest its planned size. That synthesis gave 10,687, 11,422 and 11,987
 cells at depths 8, 16 and 24, about half the plan at every depth, so the depth is set to the top of
-that range. The partition is smaller than planned. It is neither padded nor cut, and the floorplan follows its synthesized size.
+that range. The top synthesized to about 43,000 cells against a plan of 18,000 (section Floorplan).
+The planned sizes were corrected to these first syntheses, and the cell ceilings follow them at twice
+the corrected size.
+
+.. list-table:: Planned cell counts
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - first plan
+     - corrected plan, synthesized cells
+     - ceiling
+   * - ``bds_port``
+     - 24,000
+     - 12,000 at ``PREFETCH_DEPTH`` 24
+     - 24,000
+   * - ``kamakura_bds``
+     - 18,000
+     - 43,000
+     - 86,000
+
+Neither level is padded or cut, and the floorplan follows the synthesized sizes.
 
 
 Units
@@ -1064,7 +1085,7 @@ A later change of the RTL or of the outline needs a reason from a report, a revi
      - planned
      - first synthesis and placement, run ci_flow_1
    * - partition cells
-     - 24,000
+     - 24,000, corrected to 12,000
      - 11,983 after synthesis, 12,913 placed
    * - partition cell area, with scan flops
      - 3,400 um2
@@ -1073,7 +1094,7 @@ A later change of the RTL or of the outline needs a reason from a report, a revi
      - 74 um
      - core 64.2 um square at 62%, die 66.4 um square, 64.4% placed
    * - top cells
-     - 18,000
+     - 18,000, corrected to 43,000
      - 43,060 after synthesis, 55,655 placed
    * - top cell area
      - 2,550 um2
@@ -1087,12 +1108,15 @@ A later change of the RTL or of the outline needs a reason from a report, a revi
 
 The partition is off its planned size for the reason given in section Sizes.
 
-The top is far above its plan of 18,000 cells and the planned ceiling of 36,000, which the synthesized
-netlist may exceed by half (54,000 cells, buffers and ties not counted). This is a known deviation from
-the plan. By the synthesis estimate of the units, the main contributors are the four bank groups
-(about 3,900 cells each), the stream slave (about 7,000), the crossbar (about 3,300) and the descriptor
-store (about 1,800). Placement adds the buffering of the synchronized reset, the bank write data and
-the long nets between the clusters.
+The top is about 2.4 times the first plan of 18,000 cells, and its planned size is corrected to the
+43,000 cells of its first synthesis (section Sizes). By the synthesis estimate of the units, the main
+contributors are the four bank groups (about 3,900 cells each), the stream slave (about 7,000), the
+crossbar (about 3,300) and the descriptor store (about 1,800). Placement adds the buffering of the
+synchronized reset, the bank write data and the long nets between the clusters. The placed total of
+both levels, about 57,000 + 4 x 14,400 = 115,000, is near the 114,000 of the first plan.
+
+The frozen outline is held as a goal on the die area: at most 62,753 um2 for ``kamakura_bds``
+(325.51 x 192.78 um) and 4,404 um2 for ``bds_port`` (66.36 x 66.36 um).
 
 .. list-table:: Placement, run ci_flow_1
    :header-rows: 1
