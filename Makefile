@@ -74,7 +74,7 @@ TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow ci-early
 
-ci-signoff:
+ci-signoff: macro-views
 	signoff run signoff/bds_port.toml --only $(CI_CHECKS) --out $(CI_OUT)/bds_port
 	signoff run signoff/kamakura_bds.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds
 
@@ -88,11 +88,19 @@ include tools/xcheck.mk
 include scripts/signoff_scripts.mk
 include scripts/flat_timing.mk
 
+# the memories' typical views without the kit's placeholder power, for the top's power analysis
+MACRO_VIEWS = build/macro_views
+MACRO_VIEW_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+.PHONY: macro-views
+macro-views:
+	@mkdir -p $(MACRO_VIEWS)
+	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
+
 # sign-off: every level rebuilt to GDS, the sign-off command at the partition and then at the top, and
 # the project's own checks; every step runs, and the target fails if any of them failed
 SIGNOFF_OUT = build/signoff
 .PHONY: signoff signoff-levels
-signoff-levels: gds-port abstract-port gds-top
+signoff-levels: gds-port abstract-port gds-top macro-views
 	status=0; \
 	signoff run signoff/bds_port.toml --out $(SIGNOFF_OUT)/bds_port || status=1; \
 	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \

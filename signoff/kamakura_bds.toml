@@ -14,17 +14,22 @@ synth = "build/flow/kamakura_bds/synth/kamakura_bds.v"
 def = "build/flow/kamakura_bds/results/asap7/kamakura_bds/base/6_final.def"
 gds = "build/flow/kamakura_bds/results/asap7/kamakura_bds/base/6_final.gds"
 
+# the memories' power is the estimate in the limits alone: their typical views, which the power
+# analysis reads, come without the kit's placeholder power groups (scripts/macro_power_free.tcl)
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib.typical = "build/macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lib.typical = "build/macro_views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+lib.typical = "build/macro_views/fakeram7_64x28.lib"
 
 # the port partition, hardened
 [[macro]]
