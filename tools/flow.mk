@@ -164,7 +164,7 @@ $(eval $(call stage,kamakura_bds,tapcell,macro_place,,$(call orfs,kamakura_bds) 
 $(eval $(call stage,kamakura_bds,pdn,tapcell,$(FLOW_DIR)/kamakura_bds/pdn.tcl,\
   $(call orfs,kamakura_bds) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,kamakura_bds,global_place,pdn,$(FLOW_DIR)/kamakura_bds/place.mk $(FLOW_DIR)/kamakura_bds/pins.tcl $(FLOW_DIR)/common/lane_slots.tcl $(PLACE_HOOKS) \
-  $(FLOW_DIR)/kamakura_bds/scan_stitch.tcl $(SCAN_STITCH),\
+  $(FLOW_DIR)/kamakura_bds/scan_stitch.tcl $(FLOW_DIR)/kamakura_bds/channels.tcl $(SCAN_STITCH),\
   $(call orfs,kamakura_bds) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,seed $(PLACE_SEED)))
 $(eval $(call stage,kamakura_bds,resize,global_place,$(FLOW_DIR)/common/repair.tcl,$(call orfs,kamakura_bds) do-3_4_place_resized))
 $(eval $(call stage,kamakura_bds,detail_place,resize,,$(call orfs,kamakura_bds) do-3_5_place_dp do-3_place do-3_place.sdc))
