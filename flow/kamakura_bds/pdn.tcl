@@ -17,8 +17,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's default cut arrays between M6 and M7 stand closer than the V6 spacing rule allows
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# partitions: their M6 supply pins join the M7 straps that cross them
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bds_port
+# partitions: their M6 supply pins join the M7 straps that cross them; the core's straps stop 0.5 um
+# short of a partition, since a strap cut at its edge ended 68 nm from the partition's obstruction on M6
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bds_port -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # memories: their M4 supply pins join M5 straps over them, twice as dense as the core's, since the
