@@ -1,6 +1,7 @@
 # picture of a placed level from its DEF: partitions, memories, standard cells and pins in their own colours
 # run: klayout -zz -r layout_picture.py, with PICTURE_DEF, PICTURE_LEFS and PICTURE set
 import os
+import re
 import pya
 
 # cell sizes in um from the LEF files
@@ -50,6 +51,14 @@ for line in open(os.environ["PICTURE_DEF"]):
         elif section == "PINS":
             boxes["pin"].append(pya.DBox(x - 0.6, y - 0.6, x + 0.6, y + 0.6))
 
+# gcells over capacity, from the router's congestion report, if one is given
+boxes["congestion"] = []
+if os.environ.get("PICTURE_CONGESTION"):
+    for line in open(os.environ["PICTURE_CONGESTION"]):
+        if line.split()[:2] == ["bbox", "="]:
+            numbers = [float(number) for number in re.findall(r"-?[0-9]+\.[0-9]+", line)[:4]]
+            boxes["congestion"].append(pya.DBox(*numbers).enlarged(0.6, 0.6))
+
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
@@ -59,6 +68,7 @@ styles = {
     "partition": (0xe0a030, 0),
     "memory": (0x3070c0, 0),
     "pin": (0xc02020, 0),
+    "congestion": (0xd000d0, 0),
 }
 for number, (kind, shapes) in enumerate(boxes.items(), start=1):
     layer = picture.layer(number, 0)

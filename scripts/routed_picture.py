@@ -1,0 +1,37 @@
+# picture of a routed level from its GDS: the metal layers M2 to M7 and the cell outlines
+# run: klayout -zz -r routed_picture.py, with PICTURE_GDS and PICTURE set
+import os
+import pya
+
+# ASAP7 drawing layers, lowest first, so that the upper layers are drawn over the lower ones
+metals = [
+    ("M2", 20, 0x4060c0),
+    ("M3", 30, 0x40a040),
+    ("M4", 40, 0xc08030),
+    ("M5", 50, 0xa040a0),
+    ("M6", 60, 0x30a0a0),
+    ("M7", 70, 0xc03030),
+]
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("min-inst-label-size", "100000")
+view.load_layout(os.environ["PICTURE_GDS"], False)
+view.max_hier()
+view.clear_layers()
+for name, number, colour in metals:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.name = name
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+view.zoom_fit()
+
+layout = view.cellview(0).layout()
+die = layout.top_cell().dbbox()
+width = int(os.environ.get("PICTURE_WIDTH", "1000"))
+view.save_image(os.environ["PICTURE"], width, max(200, int(width * die.height() / die.width())))
