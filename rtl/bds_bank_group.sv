@@ -309,4 +309,48 @@ module bds_bank_group
     !(stage_valid && hold_valid && !staged_free))
     else $error("beat sent to a full staging");
 
+  // round robin order, kept apart from the arbiter: each way goes to the first requesting port after
+  // the port it was last granted to
+  logic [WAYS-1:0][1:0] granted_last;
+
+  always @(posedge clk) begin
+    for (int v = 0; v < WAYS; v++) begin
+      if (!rst_n) begin
+        granted_last[v] <= 2'(PORTS - 1);
+      end else if (read_go[v]) begin
+        granted_last[v] <= winner[v];
+      end
+    end
+  end
+
+  function automatic logic [1:0] next_in_turn(input logic [PORTS-1:0] valid, input logic [PORTS-1:0][9:0] head,
+                                              input int way, input logic [1:0] last);
+    logic [1:0] port;
+    logic       found;
+    port = last;
+    found = 1'b0;
+    for (int offset = 1; offset <= PORTS; offset++) begin
+      if (!found && valid[2'(last + offset)] && head[2'(last + offset)][9:8] == 2'(way)) begin
+        found = 1'b1;
+        port = 2'(last + offset);
+      end
+    end
+    return port;
+  endfunction
+
+  for (genvar v = 0; v < WAYS; v++) begin : g_turn
+    round_robin_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      read_go[v] |-> winner[v] == next_in_turn(queue_valid, queue_head, v, granted_last[v]))
+      else $error("way %0d granted to port %0d out of round robin order", v, winner[v]);
+  end
+
+  // with that order at most one read of each other port and one aged write go ahead of a read at
+  // the head of its queue, since aged writes come at least 9 cycles apart, so it waits at most 4 cycles
+  for (genvar p = 0; p < PORTS; p++) begin : g_wait
+    read_wait_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      !(queue_valid[p] && !grant[p] && $past(queue_valid[p] && !grant[p], 1) && $past(queue_valid[p] && !grant[p], 2)
+        && $past(queue_valid[p] && !grant[p], 3) && $past(queue_valid[p] && !grant[p], 4)))
+      else $error("read of port %0d waited more than 4 cycles for its way", p);
+  end
+
 endmodule

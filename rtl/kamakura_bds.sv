@@ -757,4 +757,34 @@ module kamakura_bds
     .lane3_marker (port3_lane3_marker),
     .lane3_clk    (port3_lane3_clk)
   );
+
+  // checks start once a reset has been held for four cycles, as a random
+  // power-up state can look like a reset of up to two
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // a partition clears its outputs at the first edge of a core reset, so from the second edge on
+  // none of them may carry a request or a commit
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_checks
+    port_quiet_in_reset : assert property (@(posedge core_clk) disable iff (!checks_on)
+      (!core_rst_sync_n && !$past(core_rst_sync_n))
+        |-> !(voq_req_valid[p] || desc_req_valid[p] || word_req_valid[p] || commit_valid[p]))
+      else $error("port %0d sent a request or commit during a core reset", p);
+  end
 endmodule
