@@ -71,8 +71,11 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 PORT_PLACED_DEF = $(call results,bds_port)/3_place.def
 TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow ci-early
+.PHONY: ci ci-signoff ci-early ci-sim
+ci: ci-signoff ci-flow ci-early ci-sim
+
+# the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each
+ci-sim: slot-latency slot-latency-fault assertion-faults
 
 ci-signoff: macro-views
 	signoff run signoff/bds_port.toml --only $(CI_CHECKS) --out $(CI_OUT)/bds_port
@@ -84,7 +87,9 @@ ci-early: def-bds_port def-kamakura_bds abstract-port
 
 include model/model.mk
 include tools/sim.mk
+include tools/slot_latency.mk
 include tools/xcheck.mk
+include tools/assertion_faults.mk
 include scripts/signoff_scripts.mk
 include scripts/flat_timing.mk
 
@@ -106,7 +111,7 @@ signoff-levels: gds-port abstract-port gds-top macro-views
 	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
 	exit $$status
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
-  shift-top-broken xcheck xcheck-fault
+  shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
 signoff:
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
