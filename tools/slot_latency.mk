@@ -13,7 +13,7 @@ $(LATENCY_BUILD)/files.f: design.json
 	@mkdir -p $(@D)
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + ['tb/models/fakeram_256x64.sv', 'tb/models/fakeram7_256x32.sv', 'tb/models/fakeram7_64x28.sv', 'tb/models/asap7_cells.sv'] + d['bench']['files'] + ['tb/bds_slot_latency_tb.sv']))" > $@
 
-# the slot start capture followed by LATENCY_FAULT_STAGES more registers; the copy must differ from the source
+# the slot start capture followed by LATENCY_FAULT_STAGES more registers, patched in at three places
 $(LATENCY_BUILD)/delayed/files.f: $(LATENCY_BUILD)/files.f rtl/bds_slot_seq.sv
 	@mkdir -p $(@D)
 	sed -e 's/^\(  logic  *slot_start_q;\)$$/\1\n  logic [$(LATENCY_FAULT_STAGES)-1:0] slot_start_delay;/' \
