@@ -506,6 +506,10 @@ Where requests can meet on one address or resource, the outcome is as follows.
      - The read goes first and the staged word waits. A staged word that has waited 8 cycles is written
        in the next cycle ahead of any read, and the read waits one cycle. A staged word is therefore
        written at most 9 cycles after its beat entered the staging.
+   * - a read waiting at the head of its port's queue
+     - Granted in its fifth cycle there at the latest. Round robin lets at most one read of each other
+       port go ahead of it. An aged staged word is written to all its ways in one cycle, and the next
+       one waits 8 cycles before it goes ahead of reads, so at most one staged word goes ahead of it.
    * - read of a word that is staged
      - Cannot occur. The tail moves only after the packet's last word has left the staging, so no read
        addresses a staged word, and the order above never changes data.

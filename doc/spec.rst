@@ -666,10 +666,11 @@ again without a runt pulse.
      - The lanes of port p go idle while their clocks keep running. The core side skips the port's
        slots until it sees the release. The other ports go on.
 
-No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is low from the
-assertion of the core reset until at most 4 core cycles after ``core_rst_n`` rises. The AXI4-Lite
-ready signals are low during the cfg reset and until at most 4 ``cfg_clk`` cycles after ``cfg_rst_n``
-rises, and they stay low while the core domain is in reset.
+No port accepts a transfer while the logic behind it is in reset. A partition clears its ``core_clk``
+outputs at the first edge of a core reset and sends the top no request and no commit from the second
+edge on. ``s_axis_tready`` is low from the assertion of the core reset until at most 4 core cycles after
+``core_rst_n`` rises. The AXI4-Lite ready signals are low during the cfg reset and until at most 4
+``cfg_clk`` cycles after ``cfg_rst_n`` rises, and they stay low while the core domain is in reset.
 
 Minimum lengths
 ---------------
@@ -712,8 +713,13 @@ rise at least 20 core cycles after ``core_rst_n``.
 Latency
 =======
 
-Latency is counted in ``core_clk`` cycles, with the edge that samples ``slot_start`` into the capture
-flop ending cycle 1. The header is published at the end of cycle 5, and the limit is cycle 10.
+The slot latency runs from the slot start to the burst's first word in the port FIFO, and its limit is
+10 ``core_clk`` cycles. Cycle 1 is the cycle in which ``slot_start`` is high at the pin. It ends at edge
+E1, which samples ``slot_start`` into the capture flop, and edge En ends cycle n. The header and the
+read-ahead are written into the FIFO's rows during the previous slot (section Data flow), where the port
+side cannot see them yet. The header enters the FIFO for the port side at E5, when the published pointer
+passes it, so the slot latency is 5 cycles. The outcome is registered a cycle ahead of ``slot_go``
+(section Drain and commit), so every burst has the same latency.
 
 .. list-table:: Slot start to the lane pins
    :header-rows: 1
@@ -759,12 +765,52 @@ flop ending cycle 1. The header is published at the end of cycle 5, and the limi
 burst of ``S - G`` words therefore leaves its last word before the next ``slot_start``, ``S`` line
 words after its own. The minimum guard is 8 words.
 
-The port side adds at least 3 ``port_clk`` periods (3.84 ns) between the publishing edge and the pins.
-The testbench, which sees only pins, reports ``slot_latency_cycles`` as
+Measured latency
+----------------
+
+``make slot-latency`` runs the sustained workload (``test=workload``) with a probe on the write side of
+each port's ``bds_async_fifo``. The probe takes the word written with the FIFO's first-word flag as the
+header and counts from the edge that samples ``slot_start`` to the edge at which the published pointer
+passes that word. It fails above 10 cycles, when a port publishes no header, or when the testbench
+fails. On a copy of the RTL with 6 more registers after the ``slot_start`` capture it reports 11 cycles
+and fails.
+
+.. list-table:: Slot latency at the port FIFOs, sustained workload, seed 1
+   :header-rows: 1
+   :widths: 10 12 30 48
+
+   * - port
+     - bursts
+     - header published
+     - header written
+   * - 0
+     - 19
+     - cycle 5
+     - 40 to 263 cycles before E1
+   * - 1
+     - 20
+     - cycle 5
+     - 40 to 262 cycles before E1
+   * - 2
+     - 19
+     - cycle 5
+     - 40 to 215 cycles before E1
+   * - 3
+     - 19
+     - cycle 5
+     - 39 to 207 cycles before E1
+
+Seeds 2 to 6, with other ``port_clk`` phases, also give cycle 5 at every port. The testbench checks
+the same 77 bursts byte for byte in that run.
+
+The testbench sees only pins, so it reports an upper bound. The port side adds 3 ``port_clk`` periods
+(3.84 ns) after the first ``port_clk`` edge that follows E5, and that edge comes up to one period
+(1.28 ns) after E5. The testbench reports ``slot_latency_cycles`` as
 ``ceil((t_pins - t_E1 - 3.84 ns) / 0.8889 ns)``, where ``t_pins`` is the rising edge of the lane clock
-that carries the header and ``t_E1`` the ``core_clk`` edge that samples ``slot_start``. The figure is
-an upper bound of the cycle in which the header is published. On the RTL it reads 5 or 6, depending on
-the phase of ``port_clk``.
+that carries the header and ``t_E1`` the ``core_clk`` edge that samples ``slot_start``. The wait for the
+first ``port_clk`` edge stays in the figure, so it reads 5 when that edge comes within one core period of
+E5 and 6 otherwise, and never less than the cycle in which the header is published. The workload run
+prints the worst port's figure, 6 at seeds 1 to 6.
 
 Read-ahead
 ----------
@@ -1259,12 +1305,21 @@ Every run checks that:
 
 The RTL carries its own assertions, among them exactly one commit per slot command, ``busy`` lowered
 only by its own port's commit, no word read of a ring word that is still staged, no FIFO write during a
-rewind and no credit released over one still waiting for its reads. Each assertion is enabled once its
-domain's reset has been applied for 4 cycles, because a random power-up state can look like a reset of
-up to two cycles.
+rewind and no credit released over one still waiting for its reads. At every bank way they check the
+round robin order and that a read at the head of its queue is granted within 5 cycles (interface
+specification, section Concurrent requests). In the top they check that no partition sends a request
+or a commit from the second edge of a core reset on. Each assertion is enabled once its domain's reset
+has been applied for 4 cycles, because a random power-up state can look like a reset of up to two
+cycles.
 
-The run list is that of the design's bench configuration. The latency figure is the upper bound
-defined in section Latency.
+The sign-off command's mutant runs take the mutated level without its assertions, so an assertion
+catches a mutant there only from a level that is not mutated. The top's reset assertion does so for
+the partition's mutants. The round robin assertions cannot do so for the top's own mutants, and
+``make assertion-faults`` shows them failing on a copy of the RTL with a way's pointer held.
+
+The run list is that of the design's bench configuration. The latency figure that the workload run
+prints is the upper bound from the pins, and the latency at the port FIFOs is measured by
+``make slot-latency`` (section Latency).
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1277,7 +1332,8 @@ defined in section Latency.
        (288 core cycles), a guard of 8 words, 64-byte packets, every VOQ kept full, random
        ``port_clk`` phases. No slot may be skipped and every burst must fill its budget. It prints
        ``FIGURE line_gbps`` (payload rate over whole slots, 190 when every burst fills its budget, at
-       least 189.9) and ``FIGURE slot_latency_cycles`` (the worst over all bursts, at most 10).
+       least 189.9) and ``FIGURE slot_latency_cycles`` (the bound from the pins, worst over all
+       bursts, at most 10).
    * - ``test=credits``
      - A ring filled with 64-byte packets gives a full burst. Ten 1,500-byte packets to one
        destination among round-robin traffic, first with that destination absent from the schedule,
@@ -1289,7 +1345,8 @@ defined in section Latency.
    * - ``test=samegroup``
      - Entries {0, 4, 8, 12} and {4, 8, 12, 0} with 64-byte packets in every VOQ, then packets of mixed
        lengths appended during the drains, and the same two phases on bank group 1 (entries
-       {1, 5, 9, 13} and {5, 9, 13, 1}). No refill stall, bytes compared.
+       {1, 5, 9, 13} and {5, 9, 13, 1}). No refill stall, bytes compared. The four ports read one
+       group at once, so their reads contend at every way.
    * - ``test=portreset``
      - A port reset held across a slot, each port's reset released one cycle before ``slot_start``,
        resets of minimum length during bursts and swept across the transfers of bursts into the port
@@ -1387,8 +1444,8 @@ Other checks
 The flow checks the placed partition and top in both modes (constraints that match nothing,
 unconstrained endpoints, macro placement, supplies, the SLVT share), the equivalence of the placed
 partition with the RTL and the floorplan of both levels. Around the sign-off command, ``make signoff``
-runs the project's own checks on each level's final netlist and extracted parasitics, one corner a
-session:
+runs the project's own checks, most of them on each level's final netlist and extracted parasitics, one
+corner a session:
 
 .. list-table::
    :header-rows: 1
@@ -1412,5 +1469,11 @@ session:
      - every chain of the placed partition (4) and of the placed top (20) flushed in ``shift``
    * - four-state check
      - every control output known after each reset at its minimum length, with all clocks running
+   * - slot latency
+     - the header of every burst of the sustained workload published in its port FIFO within 10 core
+       cycles of the slot start, at every port (section Latency)
+   * - assertion faults
+     - the round robin order assertion firing in ``test=samegroup`` with way 0's pointer held, and the
+       core reset assertion in ``test=resets`` with a descriptor request let out during a core reset
 
 Each of them exits non-zero on a miss and is seen to fail on a faulty input.
