@@ -4,8 +4,8 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D14 were found in the design itself, by the testbench, the protocol models, the flow and
-reasoning. The bench runs are listed in the specification, section Verification. The last column names
+second. D1 to D18 were found in the design itself, by the testbench, the protocol models, the flow, the
+sign-off command's mutants and reasoning. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -322,3 +322,38 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        with no output buffer, about 70 ps at SS.
      - fixed
      - the lane table and the sign-off slack check of the routed top
+   * - D16
+     - The only slot latency figure was the testbench's bound from the lane pins (6 cycles in the
+       sustained workload), which keeps up to one ``port_clk`` period of synchronizer wait. A figure of 6
+       comes from a header published in cycle 5 or in cycle 6, so the target's own figure, slot start
+       to the header in the port FIFO, was never measured.
+     - minor
+     - A probe on each port FIFO measures the latency over the sustained workload, 5 cycles at every
+       port, and fails above 10 cycles. It reports 11 on a copy of the RTL with 6 more registers after
+       the ``slot_start`` capture. The pin figure stays as the testbench's upper bound (specification,
+       section Latency).
+     - fixed
+     - ``make slot-latency``, ``make slot-latency-fault``
+   * - D17
+     - With the round robin pointer of way 0 of bank group 1 held (a surviving mutant of the top), every
+       bench run passed. Each port reads the four ways in turn, so no read waited more than 3 cycles
+       with the pointer held or not, and only the order of grants changed.
+     - minor
+     - The interface specification bounds the wait of a read at the head of its queue to 5 cycles
+       (section Concurrent requests). RTL assertions check the round robin order and that bound at
+       every way, and ``test=samegroup``, with four ports reading one group, fails on the order check
+       with a way's pointer held. The sign-off command's mutant runs take the top without its
+       assertions, so the mutant still survives there.
+     - fixed in the RTL's checks, a survivor in sign-off
+     - ``test=samegroup``, ``make assertion-faults``
+   * - D18
+     - A partition whose descriptor request register ignored the core reset (a surviving mutant of the
+       partition) sent a request in the first cycle of a core reset. The top, in reset as well, dropped
+       it, so no pin showed it and every bench run passed.
+     - minor
+     - An assertion in the top checks that no partition sends a request or a commit from the second
+       edge of a core reset on (specification, section Resets). ``test=resets`` resets the core in
+       mid-traffic and fails on it, also in the partition's sign-off mutant runs, which keep the top's
+       RTL with its assertions.
+     - fixed
+     - ``test=resets``, ``make assertion-faults``, the partition's mutants
