@@ -22,7 +22,8 @@ place-top: kamakura_bds-checks
 route-top: kamakura_bds-final
 gds-top: kamakura_bds-gds
 
-# hand-off views of the top for chip integration
+# hand-off views of the top for chip integration; the netlist holds the partitions as cells, so the
+# partition's timing views go with it
 HANDOFF_DIR = build/handoff
 TOP_RESULTS = $(call results,kamakura_bds)
 .PHONY: handoff
@@ -32,6 +33,7 @@ handoff: kamakura_bds-abstract
 	cp $(TOP_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
 	$(foreach corner,slow typical fast,cp $(TOP_RESULTS)/kamakura_bds_$(corner).lib $(HANDOFF_DIR)/;)
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
+	$(foreach corner,slow typical fast,cp $(call results,bds_port)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
 	$(foreach mode,func shift,cp $(TOP_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_DIR)/;)
 	@test -f $(SIGNOFF_REPORTS)/lane_table.txt || { echo "handoff: no lane table in $(SIGNOFF_REPORTS): run make signoff first"; exit 1; }
@@ -91,6 +93,7 @@ include tools/slot_latency.mk
 include tools/xcheck.mk
 include tools/assertion_faults.mk
 include scripts/signoff_scripts.mk
+include scripts/handoff_check.mk
 include scripts/flat_timing.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
