@@ -42,9 +42,9 @@ handoff-check-model:
 handoff-check-netlist:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@status=0; \
-	$(call handoff_netlist,func,slow,SS) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist)' $(HANDOFF_CHECK_DIR)/netlist_func_slow.log; \
-	$(call handoff_netlist,func,fast,FF) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist)' $(HANDOFF_CHECK_DIR)/netlist_func_fast.log; \
-	$(call handoff_netlist,shift,slow,SS) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist)' $(HANDOFF_CHECK_DIR)/netlist_shift_slow.log; \
+	$(call handoff_netlist,func,slow,SS) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist|cfg_clk_out|lane clocks)' $(HANDOFF_CHECK_DIR)/netlist_func_slow.log; \
+	$(call handoff_netlist,func,fast,FF) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist|cfg_clk_out|lane clocks)' $(HANDOFF_CHECK_DIR)/netlist_func_fast.log; \
+	$(call handoff_netlist,shift,slow,SS) || status=1; grep -E '^(read|check_setup|worst|lanes|netlist|cfg_clk_out|lane clocks)' $(HANDOFF_CHECK_DIR)/netlist_shift_slow.log; \
 	exit $$status
 
 handoff-check-abstract:

@@ -109,6 +109,24 @@ if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
   puts [format "worst slack: setup %+.1f ps, hold %+.1f ps" \
     [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
 
+  # forwarded clocks at their pins, which the model does not hold for cfg_clk_out
+  if { $mode eq "func" } {
+    foreach {label ports} { cfg_clk_out cfg_clk_out {lane clocks} port*_lane*_clk } {
+      set early 1e9
+      set late -1e9
+      foreach port [get_ports $ports] {
+        set arrival [sta::redirect_string_begin; report_arrival $port; sta::redirect_string_end]
+        if { [regexp {\^\) r ([\d.-]+):([\d.-]+)} $arrival -> rise_early rise_late] } {
+          set early [expr { min($early, $rise_early) }]
+          set late [expr { max($late, $rise_late) }]
+        } else {
+          miss "no rising arrival at [get_full_name $port]"
+        }
+      }
+      puts [format "%s: rise %.1f to %.1f ps after the source clock's edge at its pin, derated" $label $early $late]
+    }
+  }
+
   # the lanes on the netlist and parasitics, as the lane table takes them, for the model's comparison
   if { $mode eq "func" } {
     unset_clock_uncertainty -setup -hold [all_clocks]
