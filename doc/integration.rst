@@ -1,0 +1,363 @@
+===============================
+Kamakura-BDS integration notes
+===============================
+
+``kamakura_bds`` is a hard block of 325.512 x 192.78 um in ASAP7, clocked at 1.125 GHz. It holds four
+hardened copies of the port partition ``bds_port`` along its south edge and 21 SRAM macros, routes on M1
+to M7 and leaves M8 and M9 to the chip. Its ports and their protocols are given in the interface
+specification, and its function in the specification. These notes give what the chip needs to place,
+supply, clock, time and test the block.
+
+The figures below come from run handoff_1 (``runs/``), whose layout has the signed-off slack of run
+signoff_top_4 (+4.2 ps setup and +3.5 ps hold at SS), unless another run is named.
+
+
+Views
+=====
+
+``make handoff`` collects the views in ``build/handoff`` from the routed top, and ``make handoff-check``
+reads each of them back with the timer, the router and the layout viewer. The views of run handoff_1 were made from commit
+baf7117 and checked at commit 57175d9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - file
+     - content
+     - made by, corners and modes
+   * - ``kamakura_bds.gds``
+     - layout, top cell ``kamakura_bds``, the partitions merged in
+     - the flow's GDS merge
+   * - ``kamakura_bds.lef``
+     - abstract: outline, pins, supplies, obstructions
+     - the router's abstract writer
+   * - ``kamakura_bds_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model
+     - the timer, one session a corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, mode ``func``
+   * - ``kamakura_bds.v``
+     - netlist of the top, partitions and memories as cells
+     - the flow's final netlist
+   * - ``bds_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the partition's timing model, which the netlist needs
+     - as the top's models, from the partition's routed layout
+   * - ``kamakura_bds.spef``
+     - parasitics of the top's nets
+     - the flow's extraction of the routed top (ASAP7 has one RC set)
+   * - ``kamakura_bds_func.sdc``, ``kamakura_bds_shift.sdc``
+     - constraints of both modes
+     - the timer, from the routed layout at SS
+   * - ``kamakura_bds_lane_table.txt``
+     - offsets of every lane bit from its lane clock
+     - ``make lane-table``, from sign-off's extracted layout at SS and FF
+
+The parasitics are the flow's own extraction, while sign-off extracts afresh. The netlist timed with
+them and the constraints gives the signed-off worst slack within 0.3 ps at SS and FF.
+
+The memories are the kit's ``fakeram_256x64`` (16), ``fakeram7_256x32`` (4) and ``fakeram7_64x28`` (1).
+Their LEF and Liberty views come from the kit, which has no layout of them, so the GDS holds them as
+empty cells of those names, placed, for the chip's merge to fill.
+
+The constraints are the project's SDC as the timer holds it on the routed layout, with the reference pins
+of the port budgets resolved to registers of the netlist. They source no file and name no path. The
+commands that name cells, pins or libraries inside the block stand under ``if { $block_netlist }``, which
+is true where the netlist is linked. On the timing model alone they are skipped: ``cfg_clk``,
+``cfg_clk_out``, the port budgets that are taken at the block's own registers, the memories' derates and
+the port drivers.
+
+
+Pins
+====
+
+Every signal pin is a single rectangle at the outline, 0.084 um deep. The pins of one edge use one layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - edge
+     - layer
+     - pins
+     - signals
+   * - north
+     - M5
+     - 318
+     - ``core_clk`` (1.4 um west of the middle), ``core_rst_n``, ``s_axis_*``
+   * - west
+     - M4
+     - 109
+     - ``s_axil_*``, ``slot_start``, ``cfg_rst_n``, ``cfg_clk_out``
+   * - south
+     - M5
+     - 296
+     - for each port p: ``port<p>_lane<l>_data``, ``_marker`` and ``_clk``, ``port_clk<p>``,
+       ``port_rst_n[p]``
+   * - east
+     - M4
+     - 42
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+   * - grid
+     - M7
+     - 2
+     - ``VDD`` and ``VSS``, 30 straps each
+
+The south pins of port p lie on 74 slots 0.864 um apart, in PHY order from west to east: lanes 0 and 1,
+then ``port_clk<p>`` and ``port_rst_n[p]``, then lanes 2 and 3. In each lane they are data bits 0 to 7,
+the lane clock, data bits 8 to 15 and the marker. The ports follow in port order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - port
+     - first slot (``port<p>_lane0_data[0]``)
+     - last slot (``port<p>_lane3_marker``)
+   * - 0
+     - x = 19.692 um
+     - x = 82.764 um
+   * - 1
+     - x = 94.044 um
+     - x = 157.116 um
+   * - 2
+     - x = 168.444 um
+     - x = 231.516 um
+   * - 3
+     - x = 242.796 um
+     - x = 305.868 um
+
+
+Supply
+======
+
+``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 0.531 to 192.249 um. They come in
+30 pairs 10.8 um apart, with 0.128 um between a ``VSS`` strap and the ``VDD`` strap east of it. The
+drop analysis fed every strap over its whole length, so the chip must join each strap from its own M8
+straps along the whole height.
+
+In run signoff_top_4 the block draws 192.8 mW on the sustained workload at TT (0.7 V), which is 275 mA on
+each rail, or about 9.2 mA a strap. The drop limit of 3% of the supply is shared by the levels. The
+top's analysis, fed over the whole length of its M7 straps and with each partition's current drawn at
+its pins, gives 1.93% (run signoff_top_4), and the partition's own analysis adds 0.25% (run
+signoff_port_6). The block therefore uses 2.18% of the 3%, and leaves the chip 0.82% (5.7 mV) between
+its bumps and the block's straps.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 16 22
+
+   * - clock
+     - source
+     - period
+     - uncertainty setup / hold
+     - relation
+   * - ``core_clk``
+     - the chip, pin on the north edge
+     - 888.9 ps
+     - 25 / 10 ps
+     -
+   * - ``port_clk0`` to ``port_clk3``
+     - the chip, pin of each port on the south edge
+     - 1280 ps
+     - 35 / 10 ps
+     - asynchronous to ``core_clk`` and to each other
+   * - ``cfg_clk``
+     - ``core_clk`` divided by two inside
+     - 1777.8 ps
+     - 50 / 10 ps
+     - synchronous to ``core_clk``
+   * - ``cfg_clk_out``
+     - ``cfg_clk`` forwarded to its pin
+     - 1777.8 ps
+     - 50 / 10 ps
+     - clocks the AXI4-Lite master
+   * - ``port<p>_lane<l>_clk``
+     - ``port_clk<p>`` forwarded to its pin
+     - 1280 ps
+     - 35 / 10 ps
+     - clocks the PHY's lane
+
+The uncertainties are the only allowance for the jitter of each source, so the chip must keep the
+cycle-to-cycle jitter of ``core_clk`` and of each port clock within the setup uncertainty of that clock.
+
+The ``core_clk`` budgets of the stream and ``slot_start`` are taken against the clock edge at the
+block's registers, so the chip must balance its tree to the block's own insertion. The timing model
+gives that insertion as the clock tree path of ``core_clk``. The clock figures of run signoff_top_4 give
+311.9 ps at SS through the partitions.
+
+``cfg_clk_out`` rises 290.8 to 337.8 ps after ``core_clk`` at SS and 176.0 to 202.8 ps at FF, and the
+lane clocks rise 147.7 to 186.6 ps and 91.2 to 112.6 ps after their port clock, derated as the
+constraints set. The AXI4-Lite master must be clocked from ``cfg_clk_out``, and its signals have 890 ps
+outside the block in each direction (specification, section Port budgets).
+
+
+Resets
+======
+
+Each reset is asserted asynchronously, may be released in any cycle, and is synchronized inside the
+block in every domain that it resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - resets
+     - minimum length
+   * - ``core_rst_n``
+     - every ``core_clk`` domain, the divider, both sides of every port FIFO
+     - 16 ``core_clk`` cycles (14.2 ns)
+   * - ``port_rst_n[p]``
+     - the ``port_clk<p>`` domain and both sides of port p's FIFO
+     - 8 ``port_clk<p>`` cycles and 8 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - the register file and the AXI4-Lite slave
+     - 8 ``cfg_clk`` cycles while ``cfg_clk`` runs
+
+``cfg_clk`` stops during a core reset. When both resets are asserted, ``cfg_rst_n`` must therefore rise
+at least 20 core cycles after ``core_rst_n``. The lane clocks run during a port reset.
+
+
+Lanes
+=====
+
+Each lane's data and marker change at the rising edge of its forwarded clock (edge-aligned). At the
+block's pins every bit lies within 40 ps of its lane clock, and the four lane clocks of a port lie
+within 120 ps of each other, at SS and FF. The constraints hold the window as output delays of -40 ps
+(maximum) and +40 ps (minimum) against the lane clock, with a multicycle of 0 for setup and -1 for
+hold.
+
+.. list-table:: Lanes at the pins, run handoff_1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - every bit against its lane clock
+     - -26.5 to +0.8 ps
+     - -15.8 to -1.6 ps
+     - -40 to +40 ps
+   * - spread of a port's lane clocks
+     - 3.6 ps
+     - 2.6 ps
+     - 120 ps
+
+The window holds at the block's pins. To keep it at the PHY, the chip must route each lane's 16 data
+bits, its marker and its clock as one matched group, so that its routes make no bit later than its clock
+by more than 39.2 ps (the margin at SS) and none earlier by more than 13.5 ps. The four lane clocks of a
+port may then differ by up to 116.4 ps in the chip's routes. The pins of a lane span about 15 um, and
+the routes should leave them straight south in slot order.
+
+
+Scan
+====
+
+The block has twenty chains. ``scan_mode`` at 1 bypasses the divider and the reset synchronizers, and
+``scan_en`` at 1 shifts every chain and opens every clock gate. Both are 0 in functional operation. In
+shift every clock runs at 100 MHz, and the scan ports have 40% of the period (4 ns) outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - chain
+     - clock
+     - flops
+   * - ``scan_in[4p]``
+     - ``core_clk``
+     - 1,556, the core flops of partition p
+   * - ``scan_in[4p+1]``, ``scan_in[4p+2]``
+     - ``core_clk``
+     - 1,555 each, the core flops of partition p
+   * - ``scan_in[4p+3]``
+     - ``port_clk<p>``
+     - 77 port flops of partition p, then port p's 68 lane registers
+   * - ``scan_in[16]`` to ``scan_in[19]``
+     - ``core_clk``
+     - 2,779 to 2,780 each, the top's core and ``cfg_clk`` flops
+
+Each chain ends in a buffer beside its ``scan_out`` pin.
+
+
+Keep-outs and layers
+====================
+
+The abstract obstructs M1 to M7 over the whole outline and leaves M8, M9 and Pad free. The chip may route
+over the block on M8 and M9 only, and must not place cells or routing blockage inside the outline. Each
+signal pin is reached on its own layer from outside the outline, so the chip's routing must keep M4
+free at the pins of the west and east edges and M5 at those of the north and south edges. In a test top
+the router found access to all 765 signal pins this way.
+
+
+Estimates
+=========
+
+The memories have a typical timing view only. Every path that touches a memory is therefore timed at
+SS and FF with that view, derated by 10% in the constraints, and its slack is an estimate. This holds
+for the memories' clock arrival and hold. The power and IR drop figures above count each memory's power
+from its typical view, and are estimates as well.
+
+
+Timing model limits
+===================
+
+The model gives each lane bit and each lane clock a separate arc from ``port_clk<p>``. In the layout the
+lane's registers and its forwarding cell hang on one leaf of the port clock tree, and the timer removes
+the common part from the pessimism. A Liberty arc cannot share that part between the data arc and the
+clock arc, so the 5% derate of the constraints applies to both arcs whole, and the model's window is
+wider than the layout's. ``make handoff-check`` times the model with the hand-off constraints alone:
+
+.. list-table:: Lane window, model against lane table, run handoff_1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - lane table (extracted layout)
+     - -26.5 to +0.8 ps
+     - -15.8 to -1.6 ps
+   * - model with the constraints' derates
+     - -35.0 to +11.1 ps
+     - -22.0 to +4.3 ps
+   * - model minus table, lane by lane
+     - -10.8 to +11.0 ps
+     - -6.5 to +6.5 ps
+   * - model with no derate
+     - -21.2 to -3.9 ps
+     - -12.8 to -4.7 ps
+   * - model with no derate minus table
+     - -5.4 to +5.3 ps
+     - -3.2 to +3.2 ps
+
+The lane offsets must therefore be taken from the lane table, or from the netlist with its parasitics,
+whose extremes lie within 0.3 ps of the table's. The model's lane arcs serve as the clock-to-output delays of the lanes
+for the chip's own paths to the PHY, and a window check on the model is no sign-off: it is pessimistic
+by up to 11 ps a side with the derates, and optimistic by up to 5.4 ps without them.
+
+The model has no arc from ``core_clk`` to ``cfg_clk_out``, since that clock is divided inside, and its
+AXI4-Lite arcs are referred to ``core_clk``. The AXI4-Lite interface must be timed with the netlist, or
+against the budgets of the constraints with the arrival of ``cfg_clk_out`` given above. With the model
+alone the constraints leave the stream, ``slot_start``, AXI4-Lite and scan ports without budgets, since
+those are taken at the block's registers.
+
+
+Known weaknesses
+================
+
+- The lanes pass with little to spare: the worst lane bit has 4.2 ps of setup and 3.5 ps of hold slack
+  at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
+  again, and new views.
+- The top's synthesized netlist (43,035 cells) is about 2.4 times its plan, above the limits' 36,000 and
+  inside the 54,000 that the size check allows.
+- Detailed routing of the top ends with 12 violations in the router's own count. Sign-off's routing check
+  and its DRC find none on the final layout.
+- Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for 5 of 36,653
+  compare points at the top and 32 of 14,470 at the partition.
+- The lane multicycle exception rests on the structural argument of the specification, section Lane
+  timing exception, and on the testbench's per-lane check, not on a formal proof.
