@@ -21,7 +21,7 @@ proc view { name } {
   return $path
 }
 
-# technology, cells and the block, as the chip reads them
+# technology, cells and block
 if { [catch {
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
     read_lef $lef
@@ -47,7 +47,7 @@ if { [$master getType] ne "BLOCK" } {
   miss "class [$master getType], not BLOCK"
 }
 
-# the same signal pins as the timing model
+# pins against the timing model
 read_liberty [view ${design}_slow.lib]
 set model_pins [lsort [lmap pin [get_lib_pins -of_objects [get_lib_cells $design/$design]] {
   expr { [$pin is_bus] ? [continue] : [get_name $pin] }
@@ -63,7 +63,7 @@ foreach pin $lef_pins {
 }
 note "signal pins: [llength $lef_pins] in the LEF, [llength $model_pins] in the timing model"
 
-# edge and layer of every signal pin
+# edge and layer of each pin
 proc expected_edge { name } {
   switch -glob -- $name {
     port*_lane*_* - port_clk* - port_rst_n* { return south }
@@ -105,15 +105,14 @@ dict for {key names} $placed {
   note "$key: [llength $names] pins"
 }
 
-# core_clk at the middle of the north edge
+# core_clk position
 set offset [expr { [dict get $centres core_clk] - $width / 2.0 / $dbu }]
 note [format "core_clk: %.3f um from the middle of the north edge" $offset]
 if { abs($offset) > $::env(CORE_CLK_OFFSET) } {
   miss [format "core_clk lies %.3f um from the middle of the north edge" $offset]
 }
 
-# south pins in PHY order: per port lanes 0 and 1, port clock and reset, lanes 2 and 3, and in a
-# lane data bits 0 to 7, clock, data bits 8 to 15, marker, on slots one pitch apart
+# south pins in PHY order
 set pitch $::env(LANE_SLOT_PITCH)
 set previous_port_end -1
 foreach port { 0 1 2 3 } {
@@ -157,7 +156,7 @@ foreach port { 0 1 2 3 } {
     [llength $order] [lindex $xs 0] [lindex $xs end] $pitch]
 }
 
-# supplies on the top layer of the block's grid
+# supply pins
 foreach name { VDD VSS } {
   set mterm [$master findMTerm $name]
   if { $mterm eq "NULL" } {
@@ -179,7 +178,7 @@ foreach name { VDD VSS } {
   note "$name: [$mterm getSigType], $straps shapes on [dict keys $layers]"
 }
 
-# obstructions over the whole block on every routing layer the block uses, and none above
+# obstructions
 set covered {}
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
@@ -204,8 +203,8 @@ foreach layer $::env(FREE_LAYERS) {
 }
 note "obstructions over the whole block on $::env(BLOCKED_LAYERS), none on $::env(FREE_LAYERS)"
 
-# the block in a test top on the chip's own track grid, each signal pin on a net, and the router's
-# pin access; the margin is a whole number of every layer's track period, so the grids line up
+# pin access in a test top
+# the margin is a whole number of every layer's track period, so the block's tracks line up with the top's
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip abstract_test]
 set margin [expr { round($::env(TEST_MARGIN) * $dbu) }]

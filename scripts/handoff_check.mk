@@ -1,5 +1,4 @@
-# the hand-off views read back with the tools that the chip's integrator uses: constraints, timing
-# model against the lane table, netlist with parasitics, abstract with the router, and the stream
+# the hand-off views read back with the integrator's tools
 .PHONY: handoff-check handoff-check-sdc handoff-check-model handoff-check-netlist handoff-check-abstract
 .PHONY: handoff-check-layout handoff-check-fault
 
@@ -9,8 +8,8 @@ HANDOFF_TECH_LEF ?= $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CELL_LEFS ?= $(foreach vt,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HANDOFF_MODES = func shift
 
-# the specification's pin sides, slot pitch and layers; the pin placer's vertical and horizontal
-# pin layers are M5 and M4, and the margin of the test top is a whole number of every track period
+# pin sides, slot pitch and supply layer as specified, with the pin placer's M5 on the north and south
+# edges and M4 on the others. The test top's margin is a whole number of every layer's track period.
 handoff_abstract_env = env HANDOFF_DIR=$(HANDOFF_DIR) REPORT=$(HANDOFF_CHECK_DIR)/abstract.txt \
   TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEFS="$(HANDOFF_CELL_LEFS)" MAKE_TRACKS=$(HANDOFF_PLATFORM)/openRoad/make_tracks.tcl \
   CORE_CLK_OFFSET=2.0 LANE_SLOT_PITCH=0.864 SUPPLY_LAYER=M7 BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" \

@@ -17,7 +17,7 @@ def view(name):
     return path
 
 
-# outline and pins of the abstract
+# abstract outline and pins
 lef_path = view(design + ".lef")
 with open(lef_path) as lef:
     text = lef.read()
@@ -39,11 +39,11 @@ for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text,
     lef_pins[name] = rects
 print(f"read {lef_path}: {width:.3f} x {height:.3f} um, {len(lef_pins)} pins")
 
-# label and pin layers of the kit's layer map
+# label and pin layers
 with open(os.environ["LAYOUT_TECH"]) as tech:
     layer_map = dict(re.findall(r"'(\S+) : (\d+/\d+)'", tech.read()))
 
-# the stream as the chip's merge reads it
+# stream
 gds_path = view(design + ".gds")
 layout = pya.Layout()
 layout.read(gds_path)
@@ -61,7 +61,8 @@ if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.right - width) > 1e
     misses.append(f"bounding box {box} differs from the LEF outline {width:.3f} x {height:.3f} um")
 
 
-# hardened partitions in place, and no empty cell but the memories, whose layout the chip merges in
+# partitions and empty cells
+# the kit has no layout of the memories, so their cells stay empty for the chip's merge
 placed = {}
 for instance in top.each_inst():
     name = instance.cell.name
@@ -85,7 +86,7 @@ def layer_index(name):
     return layout.find_layer(number, datatype)
 
 
-# every pin's label on its layer, inside its LEF shape and on a pin shape of the stream
+# pin labels
 labels = {}
 for layer in sorted({layer for rects in lef_pins.values() for layer, _ in rects}):
     index = layer_index(layer + ".LABEL")

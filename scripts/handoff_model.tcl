@@ -17,7 +17,7 @@ proc ps { seconds } {
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-# earliest and latest offset of a lane's bits from their lane clock, as the lane table takes them
+# lane offsets as the lane table takes them
 proc lane_offsets { lane_ports } {
   set ends [find_timing_paths -to $lane_ports -path_delay min_max -unique_edges_to_endpoint \
     -endpoint_path_count 2 -group_path_count 1000]
@@ -33,7 +33,7 @@ proc lane_offsets { lane_ports } {
   return [list [llength $ends] $earliest $latest]
 }
 
-# one corner a session: the model and the hand-off constraints alone, in a top that holds one block
+# one corner a session, the model alone in a small top
 if { [info exists ::env(MODEL_CORNER)] } {
   set corner $::env(MODEL_CORNER)
   set name [dict get $corners $corner]
@@ -44,7 +44,7 @@ if { [info exists ::env(MODEL_CORNER)] } {
     if { $cell eq "" } { error "$library holds no cell kamakura_bds" }
     puts "read $library"
 
-    # lane arcs of the model: each lane clock and bit from its port clock
+    # lane arcs
     set arcs {}
     foreach arc_set [$cell timing_arc_sets] {
       if { [$arc_set from] eq "NULL" } continue
@@ -78,7 +78,7 @@ if { [info exists ::env(MODEL_CORNER)] } {
       puts "$name: every lane clock and lane bit has its arc from its port clock"
     }
 
-    # a top whose ports are the block's, one bus a port
+    # top with the block's ports
     set widths {}
     foreach pin [get_lib_pins -of_objects $cell] {
       if { [regexp {^(.*)\[(\d+)\]$} [get_name $pin] -> bus index] } { dict lappend widths $bus $index }
@@ -108,7 +108,7 @@ if { [info exists ::env(MODEL_CORNER)] } {
     read_verilog $top
     link_design model_top
 
-    # the hand-off constraints as they stand; the block's own commands stay out under the guard
+    # hand-off constraints
     set constraints [view kamakura_bds_func.sdc]
     read_sdc $constraints
     if { $block_netlist } { error "$constraints took the model for the netlist" }
@@ -119,7 +119,8 @@ if { [info exists ::env(MODEL_CORNER)] } {
       }
     }
 
-    # offsets with the constraints' derates, then with none; uncertainty left out as in the lane table
+    # offsets are taken without uncertainty, as in the lane table, first with the constraints'
+    # derates and then with none
     unset_clock_uncertainty -setup -hold [all_clocks]
     set rows [open $report_dir/model_lanes_$name.tsv w]
     foreach port $ports {
@@ -173,7 +174,7 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
-# model against lane table, lane by lane
+# model against lane table
 set misses 0
 set out [open $report_dir/model_lanes.txt w]
 puts $out "Offsets of each lane's data and marker bits from its lane clock at the pins, in ps: lane table of the"

@@ -21,7 +21,7 @@ proc ps { seconds } {
   return [expr { $seconds * 1e12 }]
 }
 
-# the kit's cells, the memories and the partition at the corner, then the block's netlist
+# libraries and netlist
 if { [catch {
   suppress_msg 1212
   foreach library [concat $::env(CELL_LIBS) $::env(RAM_LIBS) [view bds_port_$corner.lib]] {
@@ -41,7 +41,7 @@ foreach line [regexp -all -inline -line {^Warning.*(not found|black box|not defi
 }
 puts "read [view $design.v]: [llength [get_cells -hierarchical *]] instances, [llength [get_ports *]] ports"
 
-# ports against the timing model's pins
+# ports against the model
 read_liberty [view ${design}_$corner.lib]
 set model_pins [lsort [lmap pin [get_lib_pins -of_objects [get_lib_cells $design/$design]] {
   expr { [$pin is_bus] ? [continue] : [get_name $pin] }
@@ -51,7 +51,8 @@ if { $ports ne $model_pins } {
   miss "the netlist's ports and the timing model's pins differ"
 }
 
-# parasitics, every loaded net annotated; a driver whose net reaches no load needs none
+# parasitics
+# a driver whose net reaches no load needs none
 read_spef [view $design.spef]
 set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
 if { ![regexp -line {^Found (\d+) unannotated drivers} $annotation] } {
@@ -75,7 +76,7 @@ foreach driver [lrange $unannotated 0 9] {
   miss "no parasitics on the net of $driver"
 }
 
-# constraints of the mode, read as they stand
+# constraints
 if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
   miss "[view ${design}_$mode.sdc] did not read: $message"
 } else {
@@ -88,8 +89,8 @@ if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
     if { $clock ni $names } { miss "no clock $clock" }
   }
 
-  # every endpoint constrained, and no clock or generated clock astray; a forwarded clock's own port
-  # carries its clock, not data, and needs no output delay
+  # unconstrained endpoints
+  # a forwarded clock's own port carries its clock, not data, and needs no output delay
   set forwarded [lmap clock [all_clocks] {
     expr { [get_property $clock is_generated] ? [get_full_name [get_property $clock sources]] : [continue] }
   }]
@@ -109,7 +110,7 @@ if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
   puts [format "worst slack: setup %+.1f ps, hold %+.1f ps" \
     [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
 
-  # forwarded clocks at their pins, which the model does not hold for cfg_clk_out
+  # forwarded clock arrivals
   if { $mode eq "func" } {
     foreach {label ports} { cfg_clk_out cfg_clk_out {lane clocks} port*_lane*_clk } {
       set early 1e9
@@ -127,7 +128,7 @@ if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
     }
   }
 
-  # the lanes on the netlist and parasitics, as the lane table takes them, for the model's comparison
+  # lane offsets
   if { $mode eq "func" } {
     unset_clock_uncertainty -setup -hold [all_clocks]
     set ends [find_timing_paths -to [get_ports "port*_lane*_data* port*_lane*_marker"] -path_delay min_max \

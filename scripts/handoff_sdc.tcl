@@ -30,12 +30,12 @@ foreach mode $::env(MODES) {
     continue
   }
 
-  # whole commands, continued lines joined, with the bodies of guards opened
+  # commands, guards opened
   set file [open $path]
   set commands [commands [read $file]]
   close $file
 
-  # nothing outside the file: no script, no path of this machine, no environment
+  # nothing outside the file
   foreach command $commands {
     if { [regexp {(^|[\s;\[])(source|package|load|exec|open)\s} $command]
          || [regexp {(^|[\s\{"'])(/|~/)[A-Za-z_.]} $command]
@@ -44,7 +44,7 @@ foreach mode $::env(MODES) {
     }
   }
 
-  # clocks with their sources, generated clocks with master and source, and uncertainty for each
+  # clocks, masters and uncertainty
   set clocks {}
   set generated 0
   foreach command $commands {
