@@ -1,7 +1,7 @@
 # the channels between partitions take no cells: a cell there reaches the rest of the top only up
-# through the channel's mouth, since the partitions leave it no horizontal layer, and in the first
-# routed layouts 1,200 cells there made the mouth between partitions 1 and 2 the tightest place of
-# the global route; their rows go, with the tap and end cells on them
+# through the channel's mouth, since the partitions leave it no horizontal layer, and the 427 cells
+# that the placer had put between partitions 1 and 2 made that mouth the tightest place of the global
+# route; the channels' rows go, with the tap and end cells on them
 set block [ord::get_db_block]
 set partitions [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } \
   [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] eq "bds_port" ? $inst : [continue] } }]]
