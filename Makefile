@@ -58,8 +58,13 @@ equiv-port: equiv-bds_port
 # every scan chain of the placed partition flushed in shift mode
 shift-port: shift-bds_port
 
-# pictures of both placed levels
+# pictures of both placed levels, and of the routed top from its GDS
 picture: picture-bds_port picture-kamakura_bds
+.PHONY: routed-picture
+routed-picture: kamakura_bds-gds
+	PICTURE_GDS=$(call results,kamakura_bds)/6_final.gds PICTURE=build/kamakura_bds_routed.png PICTURE_WIDTH=800 \
+	  klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed.png"
 
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts

@@ -28,6 +28,7 @@ def kind_of(master):
 boxes = {"die": [], "cell": [], "partition": [], "memory": [], "pin": []}
 units = 1000.0
 section = None
+supply = False
 for line in open(os.environ["PICTURE_DEF"]):
     words = line.split()
     if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -39,6 +40,10 @@ for line in open(os.environ["PICTURE_DEF"]):
         section = words[0]
     elif words[:1] == ["END"]:
         section = None
+    elif section == "PINS" and words[:1] == ["-"]:
+        supply = False
+    if section == "PINS" and "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
+        supply = True
     elif "(" in words and ("PLACED" in words or "FIXED" in words):
         at = words.index("(")
         x = float(words[at + 1]) / units
@@ -48,7 +53,7 @@ for line in open(os.environ["PICTURE_DEF"]):
             if words[-2] in ("E", "W", "FE", "FW"):
                 width, height = height, width
             boxes[kind_of(words[2])].append(pya.DBox(x, y, x + width, y + height))
-        elif section == "PINS":
+        elif section == "PINS" and not supply:
             boxes["pin"].append(pya.DBox(x - 0.6, y - 0.6, x + 0.6, y + 0.6))
 
 # gcells over capacity, from the router's congestion report, if one is given

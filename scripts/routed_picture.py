@@ -1,33 +1,33 @@
-# picture of a routed level from its GDS: the metal layers M2 to M7 and the cell outlines
+# picture of a routed level from its GDS: the metal layers M2 to M7
 # run: klayout -zz -r routed_picture.py, with PICTURE_GDS and PICTURE set
 import os
 import pya
 
-# ASAP7 drawing layers, lowest first, so that the upper layers are drawn over the lower ones
+# ASAP7 drawing layers, each drawn over the ones before it; M7, mostly supply straps, only hatched
 metals = [
-    ("M2", 20, 0x4060c0),
-    ("M3", 30, 0x40a040),
-    ("M4", 40, 0xc08030),
-    ("M5", 50, 0xa040a0),
-    ("M6", 60, 0x30a0a0),
-    ("M7", 70, 0xc03030),
+    ("M2", 20, 0x4060c0, 0),
+    ("M3", 30, 0x40a040, 0),
+    ("M4", 40, 0xc08030, 0),
+    ("M5", 50, 0xa040a0, 0),
+    ("M6", 60, 0x30a0a0, 0),
+    ("M7", 70, 0xd03030, 5),
 ]
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("min-inst-label-size", "100000")
+view.set_config("cell-box-visible", "false")
 view.load_layout(os.environ["PICTURE_GDS"], False)
 view.max_hier()
 view.clear_layers()
-for name, number, colour in metals:
+for name, number, colour, pattern in metals:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.name = name
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0
+    properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 
