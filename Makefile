@@ -111,12 +111,14 @@ macro-views:
 
 # sign-off: every level rebuilt to GDS, the sign-off command at the partition and then at the top, and
 # the project's own checks; every step runs, and the target fails if any of them failed
+# (SIGNOFF_FLAGS=--release holds both levels to the release bars)
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-levels
 signoff-levels: gds-port abstract-port gds-top macro-views
 	status=0; \
-	signoff run signoff/bds_port.toml --out $(SIGNOFF_OUT)/bds_port || status=1; \
-	signoff run signoff/kamakura_bds.toml --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
+	signoff run signoff/bds_port.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bds_port || status=1; \
+	signoff run signoff/kamakura_bds.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
 	exit $$status
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
   shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
