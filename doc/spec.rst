@@ -1174,7 +1174,7 @@ The frozen outline is held as a goal on the die area: at most 62,753 um2 for ``k
      - 66.4 x 66.4 um, orientation N, lower left corner at (18.1 + 74.4p, 3) um, in port order from west
        to east along the south edge
    * - channels between partitions
-     - 8 um
+     - 8 um, without rows, so they hold no cells (run route_top_4)
    * - lane stage of port p
      - in the rows under partition p, each bit's inverter under its pin and its register above the
        inverter, with the partition's lane word pin above both; each forwarding cell under its clock
@@ -1237,7 +1237,15 @@ took 7 um at one end of the partition, and the lane cells spread over the rows b
 review, row D15).
 
 The partitions route on M1 to M6 with their supply pins on M6. The top routes on M1 to M7, and its M7
-straps cross the partitions and join their M6 grid.
+straps cross the partitions and join their M6 grid. The top's M5 and M6 straps stop 0.5 um short of
+the partitions.
+
+The channels between partitions have no rows, because a cell there reaches the rest of the top only
+up through the channel's mouth, and the top is placed at a target density of 45%, well above its
+average of 27% of the free rows. Both spread the crossbar band over partitions 1 and 2, the only
+horizontal path below the memories for the read data that crosses the die's centre (512 wires from
+groups 0 and 1 to ports 2 and 3 and back). Global routing still ends with 780 tracks over the adjusted
+capacity there, and detailed routing with no violation (run route_top_4).
 
 
 Scan and modes
