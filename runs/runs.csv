@@ -46,3 +46,13 @@ place_port_2,2026-12-26,bds_port,shift,detail placement,477.7,0.0,-12.8,n/a,n/a,
 place_top_5,2026-12-26,kamakura_bds,func,detail placement,-62.3,-16832.8,-11.4,n/a,n/a,8564,54141,26.9
 place_top_5,2026-12-26,kamakura_bds,shift,detail placement,5542.3,0.0,-11.4,n/a,n/a,8564,54141,26.9
 make_signoff_2,2026-12-26,both,func,GDS,4.2,0.0,3.5,n/a,0,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (commit 615109f),n/a,n/a,n/a,1591 tracks,12,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (placement regions),n/a,n/a,n/a,316406 tracks,n/a,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (registers held in place),n/a,n/a,n/a,3275 tracks,n/a,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (density 45%),n/a,n/a,n/a,1611 tracks,n/a,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (no channel rows),n/a,n/a,n/a,1740 tracks,n/a,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,eco routes (no channel rows and density 45%),34.5,0.0,8.3,780 tracks,0,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (partition north pins in three stretches),n/a,n/a,n/a,1398 tracks,n/a,n/a,n/a,n/a
+route_top_4,2026-12-26,kamakura_bds,func,global route (no channel rows and density 35%),n/a,n/a,n/a,1418 tracks,n/a,n/a,n/a,n/a
+place_top_6,2026-12-26,kamakura_bds,func,detail placement,-62.3,-16822.2,-11.7,n/a,n/a,8627,54737,27.1
+place_top_6,2026-12-26,kamakura_bds,shift,detail placement,5543.1,0.0,-11.7,n/a,n/a,8627,54737,27.1

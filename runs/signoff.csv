@@ -16,17 +16,17 @@ bds_port,timed_endpoints,19422
 bds_port,wire_length_um,73967.4
 kamakura_bds,bench_line_gbps,190
 kamakura_bds,bench_slot_latency_cycles,6
-kamakura_bds,cell_area_um2,8844.18
+kamakura_bds,cell_area_um2,8884.56
 kamakura_bds,core_area_um2,62193.6
 kamakura_bds,die_area_um2,62752.2
 kamakura_bds,excepted_endpoints,22340
 kamakura_bds,exceptions,13
-kamakura_bds,hold_slack_ns,0.003523
+kamakura_bds,hold_slack_ns,0.003181
 kamakura_bds,max_delays_ns,12.6667
 kamakura_bds,multicycles,-1
 kamakura_bds,period_ns,0.8889
-kamakura_bds,power_mw,192.819
-kamakura_bds,setup_slack_ns,0.004165
+kamakura_bds,power_mw,125.967
+kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
-kamakura_bds,wire_length_um,595780
+kamakura_bds,wire_length_um,596649
