@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D18 were found in the design itself, by the testbench, the protocol models, the flow, the
+second. D1 to D22 were found in the design itself, by the testbench, the protocol models, the flow, the
 sign-off command's mutants and reasoning. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
@@ -166,7 +166,7 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - The top's IR analysis carries each partition's power from its own run of the sustained workload,
        drawn at the partition's supply pins (specification, section Power and IR drop).
      - fixed
-     - the sign-off drop analysis of the routed top (run signoff_top_4: 4.93 mW a partition, 1.93%)
+     - the sign-off drop analysis of the routed top (run signoff_top_5: 4.93 mW a partition, 0.94%)
    * - D1
      - The first live payload word reached the FIFO about 13 core cycles after the header, after the
        8 read-ahead words had left the line, and later still with four ports reading one bank group,
@@ -357,3 +357,43 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        RTL with its assertions.
      - fixed
      - ``test=resets``, ``make assertion-faults``, the partition's mutants
+   * - D19
+     - Global routing of the top ended with 1,591 tracks over the adjusted capacity, in the crossbar
+       band over partitions 1 and 2 and beside the descriptor cluster. The placer had drawn groups 2
+       and 3, the crossbar and the descriptor store to the die's centre and put 427 cells into the
+       channel between partitions 1 and 2, which reach the rest only through its mouth.
+     - minor
+     - The channels between partitions have no rows, and the top is placed at 45% density (run
+       route_top_4, eight placements compared). 780 tracks remain, from the read data that crosses
+       the die's centre in the band.
+     - reduced, listed as a weakness
+     - route_top_4
+   * - D20
+     - The router's own count ended with 12 violations at the top, which sign-off's routing check did
+       not report: the top's M6 straps in the channel between partitions 2 and 3 ended 68 nm from
+       partition 3's M6 obstruction.
+     - minor
+     - The top's M5 and M6 straps stop 0.5 um short of the partitions. Detailed routing and the eco's
+       routes end with no violation.
+     - fixed
+     - route_top_4
+   * - D21
+     - Sign-off gave the top 192.8 mW, 161.5 mW of it in macros, where the memories' estimates and the
+       partitions' runs add up to 94.7 mW. The kit's memory views carry a placeholder clock energy and
+       leakage (66.8 mW for the 21), and the power analysis added the estimates to them, so every
+       memory counted twice in the power and in the drop analysis.
+     - minor
+     - The power analysis reads the memories' typical views without those power groups, so each
+       memory counts with its estimate alone: 126.0 mW, and a worst drop of 0.94% in place of 1.93%
+       (specification, section Power and IR drop).
+     - fixed
+     - signoff_top_5
+   * - D22
+     - The README's layout picture was the placed top of run route_top_3, not the signed-off routed
+       layout.
+     - minor
+     - ``make routed-picture`` draws the routed top from its GDS, and the README shows the picture of
+       the signed-off layout under its run's name.
+     - fixed
+     - signoff_top_5
+

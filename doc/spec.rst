@@ -927,8 +927,8 @@ clock arrival. Three edits follow the tree at the top:
   share every pin shape and leave the wires as routed, while a swap raises the lane's worst margin at
   SS and FF on extracted wires (the lane trim stage).
 
-In the routed top of run signoff_top_4 the memory clock pins arrive 242 to 260 ps after the source
-at SS, before the top's registers (up to 300 ps), and hold into the memories is met at every corner.
+In the routed top of run signoff_top_5 the memory clock pins arrive 236 to 256 ps after the source
+at SS, before the top's registers (up to 293 ps), and hold into the memories is met at every corner.
 Timing is repaired again on the routed top, setup with the slow corner alone and hold with the fast
 corner alone. With both corners in one session a divided clock takes the slow latency up to its
 divider at the fast corner too, which hid hold misses of paths from ``cfg_clk`` flops at FF.
@@ -978,8 +978,8 @@ the bits of a lane have alike wires. The lane clock is placed by its delay cells
 hold margins at SS are equal. The four lanes of a port hang on four leaves of one tree, which keeps
 their clocks within the 80 ps tree skew and well inside 120 ps of each other.
 
-In the signed-off top (run signoff_top_4) every lane lies within -26.5 to +0.8 ps of its clock at
-SS and -15.8 to -1.6 ps at FF, and the worst lane output has 4.2 ps of setup and 3.5 ps of hold
+In the signed-off top (run signoff_top_5) every lane lies within -26.8 to +0.9 ps of its clock at
+SS and -16.3 to -1.6 ps at FF, and the worst lane output has 4.1 ps of setup and 3.2 ps of hold
 slack at SS in sign-off.
 
 Inside a partition the lane stage would be timed through its timing model, where a lane's data and
@@ -1095,14 +1095,43 @@ Power and IR drop
 
 The drop limit is 3% of the supply on each rail. It is shared as 2% in the top and 1% in each
 partition, because a partition cell sees the top's drop at the partition's supply pins plus the drop
-inside the partition. The SRAM models carry no power, so the analyses count 4.0 mW per
+inside the partition. The SRAM models carry no real power figure, so the analyses count 4.0 mW per
 ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 1.0 mW per ``fakeram7_64x28``, 75 mW in all.
 Cell activity comes from the sustained workload. SLVT cells are at most 35% of each level's cells.
 
-The top's analysis carries the partitions' current: the sign-off command's drop analysis of the top
-gives each partition instance the power of the partition's own run of the sustained workload (4.93 mW
-in run signoff_port_6) and draws it at the partition's supply pins, where the top's M7 straps join
-its M6 grid. In run signoff_top_4 the top's worst drop is 1.93% with it.
+The kit's timing views of the memories carry placeholder power of their own: a clock pin energy that
+gives about 3.0 mW per memory at 1.125 GHz and 0.13 mW of leakage, 66.8 mW for the 21 memories. The
+sign-off command adds the estimate above to whatever a memory's Liberty states, so the top's power
+analysis reads the memories' typical views without those groups (built by ``make macro-views``), and
+each memory counts with its estimate alone. Run signoff_top_4 had counted both, 192.8 mW in all.
+
+.. list-table:: Power of the top on the sustained workload at TT, run signoff_top_5
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - power
+     - drawn by the drop analysis at
+   * - standard cells of the top (internal 21.9, switching 9.3, leakage 0.1 mW)
+     - 30.9 mW
+     - each cell's rail pins on M1
+   * - memories (16 x 4.0 + 4 x 2.5 + 1.0 mW, estimates)
+     - 75.0 mW
+     - each memory's M4 supply pins, joined by the memories' M5 straps
+   * - partitions (4 x 4.93 mW, each from its own run, signoff_port_7)
+     - 19.7 mW
+     - each partition's M6 supply pins, where the top's M7 straps cross them
+   * - nets driven by the memories' outputs (switching of their loads)
+     - 0.4 mW
+     - the memories' supply pins
+   * - total
+     - 126.0 mW
+     -
+
+The top's supplies are fed at its M7 strap pins. The worst drop of the top is 0.94% on VDD and 0.92%
+on VSS, beside a ``core_clk`` buffer at (77.5, 86.7) um (run signoff_top_5); the partition adds 0.25%
+(run signoff_port_7), 1.19% of the 3% in all. With the memories counted twice the worst drop had been
+1.93%, at the schedule memory.
 
 
 Floorplan
