@@ -8,16 +8,16 @@ to M7 and leaves M8 and M9 to the chip. Its ports and their protocols are given 
 specification, and its function in the specification. These notes give what the chip needs to place,
 supply, clock, time and test the block.
 
-The figures below come from run handoff_1 (``runs/``), whose layout has the signed-off slack of run
-signoff_top_4 (+4.2 ps setup and +3.5 ps hold at SS), unless another run is named.
+The figures below come from run handoff_2 (``runs/``), on the layout that passed sign-off in run
+signoff_top_5 (+4.1 ps setup and +3.2 ps hold at SS), unless another run is named.
 
 
 Views
 =====
 
 ``make handoff`` collects the views in ``build/handoff`` from the routed top, and ``make handoff-check``
-reads each of them back with the timer, the router and the layout viewer. The views of run handoff_1 were made from commit
-baf7117 and checked at commit 57175d9.
+reads each of them back with the timer, the router and the layout viewer. The views of run handoff_2
+were made and checked from the build inputs of commit c742729.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ baf7117 and checked at commit 57175d9.
      - ``make lane-table``, from sign-off's extracted layout at SS and FF
 
 The parasitics are the flow's own extraction, while sign-off extracts afresh. The netlist timed with
-them and the constraints gives the signed-off worst slack within 0.3 ps at SS and FF.
+them and the constraints gives the signed-off worst slack within 0.2 ps at SS and FF.
 
 The memories are the kit's ``fakeram_256x64`` (16), ``fakeram7_256x32`` (4) and ``fakeram7_64x28`` (1).
 Their LEF and Liberty views come from the kit, which has no layout of them, so the GDS holds them as
@@ -99,7 +99,7 @@ Every signal pin is a single rectangle at the outline, 0.084 um deep. The pins o
    * - grid
      - M7
      - 2
-     - ``VDD`` and ``VSS``, 30 straps each
+     - ``VDD`` and ``VSS``, 30 straps each, and one short ``VDD`` strap
 
 The south pins of port p lie on 74 slots 0.864 um apart, in PHY order from west to east: lanes 0 and 1,
 then ``port_clk<p>`` and ``port_rst_n[p]``, then lanes 2 and 3. In each lane they are data bits 0 to 7,
@@ -130,16 +130,19 @@ Supply
 ======
 
 ``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um wide, from y = 0.531 to 192.249 um. They come in
-30 pairs 10.8 um apart, with 0.128 um between a ``VSS`` strap and the ``VDD`` strap east of it. The
-drop analysis fed every strap over its whole length, so the chip must join each strap from its own M8
-straps along the whole height.
+30 pairs 10.8 um apart, with 0.128 um between a ``VSS`` strap and the ``VDD`` strap east of it. A 31st
+``VDD`` shape, from y = 1.293 to 71.781 um at x = 236.48 um, stands in the channel between partitions 2
+and 3, where the grid generator added it because the core straps stop 0.5 um short of the partitions.
+The drop analysis fed every shape over its whole length, so the chip must join each of them from its
+own M8 straps along the whole length.
 
-In run signoff_top_4 the block draws 192.8 mW on the sustained workload at TT (0.7 V), which is 275 mA on
-each rail, or about 9.2 mA a strap. The drop limit of 3% of the supply is shared by the levels. The
-top's analysis, fed over the whole length of its M7 straps and with each partition's current drawn at
-its pins, gives 1.93% (run signoff_top_4), and the partition's own analysis adds 0.25% (run
-signoff_port_6). The block therefore uses 2.18% of the 3%, and leaves the chip 0.82% (5.7 mV) between
-its bumps and the block's straps.
+In run signoff_top_5 the block draws 126.0 mW on the sustained workload at TT (0.7 V), which is 180 mA
+on each rail, or about 6 mA a strap. Of that, 75.0 mW are the specification's estimates for the
+memories, 19.7 mW the four partitions and 30.9 mW the top's own cells. The drop limit of 3% of the supply
+is shared by the levels. The top's analysis, fed over the whole length of its M7 straps and with each
+partition's current drawn at its pins, gives 0.94% (run signoff_top_5), and the partition's own
+analysis adds 0.25% (run signoff_port_7). The block therefore uses 1.19% of the 3%, and leaves the chip
+1.81% (12.7 mV) between its bumps and the block's straps.
 
 
 Clocks
@@ -185,11 +188,11 @@ cycle-to-cycle jitter of ``core_clk`` and of each port clock within the setup un
 
 The ``core_clk`` budgets of the stream and ``slot_start`` are taken against the clock edge at the
 block's registers, so the chip must balance its tree to the block's own insertion. The timing model
-gives that insertion as the clock tree path of ``core_clk``. The clock figures of run signoff_top_4 give
-311.9 ps at SS through the partitions.
+gives that insertion as the clock tree path of ``core_clk``. The clock figures of run signoff_top_5 give
+307.2 ps at SS through the partitions.
 
-``cfg_clk_out`` rises 290.8 to 337.8 ps after ``core_clk`` at SS and 176.0 to 202.8 ps at FF, and the
-lane clocks rise 147.7 to 186.6 ps and 91.2 to 112.6 ps after their port clock, derated as the
+``cfg_clk_out`` rises 283.6 to 330.6 ps after ``core_clk`` at SS and 173.3 to 200.1 ps at FF, and the
+lane clocks rise 147.4 to 184.8 ps and 90.7 to 110.8 ps after their port clock, derated as the
 constraints set. The AXI4-Lite master must be clocked from ``cfg_clk_out``, and its signals have 890 ps
 outside the block in each direction (specification, section Port budgets).
 
@@ -230,7 +233,7 @@ within 120 ps of each other, at SS and FF. The constraints hold the window as ou
 (maximum) and +40 ps (minimum) against the lane clock, with a multicycle of 0 for setup and -1 for
 hold.
 
-.. list-table:: Lanes at the pins, run handoff_1
+.. list-table:: Lanes at the pins, run handoff_2
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -239,18 +242,18 @@ hold.
      - FF
      - limit
    * - every bit against its lane clock
-     - -26.5 to +0.8 ps
-     - -15.8 to -1.6 ps
+     - -26.8 to +0.9 ps
+     - -16.3 to -1.6 ps
      - -40 to +40 ps
    * - spread of a port's lane clocks
-     - 3.6 ps
-     - 2.6 ps
+     - 3.3 ps
+     - 2.7 ps
      - 120 ps
 
 The window holds at the block's pins. To keep it at the PHY, the chip must route each lane's 16 data
 bits, its marker and its clock as one matched group, so that its routes make no bit later than its clock
-by more than 39.2 ps (the margin at SS) and none earlier by more than 13.5 ps. The four lane clocks of a
-port may then differ by up to 116.4 ps in the chip's routes. The pins of a lane span about 15 um, and
+by more than 39.1 ps (the margin at SS) and none earlier by more than 13.2 ps. The four lane clocks of a
+port may then differ by up to 116.7 ps in the chip's routes. The pins of a lane span about 15 um, and
 the routes should leave them straight south in slot order.
 
 
@@ -299,8 +302,8 @@ Estimates
 
 The memories have a typical timing view only. Every path that touches a memory is therefore timed at
 SS and FF with that view, derated by 10% in the constraints, and its slack is an estimate. This holds
-for the memories' clock arrival and hold. The power and IR drop figures above count each memory's power
-from its typical view, and are estimates as well.
+for the memories' clock arrival and hold. The power and IR drop figures above count each memory with
+the specification's estimate alone (4.0, 2.5 and 1.0 mW), and are estimates as well.
 
 
 Timing model limits
@@ -312,7 +315,7 @@ the common part from the pessimism. A Liberty arc cannot share that part between
 clock arc, so the 5% derate of the constraints applies to both arcs whole, and the model's window is
 wider than the layout's. ``make handoff-check`` times the model with the hand-off constraints alone:
 
-.. list-table:: Lane window, model against lane table, run handoff_1
+.. list-table:: Lane window, model against lane table, run handoff_2
    :header-rows: 1
    :widths: 40 30 30
 
@@ -320,25 +323,25 @@ wider than the layout's. ``make handoff-check`` times the model with the hand-of
      - SS
      - FF
    * - lane table (extracted layout)
-     - -26.5 to +0.8 ps
-     - -15.8 to -1.6 ps
+     - -26.8 to +0.9 ps
+     - -16.3 to -1.6 ps
    * - model with the constraints' derates
-     - -35.0 to +11.1 ps
-     - -22.0 to +4.3 ps
+     - -36.1 to +11.4 ps
+     - -21.8 to +4.1 ps
    * - model minus table, lane by lane
-     - -10.8 to +11.0 ps
-     - -6.5 to +6.5 ps
+     - -10.8 to +11.2 ps
+     - -6.0 to +6.1 ps
    * - model with no derate
-     - -21.2 to -3.9 ps
-     - -12.8 to -4.7 ps
+     - -21.7 to -3.6 ps
+     - -13.2 to -4.8 ps
    * - model with no derate minus table
-     - -5.4 to +5.3 ps
-     - -3.2 to +3.2 ps
+     - -5.3 to +5.2 ps
+     - -3.4 to +3.4 ps
 
 The lane offsets must therefore be taken from the lane table, or from the netlist with its parasitics,
-whose extremes lie within 0.3 ps of the table's. The model's lane arcs serve as the clock-to-output delays of the lanes
+whose extremes lie within 0.1 ps of the table's. The model's lane arcs serve as the clock-to-output delays of the lanes
 for the chip's own paths to the PHY, and a window check on the model is no sign-off: it is pessimistic
-by up to 11 ps a side with the derates, and optimistic by up to 5.4 ps without them.
+by up to 11.2 ps a side with the derates, and optimistic by up to 5.3 ps without them.
 
 The model has no arc from ``core_clk`` to ``cfg_clk_out``, since that clock is divided inside, and its
 AXI4-Lite arcs are referred to ``core_clk``. The AXI4-Lite interface must be timed with the netlist, or
@@ -350,13 +353,13 @@ those are taken at the block's registers.
 Known weaknesses
 ================
 
-- The lanes pass with little to spare: the worst lane bit has 4.2 ps of setup and 3.5 ps of hold slack
+- The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
   at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
   again, and new views.
-- The top's synthesized netlist (43,035 cells) is about 2.4 times its plan, above the limits' 36,000 and
-  inside the 54,000 that the size check allows.
-- Detailed routing of the top ends with 12 violations in the router's own count. Sign-off's routing check
-  and its DRC find none on the final layout.
+- Global routing of the top ends with 780 tracks over its adjusted capacity in the crossbar band over
+  partitions 1 and 2, and detailed routing with no violation (run route_top_4). An ECO that adds wiring
+  there has little room.
+- The hand-off constraints hold one Tcl ``if`` (section Views), which a reader of plain SDC rejects.
 - Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for 5 of 36,653
   compare points at the top and 32 of 14,470 at the partition.
 - The lane multicycle exception rests on the structural argument of the specification, section Lane
