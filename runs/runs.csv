@@ -56,3 +56,8 @@ route_top_4,2026-12-26,kamakura_bds,func,global route (partition north pins in t
 route_top_4,2026-12-26,kamakura_bds,func,global route (no channel rows and density 35%),n/a,n/a,n/a,1418 tracks,n/a,n/a,n/a,n/a
 place_top_6,2026-12-26,kamakura_bds,func,detail placement,-62.3,-16822.2,-11.7,n/a,n/a,8627,54737,27.1
 place_top_6,2026-12-26,kamakura_bds,shift,detail placement,5543.1,0.0,-11.7,n/a,n/a,8627,54737,27.1
+signoff_port_7,2026-12-26,bds_port,func,GDS,53.1,0.0,4.4,0 tracks,0,2783,14436,68.3
+signoff_port_7,2026-12-26,bds_port,shift,GDS,496.3,0.0,4.4,0 tracks,0,2783,14436,68.3
+signoff_top_5,2026-12-26,kamakura_bds,func,GDS,4.1,0.0,3.2,780 tracks,0,8885,57599,63.5
+signoff_top_5,2026-12-26,kamakura_bds,shift,GDS,5489.2,0.0,8.0,780 tracks,0,8885,57599,63.5
+make_signoff_3,2026-12-26,both,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a
