@@ -52,4 +52,5 @@ removed::
     SS 1 2: 64 of 68 lane checks timed on the model
     handoff check: failed, see build/handoff_check/fault
 
-Not run here: ``make ci`` (run separately on the same history) and the Murphi models.
+Not run here: the Murphi models. ``.ci/run`` (``make ci``) passed from a clean clone of commit 8bdf023, which
+adds documents only, with an empty home folder, in 16 min 28 s.

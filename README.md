@@ -10,7 +10,8 @@ four hardened copies of the port partition `bds_port`.
 This is release 1.0 of the block. Both levels pass the installed sign-off command whole, SIGNOFF PASS
 in runs signoff_port_7 and signoff_top_5 (build inputs of commit c742729), and a `make signoff` with
 the release bars and a `make handoff` from a clean checkout of commit 4efab55 (run make_signoff_3)
-rebuilt both levels with the same figures. Later commits change documents only. What stays open or
+rebuilt both levels with the same figures. Later commits change documents only; CI passed from a
+clean clone of commit 8bdf023 in 16 min 28 s. What stays open or
 weak is listed under Status.
 
 ![routed top level, run signoff_top_5](doc/images/kamakura_bds_routed_signoff_top_5.png)
