@@ -358,6 +358,11 @@ addresses are ignored, and unmapped addresses read 0. Unused bits read 0.
      - RO
      - 0
      - index of the current slot
+   * - 0x018
+     - SEQ_STATE
+     - RO
+     - 0x00000001
+     - sequencer stopped, ports with a slot command open (from release 1.1)
    * - 0x020
      - DROP_COUNT
      - RO
@@ -389,8 +394,8 @@ addresses are ignored, and unmapped addresses read 0. Unused bits read 0.
      - undefined
      - schedule entry s, s from 0 to 63
 
-CONTROL, GUARD and WINDOW are reset by ``cfg_rst_n``. STATUS, SLOT_INDEX and the counters live in the
-core domain, are reset only by ``core_rst_n`` and are read over the timed path from ``cfg_clk``. The
+CONTROL, GUARD and WINDOW are reset by ``cfg_rst_n``. STATUS, SLOT_INDEX, SEQ_STATE and the counters
+live in the core domain, are reset only by ``core_rst_n`` and are read over the timed path from ``cfg_clk``. The
 schedule is kept in its macro through every reset, so the host must write every entry in use before
 it sets run.
 
@@ -457,6 +462,62 @@ bits    field    access reset  function
 ======= ======== ====== ====== ==================================================
 [5:0]   index    RO     0      schedule index of the slot made current last
 ======= ======== ====== ====== ==================================================
+
+SEQ_STATE (0x018)
+-----------------
+
+======= ========== ====== ====== ================================================================
+bits    field      access reset  function
+======= ========== ====== ====== ================================================================
+[0]     stopped    RO     1      1 while the sequencer is stopped and no slot start is still on
+                                 its way to the ``busy`` counts
+[7:4]   pending    RO     0      bit p is 1 while port p has a slot command that has not committed
+======= ========== ====== ====== ================================================================
+
+SEQ_STATE was added in release 1.1. It is reset by ``core_rst_n`` only. Bits [3:1] and [31:8] read 0.
+
+``stopped`` is 1 while the sequencer's own copy of CONTROL.run is 0, which is the case after a core
+reset until run is seen at 1, and from one ``core_clk`` cycle after a write of run to 0. It stays 0
+for one more cycle while a ``slot_start`` taken before run fell is made current, so that the command
+is already counted in ``pending`` when ``stopped`` rises. Once a read has returned ``stopped`` at 1, no
+slot command is made current until run is written to 1 again.
+
+``pending`` bit p is 1 while any of port p's ``busy`` counts (the specification, section Slot protocol)
+is above 0, that is from two core cycles after the edge that makes a command with enable 1 current
+until the VOQ table applies the port's commit for it. A command with enable 0 is never counted. A
+command that the port skips, or that finds its port disabled, in reset or with a short budget, commits
+null within a few cycles, and its bit falls then.
+
+The field is read over the timed path from ``cfg_clk``. A read of SEQ_STATE returns the state of the
+``core_clk`` cycle that ends at its sample edge, which is the ``cfg_clk`` falling edge between the
+read's address handshake and the rise of ``s_axil_rvalid``. Every change made at that edge or later is
+not seen, and every change made at an earlier edge is.
+
+A commit is made when the burst's last payload read has been issued, so ``pending`` falls before the
+burst has left the port. At most 52 line words of that burst are then still inside the block: 32 in
+the port FIFO, 16 held or requested in the word buffer, and the packer's two, the CRC word and the
+trailer. With the FIFO's pointer synchronizer and the lane registers, the burst's last word leaves
+the lane pins at most 56 ``port_clk`` cycles (71.7 ns) after the edge at which its port's bit falls.
+The driver therefore waits 100 ns after the read that returns the quiet state.
+
+Stopping the block
+~~~~~~~~~~~~~~~~~~
+
+Before a port or core reset that must not cut a burst, the driver stops the block in this order:
+
+1. write CONTROL with run at 0 and the port enables unchanged,
+2. read SEQ_STATE until a read returns ``stopped`` at 1 and ``pending`` at 0 (0x00000001),
+3. wait 100 ns, after which every burst has left the lane pins with its trailer,
+4. assert the reset.
+
+A read that returns ``stopped`` at 1 and ``pending`` at 0 is final while run stays 0: no slot command
+can be made current and none is open. The poll can take up to one slot length plus the drain of the
+last burst. A port that is disabled or in reset commits null and never holds ``pending`` up. A core
+reset during the poll stalls AXI4-Lite until it ends (section AXI4-Lite). A read in flight when it
+starts completes after it and returns 0, the value sampled before the reset or 0x00000001, and every
+read accepted after the reset returns 0x00000001 while run is 0. A read of 0 only prolongs the poll. A cfg reset during the poll
+clears run, which the driver had already cleared, and leaves SEQ_STATE unchanged. In scan shift the
+register's contents are lost, and a core reset is needed before it is read again.
 
 Counters (0x020 to 0x04C)
 -------------------------
@@ -571,6 +632,19 @@ Where requests can meet on one address or resource, the outcome is as follows.
      - The event wins and the bit stays 1.
    * - counter read and increment in one cycle
      - The read returns the value before the increment, and the increment is kept.
+   * - SEQ_STATE read and a write of run
+     - The AXI4-Lite slave takes one transaction at a time, and a read pending with a write goes
+       first, so it returns the state before the write. A read accepted after the write's response is
+       sampled after the sequencer has taken the new run. After a write of run at 0, such a read can
+       still return ``stopped`` at 0 for a slot start taken in the cycle before run fell.
+   * - SEQ_STATE read and a slot start
+     - A ``slot_start`` sampled at the read's sample edge or one edge before it leaves ``stopped`` at
+       0 and is not yet in ``pending``. One sampled two edges before it leaves ``stopped`` at 0. One
+       sampled three or more edges before it is counted in ``pending``.
+   * - SEQ_STATE read and a commit
+     - A commit applied by the VOQ table at an edge before the read's sample edge is seen, and its
+       port's bit reads 0 if no other command of the port is open. One applied at the sample edge is
+       not seen.
    * - write of run from 0 to 1 and ``slot_start`` in one cycle
      - ``slot_start`` is ignored.
    * - schedule, GUARD or WINDOW write and the sequencer's use
