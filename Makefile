@@ -5,6 +5,7 @@
 all: place-port place-top check-floorplan
 
 include tools/flow.mk
+include tools/seq_state.mk
 
 # port partition
 synth-port: bds_port-synth
@@ -100,6 +101,7 @@ include tools/assertion_faults.mk
 include scripts/signoff_scripts.mk
 include scripts/handoff_check.mk
 include scripts/flat_timing.mk
+include scripts/eco_checks.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views
@@ -109,19 +111,20 @@ macro-views:
 	@mkdir -p $(MACRO_VIEWS)
 	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
 
-# sign-off: every level rebuilt to GDS, the sign-off command at the partition and then at the top, and
-# the project's own checks; every step runs, and the target fails if any of them failed
-# (SIGNOFF_FLAGS=--release holds both levels to the release bars)
+# sign-off: every level rebuilt to GDS, then the SEQ_STATE ECO on the top, the sign-off command at the
+# partition, the 1.0 top and the ECO top, and the project's own checks on both top layouts; every step
+# runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds them to the release bars)
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-levels
-signoff-levels: gds-port abstract-port gds-top macro-views
+signoff-levels: gds-port abstract-port gds-top gds-eco macro-views
 	status=0; \
 	signoff run signoff/bds_port.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bds_port || status=1; \
 	signoff run signoff/kamakura_bds.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
+	signoff run signoff/kamakura_bds_seq_state.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kamakura_bds_seq_state || status=1; \
 	exit $$status
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
-  shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
+  shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults eco-checks
 signoff:
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
