@@ -1,0 +1,118 @@
+include = "signoff/kamakura_bds.limits.toml"
+design = "designs/kamakura_bds_seq_state.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kamakura_bds_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kamakura_bds_shift.sdc"]
+
+# release 1.1: SEQ_STATE as an ECO on the routed top of release 1.0, from the patched RTL in build/eco/src
+[files]
+synth = "build/flow/kamakura_bds/seq_state_synth/kamakura_bds.v"
+def = "build/flow/kamakura_bds/results/asap7/kamakura_bds/eco/6_final.def"
+gds = "build/flow/kamakura_bds/results/asap7/kamakura_bds/eco/6_final.gds"
+
+# the ECO's start is the 1.0 top after routing, timing repair and lane trim, before fill
+[frozen]
+start = "build/flow/kamakura_bds/results/asap7/kamakura_bds/eco/seq_state_start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the change adds gates and their repeaters in free sites and connects them to existing registers, so the netlist and its logic differ from the start, and the new cells fill sites that were empty, so the base layers differ too"
+
+# goals of the ECO: about 80 cells (56 gates and some 24 repeaters on five nets of about 230 um)
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the memories' power is the estimate in the limits alone: their typical views, which the power
+# analysis reads, come without the kit's placeholder power groups (scripts/macro_power_free.tcl)
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+lib.typical = "build/macro_views/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+lib.typical = "build/macro_views/fakeram7_256x32.lib"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+lib.typical = "build/macro_views/fakeram7_64x28.lib"
+
+# the port partition, hardened
+[[macro]]
+name = "bds_port"
+lef = "build/flow/bds_port/results/asap7/bds_port/base/bds_port.lef"
+gds = "build/flow/bds_port/results/asap7/bds_port/base/6_final.gds"
+lib.slow = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_slow.lib"
+lib.typical = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_typical.lib"
+lib.fast = "build/flow/bds_port/results/asap7/bds_port/base/bds_port_fast.lib"
+
+# scan ports, and every port in scan shift, have 40% of the period outside
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets passed to the partitions, which synchronize them in each domain and are checked so at their own level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "raw resets from the pins, each into a reset synchronizer in every domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "port_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the resets are held steady while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[coverage.exclude]]
+module = "bds_regs"
+text = ["default: begin"]
+reason = "state resets to IDLE and loads only state_next, which is always one of the nine named codes, so only a corrupted state code reaches the default item, which returns it to IDLE"
+
+[[coverage.exclude]]
+module = "bds_bank_group"
+text = ["if (!aged) begin"]
+reason = "an aged staged beat is written to every pending way in the same cycle, so staged_free is high and the branch that keeps the beat is never entered with aged high"
+
+[[coverage.exclude]]
+module = "bds_stream_in"
+text = ["assign bytes_total = byte_sum[12]"]
+reason = "the byte count reaches 4,096 only in a packet longer than 2,048 bytes, which needs more than the 256 word credits that a destination holds (interface specification, section Credits)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states: writes to read-only or unmapped addresses are ignored and unmapped reads return 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register field lies above bit 27 (the widest is a 28-bit schedule entry), so these write data bits are ignored and read back as 0"
