@@ -1514,3 +1514,75 @@ corner a session:
        core reset assertion in ``test=resets`` with a descriptor request let out during a core reset
 
 Each of them exits non-zero on a miss and is seen to fail on a faulty input.
+
+
+ECOs
+====
+
+A change to the released block is made as an ECO on its routed database. The frozen RTL and layout
+scripts stay as they are, so ``make`` still rebuilds the released database. The RTL and testbench
+changes are patches in ``eco/``, which the build applies to a copy of the sources in
+``build/eco/src``. The ECO is a layout script that starts from the released top after routing, timing
+repair and lane trim and before fill. It adds and connects cells, places them in free sites, routes
+only their nets, and then the top is filled, reported and streamed as any layout is. The partition
+and its views are not touched. Each ECO has a sign-off configuration of its own with the top's locked
+limits and a frozen start.
+
+SEQ_STATE (release 1.1)
+-----------------------
+
+Release 1.1 adds the read-only register SEQ_STATE (interface specification, section SEQ_STATE) to the
+released top. The patched RTL adds two functions of existing registers and reads them through the
+counters' read mux at word address 0x006, which read 0 before:
+
+- ``seq_stopped`` (bit 0) is ``!run_q && !slot_valid`` in ``bds_slot_seq``,
+- ``port_pending[p]`` (bits 4 to 7) is the OR of the 2-bit ``busy`` counts ``owned[d][p]`` over the
+  16 destinations in ``bds_voq_table``.
+
+No register is added, and synthesis of the patched RTL gives the same 11,404 registers under the same
+names. The next state of ``read_data`` bits 0 and 4 to 7 changes only for address 0x006, so it can be
+written as the released next state ORed with a new term:
+
+``read_data[b] next = released next | (cfg_phase & divider_rst_n & address == 0x006 & field bit)``
+
+Every other register keeps its next state. The ECO therefore keeps each released cone and puts one
+AO21 in front of the register's D pin, with the released cone on its OR input. The new cells come from
+that equation and the polarity of the kit's scan flops, which have an inverted output (QN) only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - function
+     - cells
+     - from
+   * - ``port_pending[p]``, one tree a port
+     - 4 x 11
+     - the QN of the 32 count bits of port p into eight AND4, two AND4 and a NAND2, which gives the OR
+       of the true counts
+   * - ``seq_stopped``
+     - 2
+     - a BUFx2 beside ``slot_valid``, whose copy crosses the die, and an AND2 of the two QN outputs
+       beside ``run_q``
+   * - ``address == 0x006``, ``cfg_phase`` and ``divider_rst_n``
+     - 5
+     - two AND4 of the QN of the eight address bits that are 0, a NOR2 of the QN of bits 1 and 2, a
+       NOR2 of the QN of the phase and divider reset registers, and an AND4 of the four
+   * - the five register inputs
+     - 5
+     - AO21 (select AND field bit, OR released next state) beside each register
+
+That is 56 gates. The VOQ table lies at the east end of the top (x = 232 to 246 um) and the register
+file at the west end (x = 2 to 12 um), so five of the new nets are about 230 um long. The estimate of
+the change was 80 cells, 56 gates and some 24 repeaters, and its sign-off goal allows 1.5 times that,
+120 cells. The repeaters are inserted by the resizer on the new nets alone: every start cell and start
+net is marked untouchable for that step and given its old mark back afterwards. The new cells are then
+legalized with every start cell locked, so no placed cell moves, and only the nets of new cells lose
+their wires and are routed again.
+
+Sign-off holds the ECO layout to its start (the released database before fill, written as DEF) for
+ports, pin shapes, pin order, outline, placement and the clock tree, and proves the ECO netlist equal
+to the patched RTL synthesized again. The lanes are held to the released ones by the project's own
+comparison: every lane cell in place with its master, every wire of a net on a lane cell or lane port
+unchanged, and the lane table within 0.5 ps of the released one at SS and FF. The figures are in the
+run record of the ECO.
