@@ -72,7 +72,7 @@ routed-picture: kamakura_bds-gds
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
   check-floorplan-cases
 
-# sign-off checks run in CI: sources and bench at both levels, and the early constraint checks
+# sign-off checks run in CI: sources and bench at both levels and on the ECO's patched sources, and the early
 # of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
@@ -83,11 +83,12 @@ TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 ci: ci-signoff ci-flow ci-early ci-sim
 
 # the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each
-ci-sim: slot-latency slot-latency-fault assertion-faults
+ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks
 
-ci-signoff: macro-views
+ci-signoff: macro-views eco-sources
 	signoff run signoff/bds_port.toml --only $(CI_CHECKS) --out $(CI_OUT)/bds_port
 	signoff run signoff/kamakura_bds.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds
+	signoff run signoff/kamakura_bds_seq_state.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds_seq_state
 
 ci-early: def-bds_port def-kamakura_bds abstract-port
 	signoff run signoff/bds_port.toml --early $(PORT_PLACED_DEF) --out $(CI_OUT)/bds_port.early
