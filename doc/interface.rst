@@ -483,8 +483,8 @@ is already counted in ``pending`` when ``stopped`` rises. Once a read has return
 slot command is made current until run is written to 1 again.
 
 ``pending`` bit p is 1 while any of port p's ``busy`` counts (the specification, section Slot protocol)
-is above 0, that is from two core cycles after the edge that makes a command with enable 1 current
-until the VOQ table applies the port's commit for it. A command with enable 0 is never counted. A
+is above 0, that is from the edge after the one that makes a command with enable 1 current (E3 in the
+specification, section Latency) until the VOQ table applies the port's commit for it. A command with enable 0 is never counted. A
 command that the port skips, or that finds its port disabled, in reset or with a short budget, commits
 null within a few cycles, and its bit falls then.
 
@@ -495,8 +495,9 @@ not seen, and every change made at an earlier edge is.
 
 A commit is made when the burst's last payload read has been issued, so ``pending`` falls before the
 burst has left the port. At most 52 line words of that burst are then still inside the block: 32 in
-the port FIFO, 16 held or requested in the word buffer, and the packer's two, the CRC word and the
-trailer. With the FIFO's pointer synchronizer and the lane registers, the burst's last word leaves
+the port FIFO, the packer's output word, at most 18 words of payload in the packer's partial word and
+the word buffer (16 entries held or requested and its head register, 143 bytes in all), and the
+trailer, which carries the CRC. With the FIFO's pointer synchronizer and the lane registers, the burst's last word leaves
 the lane pins at most 56 ``port_clk`` cycles (71.7 ns) after the edge at which its port's bit falls.
 The driver therefore waits 100 ns after the read that returns the quiet state.
 
@@ -508,16 +509,31 @@ Before a port or core reset that must not cut a burst, the driver stops the bloc
 1. write CONTROL with run at 0 and the port enables unchanged,
 2. read SEQ_STATE until a read returns ``stopped`` at 1 and ``pending`` at 0 (0x00000001),
 3. wait 100 ns, after which every burst has left the lane pins with its trailer,
-4. assert the reset.
+4. assert the reset. A core reset is asserted together with ``port_rst_n[3:0]``, which are released
+   after ``core_rst_n``.
+
+A core reset alone must not follow the stop. It resets each FIFO's published pointer at once, while
+the FIFO read side takes its reset one ``port_clk`` edge later, so every port whose read pointer is not at row 0 sends one
+lane word with the marker high (the next burst's prepared header, or an old row). A port reset held over the core
+reset keeps the lanes idle. This is a property of release 1.0 that the register does not change.
 
 A read that returns ``stopped`` at 1 and ``pending`` at 0 is final while run stays 0: no slot command
-can be made current and none is open. The poll can take up to one slot length plus the drain of the
-last burst. A port that is disabled or in reset commits null and never holds ``pending`` up. A core
-reset during the poll stalls AXI4-Lite until it ends (section AXI4-Lite). A read in flight when it
-starts completes after it and returns 0, the value sampled before the reset or 0x00000001, and every
-read accepted after the reset returns 0x00000001 while run is 0. A read of 0 only prolongs the poll. A cfg reset during the poll
-clears run, which the driver had already cleared, and leaves SEQ_STATE unchanged. In scan shift the
-register's contents are lost, and a core reset is needed before it is read again.
+can be made current and none is open. While every port's clock runs, the poll takes at most one slot
+length plus the drain of the last burst, about 0.4 us with 255-word slots. A port whose ``port_clk``
+has stopped with its reset released cannot drain its FIFO, so its last read is never issued and its
+bit stays 1. The driver therefore bounds the poll at 1 us, then asserts ``port_rst_n`` of every port
+whose bit is still 1 and polls again. The FIFO's write side in reset takes every remaining word, so
+the commit follows. A command that finds its port disabled or in reset commits null at once, while a
+burst that started before its port was disabled finishes and holds the bit until it commits.
+
+A core reset during the poll stalls AXI4-Lite until it ends (section AXI4-Lite). A read in flight when
+it starts completes after it and returns 0, the value sampled before the reset or 0x00000001, and
+every read accepted after the reset returns 0x00000001 while run is 0. A read of 0 only prolongs the
+poll. A cfg reset during the poll clears run, which the driver had already cleared, and returns the
+port enables to 0xF. It leaves SEQ_STATE unchanged but drops a read in flight, which gets no
+response, so the master is reset with it and starts the poll again. Scan shift leaves every register
+arbitrary, CONTROL.run included, so both a core reset and a cfg reset, with ``cfg_rst_n`` released at
+least 20 core cycles after ``core_rst_n``, are needed before SEQ_STATE means anything again.
 
 Counters (0x020 to 0x04C)
 -------------------------
@@ -635,8 +651,9 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - SEQ_STATE read and a write of run
      - The AXI4-Lite slave takes one transaction at a time, and a read pending with a write goes
        first, so it returns the state before the write. A read accepted after the write's response is
-       sampled after the sequencer has taken the new run. After a write of run at 0, such a read can
-       still return ``stopped`` at 0 for a slot start taken in the cycle before run fell.
+       sampled at least 6 core cycles after the sequencer has taken the new run. After a write of run
+       at 0 it returns ``stopped`` at 1, and a slot start taken in the cycle before run fell is already
+       counted in ``pending``.
    * - SEQ_STATE read and a slot start
      - A ``slot_start`` sampled at the read's sample edge or one edge before it leaves ``stopped`` at
        0 and is not yet in ``pending``. One sampled two edges before it leaves ``stopped`` at 0. One

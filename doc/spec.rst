@@ -652,7 +652,9 @@ again without a runt pulse.
    * - ``core_rst_n``
      - Every ``core_clk`` flop of the top and the partitions (pointers, credits, VOQ state, ``busy``,
        sequence numbers, sequencer, counters, STATUS), the divider, and both sides of every port FIFO.
-     - ``cfg_clk`` and ``cfg_clk_out`` stop low. Every lane goes idle. Ring, descriptor and schedule
+     - ``cfg_clk`` and ``cfg_clk_out`` stop low. Every lane goes idle. A port whose FIFO read
+       pointer is not at row 0 first sends one stale FIFO row with the marker high, unless the port's
+       reset is asserted as well (interface specification, section SEQ_STATE). Ring, descriptor and schedule
        contents are kept, but only the schedule stays usable. The register file keeps its values and
        an access in progress completes after the reset. ``s_axis_tready`` is low and AXI4-Lite stalls.
    * - ``cfg_rst_n``
