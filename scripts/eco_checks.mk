@@ -37,7 +37,7 @@ eco-lanes:
 ECO_LANE_FAULTS = $(ECO_REPORTS)/faults
 eco-lanes-fault:
 	@mkdir -p $(ECO_LANE_FAULTS)
-	perl -pe '$$moved ||= s/^(\s*- u_lane_out0\.\S+ \S+ .*PLACED \( )(\d+)/$$1 . ($$2 + 54)/e; END { $$moved or die "no lane cell moved\n" }' \
+	perl -pe '$$moved ||= s/^(\s*- u_lane_out0\.\S+ \S+ .*(?:PLACED|FIXED) \( )(\d+)/$$1 . ($$2 + 54)/e; END { $$moved or die "no lane cell moved\n" }' \
 	  $(ECO_LAYOUT)/6_final.def > $(ECO_LANE_FAULTS)/6_final.def
 	perl -pe '$$late ||= s/^(SS\s+1\s+2\s+-?\d+\.\d\s+)(-?\d+\.\d)/$$1 . sprintf("%.1f", $$2 + 0.6)/e; END { $$late or die "no lane entry changed\n" }' \
 	  $(ECO_REPORTS)/lane_table.txt > $(ECO_LANE_FAULTS)/lane_table.txt
