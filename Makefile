@@ -67,6 +67,14 @@ routed-picture: kamakura_bds-gds
 	  klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed.png"
 
+# the routed ECO top, with the cells that the ECO added marked
+.PHONY: routed-picture-eco
+routed-picture-eco: kamakura_bds-seq_state_gds
+	python3 scripts/eco_cells.py $(ECO_RESULTS)/seq_state_start.def $(ECO_RESULTS)/6_final.def build/seq_state_cells.txt
+	PICTURE_GDS=$(ECO_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_seq_state.png PICTURE_WIDTH=800 \
+	  PICTURE_MARKS=build/seq_state_cells.txt klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed_seq_state.png"
+
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \

@@ -29,6 +29,28 @@ for name, number, colour, pattern in metals:
     properties.frame_color = colour
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
+
+# cells added by an ECO, as black squares of 3 um on a layer of their own
+marks = os.environ.get("PICTURE_MARKS")
+if marks:
+    layout = view.cellview(0).layout()
+    layer = layout.layer(pya.LayerInfo(999, 0))
+    shapes = layout.top_cell().shapes(layer)
+    count = 0
+    with open(marks) as handle:
+        for line in handle:
+            x, y = (float(value) for value in line.split()[:2])
+            shapes.insert(pya.DBox(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"{marks}: no cell to mark")
+    properties = pya.LayerPropertiesNode()
+    properties.source = "999/0"
+    properties.name = "ECO cells"
+    properties.fill_color = 0x000000
+    properties.frame_color = 0xffff00
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 
 layout = view.cellview(0).layout()
