@@ -41,15 +41,15 @@ rtl_sources = $(RTL_DIR)/bds_pkg.sv $(RTL_DIR)/$(1).sv
 # constraints of each level and mode
 constraints = $(CONSTRAINTS_DIR)/$(1)_$(2).sdc
 
-results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(or $(2),base)
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 stamps = $(FLOW_BUILD)/$(1)/stamps
 
-# the OpenROAD flow scripts, run on one level
+# the OpenROAD flow scripts, run on one level, in the base variant unless $(2) names another
 orfs = env FLOW_CONSTRAINTS=$(call constraints,$(1),func) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_DIR)/common/flow.sdc \
-  WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
+  WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=$(or $(2),base) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(DONT_USE_CELLS)" SKIP_REPORT_METRICS=1 \
   GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)"
 
@@ -196,16 +196,20 @@ $(eval $(call stage,kamakura_bds,final,lane_trim,,\
   $(call orfs,kamakura_bds) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $(eval $(call stage,kamakura_bds,gds,final,,$(call orfs,kamakura_bds) do-gds))
 
-# hand-off views of the routed top: abstract and a timing view a corner, one session each, and the
-# constraints of both modes as the timer holds them
-$(eval $(call stage,kamakura_bds,abstract,gds,$(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/write_mode_sdc.tcl \
-  $(call constraints,kamakura_bds,shift),\
-  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow && \
-  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical && \
-  $(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast && \
-  $(foreach mode,func shift,$(call orfs,kamakura_bds) run RUN_SCRIPT=$(FLOW_DIR)/common/write_mode_sdc.tcl \
+# hand-off views of the routed top, from the layout in the results of HANDOFF_VARIANT: abstract and a
+# timing view a corner, one session each, and the constraints of both modes as the timer holds them, as
+# plain SDC for the netlist and for the model
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS = $(call results,kamakura_bds,$(HANDOFF_VARIANT))
+handoff_orfs = $(call orfs,kamakura_bds,$(HANDOFF_VARIANT))
+$(eval $(call stage,kamakura_bds,abstract,gds,$(FLOW_DIR)/kamakura_bds/abstract.tcl $(FLOW_DIR)/kamakura_bds/write_mode_sdc.tcl \
+  $(call constraints,kamakura_bds,shift) $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef,\
+  $(foreach corner,slow typical fast,$(handoff_orfs) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/abstract.tcl \
+    RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) &&) \
+  $(foreach mode,func shift,$(handoff_orfs) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/write_mode_sdc.tcl \
     RUN_LOG_NAME_STEM=write_sdc_$(mode) MODE_SDC=$(call constraints,kamakura_bds,$(mode)) \
-    MODE_SDC_OUT=$(call results,kamakura_bds)/kamakura_bds_$(mode).sdc CORNERS=slow &&) true))
+    MODE_SDC_OUT=$(HANDOFF_RESULTS)/kamakura_bds_$(mode).sdc \
+    MODE_SDC_MODEL_OUT=$(HANDOFF_RESULTS)/kamakura_bds_$(mode)_model.sdc CORNERS=slow &&) true,variant $(HANDOFF_VARIANT)))
 
 # floorplan and scan check of a placed level; $(1) level, $(2) layout
 floorplan_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
