@@ -22,21 +22,20 @@ place-top: kamakura_bds-checks
 route-top: kamakura_bds-final
 gds-top: kamakura_bds-gds
 
-# hand-off views of the top for chip integration; the netlist holds the partitions as cells, so the
-# partition's timing views go with it
-HANDOFF_DIR = build/handoff
-TOP_RESULTS = $(call results,kamakura_bds)
+# hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
+# netlist holds the partitions as cells, so the partition's timing views go with it
+HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
 .PHONY: handoff
 handoff: kamakura_bds-abstract
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/kamakura_bds.gds
-	cp $(TOP_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
-	$(foreach corner,slow typical fast,cp $(TOP_RESULTS)/kamakura_bds_$(corner).lib $(HANDOFF_DIR)/;)
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
-	$(foreach corner,slow typical fast,cp $(call results,bds_port)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
-	$(foreach mode,func shift,cp $(TOP_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_DIR)/;)
 	@test -f $(SIGNOFF_REPORTS)/lane_table.txt || { echo "handoff: no lane table in $(SIGNOFF_REPORTS): run make signoff first"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/kamakura_bds.gds
+	cp $(HANDOFF_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
+	$(foreach corner,slow typical fast,cp $(HANDOFF_RESULTS)/kamakura_bds_$(corner).lib $(HANDOFF_DIR)/;)
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
+	$(foreach corner,slow typical fast,cp $(call results,bds_port)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
+	$(foreach mode,func shift,cp $(HANDOFF_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_RESULTS)/kamakura_bds_$(mode)_model.sdc $(HANDOFF_DIR)/;)
 	cp $(SIGNOFF_REPORTS)/lane_table.txt $(HANDOFF_DIR)/kamakura_bds_lane_table.txt
 	@ls $(HANDOFF_DIR)
 
