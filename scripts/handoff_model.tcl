@@ -69,13 +69,16 @@ if { [info exists ::env(MODEL_CORNER)] } {
       }
     }
     if { ![dict exists $arcs "core_clk cfg_clk_out"] } {
+      lappend missing "core_clk -> cfg_clk_out"
       puts "$name: no arc from core_clk to cfg_clk_out, so the model holds no latency of the forwarded cfg_clk"
     }
     foreach arc $missing {
-      puts "$name: lane arc $arc missing"
+      if { [string match "port_clk*" $arc] } {
+        puts "$name: lane arc $arc missing"
+      }
     }
     if { ![llength $missing] } {
-      puts "$name: every lane clock and lane bit has its arc from its port clock"
+      puts "$name: every lane clock and lane bit has its arc from its port clock, and cfg_clk_out its arc from core_clk"
     }
 
     # top with the block's ports
@@ -108,15 +111,40 @@ if { [info exists ::env(MODEL_CORNER)] } {
     read_verilog $top
     link_design model_top
 
-    # hand-off constraints
-    set constraints [view kamakura_bds_func.sdc]
+    # the model's constraints of both modes, shift in a session of its own; the wrapper is the top here,
+    # so the files' current_design is set aside
+    set mode [expr { [info exists ::env(MODEL_MODE)] ? $::env(MODEL_MODE) : "func" }]
+    set constraints [view kamakura_bds_${mode}_model.sdc]
+    sta::redirect_string_begin
     read_sdc $constraints
-    if { $block_netlist } { error "$constraints took the model for the netlist" }
+    set messages [sta::redirect_string_end]
+    foreach line [split $messages \n] {
+      if { [regexp {^(Warning|Error)} $line] && ![string match "*current_design for other than top cell*" $line] } {
+        error "$constraints: $line"
+      }
+    }
     puts "read $constraints: [llength [all_clocks]] clocks"
     foreach port $ports {
       foreach lane $lanes {
         if { [get_clocks -quiet port${port}_lane${lane}_clk] eq "" } { error "no clock port${port}_lane${lane}_clk" }
       }
+    }
+    set worst [lmap side { max min } {
+      set slack [ps [sta::worst_slack_cmd $side]]
+      if { abs($slack) < 1e9 } { format "%+.1f ps" $slack } else { string cat "none" }
+    }]
+    puts "$name $mode: worst slack on the model with its constraints: setup [lindex $worst 0], hold [lindex $worst 1]"
+    if { $mode eq "shift" } {
+      exit 0
+    }
+
+    # forwarded cfg_clk at its pin, as the constraints derate it
+    set arrival [sta::redirect_string_begin; report_arrival [get_ports cfg_clk_out]; sta::redirect_string_end]
+    if { [regexp {\(cfg_clk_out \^\) r ([\d.-]+):([\d.-]+)} $arrival -> early late] && $late > 0 } {
+      puts [format "$name: cfg_clk_out rises %.1f to %.1f ps after core_clk on the model, derated" $early $late]
+    } else {
+      lappend missing "cfg_clk_out latency"
+      puts "$name: cfg_clk_out has no latency on the model"
     }
 
     # offsets are taken without uncertainty, as in the lane table, first with the constraints'
@@ -141,7 +169,7 @@ if { [info exists ::env(MODEL_CORNER)] } {
       }
     }
     close $rows
-    if { [llength $missing] } { error "lane arcs missing from $library: [llength $missing]" }
+    if { [llength $missing] } { error "arcs missing from $library: [llength $missing]" }
   } message] } {
     puts "timing model, $name: $message"
     exit 1
@@ -162,7 +190,15 @@ dict for {corner name} $corners {
     puts "timing model: the $name session failed, see $log"
   }
 }
-unset ::env(MODEL_CORNER)
+set ::env(MODEL_CORNER) slow
+set ::env(MODEL_MODE) shift
+set log $report_dir/model_SS_shift.log
+if { [catch { exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit [info script] >& $log }] } {
+  lappend failed "SS shift"
+  puts "timing model: the shift session at SS failed, see $log"
+}
+puts [exec grep -E {^(read |SS shift|timing model)} $log]
+unset ::env(MODEL_CORNER) ::env(MODEL_MODE)
 
 # lane table of the extracted layout
 set table_rows {}

@@ -77,11 +77,14 @@ foreach driver [lrange $unannotated 0 9] {
 }
 
 # constraints
-if { [catch { read_sdc [view ${design}_$mode.sdc] } message] } {
+sta::redirect_string_begin
+set status [catch { read_sdc [view ${design}_$mode.sdc] } message]
+set messages [sta::redirect_string_end]
+if { $status } {
   miss "[view ${design}_$mode.sdc] did not read: $message"
 } else {
-  if { !$block_netlist } {
-    miss "the constraints did not find the block's netlist"
+  foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} $messages] {
+    miss "[view ${design}_$mode.sdc]: $line"
   }
   set names [lsort [lmap clock [all_clocks] { get_name $clock }]]
   puts "read [view ${design}_$mode.sdc]: [llength $names] clocks"
