@@ -8,16 +8,18 @@ to M7 and leaves M8 and M9 to the chip. Its ports and their protocols are given 
 specification, and its function in the specification. These notes give what the chip needs to place,
 supply, clock, time and test the block.
 
-The figures below come from run handoff_2 (``runs/``), on the layout that passed sign-off in run
+The figures below come from run handoff_3 (``runs/``), on the layout that passed sign-off in run
 signoff_top_5 (+4.1 ps setup and +3.2 ps hold at SS), unless another run is named.
 
 
 Views
 =====
 
-``make handoff`` collects the views in ``build/handoff`` from the routed top, and ``make handoff-check``
-reads each of them back with the timer, the router and the layout viewer. The views of run handoff_2
-were made and checked from the build inputs of commit c742729.
+``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
+the flow variant that ``HANDOFF_VARIANT`` names (``base``, the layout of release 1.0, unless it is set).
+``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
+times the model against the netlist. The views of run handoff_3 were made from the layout of the build
+inputs of commit c742729 with the view scripts of commit 600aa3e.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ were made and checked from the build inputs of commit c742729.
      - abstract: outline, pins, supplies, obstructions
      - the router's abstract writer
    * - ``kamakura_bds_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model
+     - timing model, with an arc from ``core_clk`` to ``cfg_clk_out``
      - the timer, one session a corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, mode ``func``
    * - ``kamakura_bds.v``
      - netlist of the top, partitions and memories as cells
@@ -45,8 +47,11 @@ were made and checked from the build inputs of commit c742729.
      - parasitics of the top's nets
      - the flow's extraction of the routed top (ASAP7 has one RC set)
    * - ``kamakura_bds_func.sdc``, ``kamakura_bds_shift.sdc``
-     - constraints of both modes
+     - constraints of both modes for the netlist with its parasitics
      - the timer, from the routed layout at SS
+   * - ``kamakura_bds_func_model.sdc``, ``kamakura_bds_shift_model.sdc``
+     - constraints of both modes for the timing model, on the block's ports
+     - the same, the block's own objects left out
    * - ``kamakura_bds_lane_table.txt``
      - offsets of every lane bit from its lane clock
      - ``make lane-table``, from sign-off's extracted layout at SS and FF
@@ -58,13 +63,21 @@ The memories are the kit's ``fakeram_256x64`` (16), ``fakeram7_256x32`` (4) and 
 Their LEF and Liberty views come from the kit, which has no layout of them, so the GDS holds them as
 empty cells of those names, placed, for the chip's merge to fill.
 
-The constraints are the project's SDC as the timer holds it on the routed layout, with the reference pins
-of the port budgets resolved to registers of the netlist. They source no file and name no path. The
-commands that name cells, pins or libraries inside the block stand under ``if { $block_netlist }``, which
-is true where the netlist is linked. On the timing model alone they are skipped: ``cfg_clk``,
-``cfg_clk_out``, the port budgets that are taken at the block's own registers, the memories' derates and
-the port drivers.
+The constraints are plain SDC. Every line is a comment or a command of SDC with its objects in braces,
+and no file holds a Tcl variable, a control command or a ``source``. The netlist's files hold the
+project's SDC as the timer holds it on the routed layout, with the reference pins of the port budgets
+resolved to registers of the netlist. They also hold ``set_disable_inferred_clock_gating`` on the
+divider's clock mux. A reader without that command must keep the mux's inputs free of an inferred clock
+gating check by its own means, since ``scan_mode`` is held by case analysis in both modes and the mux
+passes one clock.
 
+The model's files name the block's ports and the clocks defined on them only. They leave out ``cfg_clk``,
+the budgets of the stream, ``slot_start`` and scan ports, which are taken at the block's registers, the
+memories' derates and the port drivers. In ``func``, ``cfg_clk_out`` is derived from ``core_clk`` at its
+pin and the AXI4-Lite budgets are taken against it (section AXI4-Lite timing). The model is written in
+``func``, in which the clock mux selects the divider, so it has no path from ``core_clk`` to
+``cfg_clk_out`` through the mux's scan leg. The ``shift`` file therefore leaves ``cfg_clk_out`` and the
+AXI4-Lite tester budgets out.
 
 Pins
 ====
@@ -191,11 +204,72 @@ block's registers, so the chip must balance its tree to the block's own insertio
 gives that insertion as the clock tree path of ``core_clk``. The clock figures of run signoff_top_5 give
 307.2 ps at SS through the partitions.
 
-``cfg_clk_out`` rises 283.6 to 330.6 ps after ``core_clk`` at SS and 173.3 to 200.1 ps at FF, and the
-lane clocks rise 147.4 to 184.8 ps and 90.7 to 110.8 ps after their port clock, derated as the
-constraints set. The AXI4-Lite master must be clocked from ``cfg_clk_out``, and its signals have 890 ps
-outside the block in each direction (specification, section Port budgets).
+``cfg_clk_out`` rises 283.6 to 330.6 ps after ``core_clk`` at SS, 212.2 to 245.9 ps at TT and 173.3 to
+200.1 ps at FF, and the lane clocks rise 147.4 to 184.8 ps and 90.7 to 110.8 ps after their port clock at
+SS and FF, on the netlist with its parasitics and derated as the constraints set.
 
+
+AXI4-Lite timing
+================
+
+The AXI4-Lite master must be clocked from ``cfg_clk_out``. Its signals have 890 ps outside the block in
+each direction, from the rising edge of ``cfg_clk_out`` at the block's pin (specification, section Port
+budgets), and one ``cfg_clk`` period (1777.8 ps) from edge to edge. On the netlist, ``cfg_clk_out`` is
+a generated clock of ``cfg_clk`` at the output, and ``cfg_clk``'s registers launch and capture the
+interface.
+
+The timing model refers ``cfg_clk``'s registers to the rising edge of ``core_clk``, with the divider's
+delay in their arcs, and carries ``cfg_clk_out`` as an arc from the rising edge of ``core_clk`` (282.3 ps
+early and 297.6 ps late at SS, at the smallest slew and load of its table and with no derate). The
+model's ``func`` file defines ``cfg_clk_out`` at the output, derived from ``core_clk`` divided by two, so
+that the timer takes its latency from that arc. Only every other ``core_clk`` edge is a ``cfg_clk``
+edge, so the file relates the two clocks with multicycles, and puts ``cfg_clk``'s uncertainty on the
+paths into the model::
+
+    create_generated_clock -name cfg_clk_out -source [get_ports {core_clk}] -master_clock [get_clocks {core_clk}] -divide_by 2 [get_ports {cfg_clk_out}]
+    set_clock_uncertainty -from [get_clocks {cfg_clk_out}] -to [get_clocks {core_clk}] -setup 50.0000
+    set_clock_uncertainty -from [get_clocks {cfg_clk_out}] -to [get_clocks {core_clk}] -hold 10.0000
+    set_multicycle_path 2 -setup -end -from [get_clocks {cfg_clk_out}] -to [get_clocks {core_clk}]
+    set_multicycle_path 1 -hold -end -from [get_clocks {cfg_clk_out}] -to [get_clocks {core_clk}]
+    set_multicycle_path 2 -setup -start -from [get_clocks {core_clk}] -to [get_clocks {cfg_clk_out}]
+    set_multicycle_path 1 -hold -start -from [get_clocks {core_clk}] -to [get_clocks {cfg_clk_out}]
+
+A chip that times its AXI4-Lite master on the model, from ``cfg_clk_out`` through its own tree, must
+keep these settings between ``cfg_clk_out`` and ``core_clk``. Without the multicycles every path is
+timed over one ``core_clk`` period, and without the uncertainty the inputs get ``core_clk``'s 25 ps.
+
+.. list-table:: AXI4-Lite against ``cfg_clk_out``, worst slack with the constraints, run handoff_3
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - inputs (57), netlist
+     - +480.4 ps
+     - +111.6 ps
+     - +665.0 ps
+     - +47.3 ps
+   * - inputs, model
+     - +441.3 ps
+     - +72.2 ps
+     - +642.7 ps
+     - +24.3 ps
+   * - outputs (37), netlist
+     - +666.9 ps
+     - +89.2 ps
+     - +762.2 ps
+     - +33.7 ps
+   * - outputs, model
+     - +628.7 ps
+     - +50.9 ps
+     - +740.4 ps
+     - +11.9 ps
+
+The 8 inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wdata[31:28]`` drive nothing,
+and the 4 outputs ``s_axil_bresp`` and ``s_axil_rresp`` are constant, so neither view times them.
 
 Resets
 ======
@@ -343,12 +417,73 @@ whose extremes lie within 0.1 ps of the table's. The model's lane arcs serve as 
 for the chip's own paths to the PHY, and a window check on the model is no sign-off: it is pessimistic
 by up to 11.2 ps a side with the derates, and optimistic by up to 5.3 ps without them.
 
-The model has no arc from ``core_clk`` to ``cfg_clk_out``, since that clock is divided inside, and its
-AXI4-Lite arcs are referred to ``core_clk``. The AXI4-Lite interface must be timed with the netlist, or
-against the budgets of the constraints with the arrival of ``cfg_clk_out`` given above. With the model
-alone the constraints leave the stream, ``slot_start``, AXI4-Lite and scan ports without budgets, since
-those are taken at the block's registers.
+The model's other arcs match the netlist with its parasitics. ``make handoff-check`` times every
+stream, AXI4-Lite and ``slot_start`` port on both, with the constraints' derates, no uncertainty and each
+port's delay taken from ``core_clk``'s edge at its pin, and compares the slacks port by port. With the
+``func`` constraints, AXI4-Lite is also timed against ``cfg_clk_out`` as shipped. Positive differences
+are optimistic on the model.
 
+.. list-table:: Model minus netlist, port by port, in ps, run handoff_3
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - stream inputs (294)
+     - -3.7 to +0.1
+     - -14.9 to +0.3
+     - -1.8 to +0.1
+     - -5.0 to +0.2
+   * - stream outputs (22)
+     - -0.7 to -0.4
+     - -0.2 to -0.1
+     - -0.3 to -0.1
+     - -0.1 to +0.1
+   * - ``slot_start``
+     - -0.1
+     - +0.1
+     - 0.0
+     - -0.1
+   * - AXI4-Lite inputs (57), from ``core_clk``
+     - -0.6 to +0.1
+     - -1.2 to +0.2
+     - -0.4 to 0.0
+     - -0.5 to +0.1
+   * - AXI4-Lite outputs (37), from ``core_clk``
+     - -0.6 to -0.2
+     - 0.0 to +0.1
+     - -0.2 to 0.0
+     - -0.1 to +0.1
+   * - AXI4-Lite inputs, against ``cfg_clk_out``
+     - -42.5 to -38.4
+     - -42.6 to -37.8
+     - -24.3 to -21.8
+     - -24.4 to -21.7
+   * - AXI4-Lite outputs, against ``cfg_clk_out``
+     - -38.6 to -38.2
+     - -38.4 to -38.3
+     - -22.0 to -21.7
+     - -22.0 to -21.8
+   * - stream inputs, no derate
+     - -31.5 to -21.1
+     - -37.5 to -20.7
+     - -18.4 to -12.3
+     - -18.6 to -12.4
+
+The model is never optimistic by more than 0.3 ps. Against ``cfg_clk_out`` it is pessimistic by 22 to
+43 ps, because the netlist removes the derate on the clock path that ``cfg_clk_out`` and the registers
+share (``core_clk``, the divider and ``cfg_clk``'s tree down to its leaves), and the model holds the two
+as separate arcs. The model's setup and hold arcs at its inputs were written with the constraints' 5%
+derate in them, while its clock-to-output arcs take the derate of the constraints they are timed with.
+A chip that times the model with a smaller derate therefore keeps the block's 5% on the inputs, which
+is 11 to 38 ps of pessimism with none.
+
+With the model alone, the model's files leave the stream, ``slot_start`` and scan ports without budgets,
+since those are taken at the block's registers. The chip times them from its own registers through the
+model's arcs, with its ``core_clk`` tree balanced to the block's insertion (section Clocks).
 
 Known weaknesses
 ================
@@ -359,7 +494,6 @@ Known weaknesses
 - Global routing of the top ends with 780 tracks over its adjusted capacity in the crossbar band over
   partitions 1 and 2, and detailed routing with no violation (run route_top_4). An ECO that adds wiring
   there has little room.
-- The hand-off constraints hold one Tcl ``if`` (section Views), which a reader of plain SDC rejects.
 - Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for 5 of 36,653
   compare points at the top and 32 of 14,470 at the partition.
 - The lane multicycle exception rests on the structural argument of the specification, section Lane

@@ -79,7 +79,8 @@ D1 to D22); the Murphi models; the reference model, RTL and testbench at full si
 both modes at both levels; synthesis, floorplan, power grid, scan, placement, clock trees, routing,
 timing repair after routing, the lane trim, fill and GDS at both levels; the partition's views, one
 corner a session; the hand-off views of the top, read back with the timer, the router and the layout
-viewer (`make handoff-check`, runs handoff_2 and make_signoff_3), and the integration notes
+viewer and the model timed against the netlist (`make handoff-check`, runs handoff_2, make_signoff_3
+and handoff_3), and the integration notes
 ([doc/integration.rst](doc/integration.rst)); the lane table at SS and FF from extracted parasitics;
 the slot latency measured at the port FIFOs; the scan shift simulation through all 4 chains of the
 partition and all 20 of the top; the four-state check of the resets; CI with coverage, mutants and the
@@ -102,9 +103,7 @@ Weaknesses, listed and left as they are:
   lane table again.
 - The timing model in the hand-off cannot carry the lane window: it has no common clock path, so its
   derated lane arcs are up to 11 ps wider than the layout on each side. The integration notes give
-  the rule (take the lane offsets from the lane table). It has no arc to `cfg_clk_out` either.
-- The hand-off constraints hold one Tcl `if`, which keeps the block's own objects out when the file is
-  read on the timing model; a reader that takes plain SDC only rejects it.
+  the rule (take the lane offsets from the lane table).
 - Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for some
   compare points rather than a proof: 32 of 14,470 at the partition (the CRC's word register) and 5
   of 36,653 at the top (the stream slave's beat byte count).
@@ -135,8 +134,8 @@ levels, the slot latency at the port FIFOs and the faults of the RTL's assertion
 | `make signoff` | every level rebuilt to GDS, the sign-off command at the partition and then at the top (`SIGNOFF_FLAGS=--release` for the release bars), then the project's own checks: lane table, clock figures, cell mix, flat timing, both shift simulations, the four-state check, the slot latency and the assertion faults, each with its seen failure |
 | `make gds-port`, `make gds-top` | one level from synthesis to GDS |
 | `make place-port`, `make place-top` | one level to detailed placement, with the placed checks in both modes |
-| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, the constraints of both modes and the lane table (written by `make signoff`) in `build/handoff` |
-| `make handoff-check` | every hand-off view read back with the timer, the router and KLayout, the model's lanes compared with the lane table; `make handoff-check-fault` shows it failing on a model with one lane bit's arcs removed |
+| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, plain constraints of both modes for the netlist and for the model, and the lane table (written by `make signoff`) in `build/handoff/<variant>`, from the layout of the flow variant `HANDOFF_VARIANT` (`base` unless set) |
+| `make handoff-check` | every hand-off view read back with the timer, the router and KLayout, the constraints checked as plain SDC, the model's lanes compared with the lane table, and its stream, AXI4-Lite and `slot_start` ports timed against the netlist at SS, TT and FF; `make handoff-check-fault` shows it failing on a model without one lane bit's arcs and `cfg_clk_out`'s arc, `make handoff-check-sdc-fault` on constraints with a Tcl variable |
 | `make equiv-port` | equivalence of the placed partition with its RTL |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make shift-port`, `make shift-top` | shift simulation through every scan chain of a placed level |
