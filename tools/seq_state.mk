@@ -59,3 +59,8 @@ eco-synth: kamakura_bds-seq_state_synth
 eco-top: kamakura_bds-seq_state
 gds-eco: kamakura_bds-seq_state_gds kamakura_bds-seq_state_synth
 .PHONY: eco-sources eco-synth eco-top gds-eco
+
+# the hand-off views of release 1.1 come from the ECO layout
+ifeq ($(HANDOFF_VARIANT),eco)
+$(call stamps,kamakura_bds)/abstract.sha $(call stamps,kamakura_bds)/abstract.done: $(call stamps,kamakura_bds)/seq_state_gds.done
+endif
