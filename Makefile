@@ -4,6 +4,9 @@
 
 all: place-port place-top check-floorplan
 
+# release 1.1 hands off the layout of the SEQ_STATE ECO; HANDOFF_VARIANT=base gives the 1.0 views
+HANDOFF_VARIANT ?= eco
+
 include tools/flow.mk
 include tools/seq_state.mk
 
@@ -26,9 +29,10 @@ gds-top: kamakura_bds-gds
 # hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
 # netlist holds the partitions as cells, so the partition's timing views go with it
 HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
+HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)/lane_table.txt
 .PHONY: handoff
 handoff: kamakura_bds-abstract
-	@test -f $(SIGNOFF_REPORTS)/lane_table.txt || { echo "handoff: no lane table in $(SIGNOFF_REPORTS): run make signoff first"; exit 1; }
+	@test -f $(HANDOFF_LANE_TABLE) || { echo "handoff: no lane table $(HANDOFF_LANE_TABLE): run make signoff first"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/kamakura_bds.gds
 	cp $(HANDOFF_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
@@ -37,7 +41,7 @@ handoff: kamakura_bds-abstract
 	$(foreach corner,slow typical fast,cp $(call results,bds_port)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
 	$(foreach mode,func shift,cp $(HANDOFF_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_RESULTS)/kamakura_bds_$(mode)_model.sdc $(HANDOFF_DIR)/;)
-	cp $(SIGNOFF_REPORTS)/lane_table.txt $(HANDOFF_DIR)/kamakura_bds_lane_table.txt
+	cp $(HANDOFF_LANE_TABLE) $(HANDOFF_DIR)/kamakura_bds_lane_table.txt
 	@ls $(HANDOFF_DIR)
 
 # floorplan and scan targets of both placed levels
