@@ -138,3 +138,14 @@ diff -ruN a/rtl/kamakura_bds.sv b/rtl/kamakura_bds.sv
    );
  
    // stream, packet buffer and descriptors
+@@ -787,4 +793,10 @@
+         |-> !(voq_req_valid[p] || desc_req_valid[p] || word_req_valid[p] || commit_valid[p]))
+       else $error("port %0d sent a request or commit during a core reset", p);
+   end
++
++  // SEQ_STATE: a busy count rises only at the edge after a slot start that the sequencer reported
++  // as running, so a read that returned stopped can never be followed by a new open command
++  pending_opens_while_running : assert property (@(posedge core_clk) disable iff (!checks_on)
++    (core_rst_sync_n && (port_pending & ~$past(port_pending)) != '0) |-> !$past(seq_stopped))
++    else $error("a slot command opened in the cycle after SEQ_STATE read stopped");
+ endmodule
