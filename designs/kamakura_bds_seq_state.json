@@ -85,19 +85,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 13,
+    "seconds": 23,
     "plusargs": [
       "+test=workload",
       "+test=credits",
       "+test=sizes",
       "+test=samegroup",
-      "+test=portreset",
+      "+test=portreset,seqstop",
       "+test=resets +verilator+rand+reset+2",
       "+test=guard",
       "+test=conflict",
       "+test=latetail",
       "+test=counters",
-      "+test=registers",
+      "+test=registers,seqstate",
       "+test=random +seed=1"
     ]
   },
