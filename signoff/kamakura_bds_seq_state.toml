@@ -116,3 +116,24 @@ reason = "registers are 32-bit words, so the two low address bits select nothing
 what = "unread_input"
 names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no register field lies above bit 27 (the widest is a 28-bit schedule entry), so these write data bits are ignored and read back as 0"
+
+# mutants of the change, planted in the patched sources, which the testbench must catch
+[[fault]]
+name = "stopped_ignores_slot_start"
+build = "sed -i 's/assign seq_stopped = !run_q && !slot_valid;/assign seq_stopped = !run_q;/' build/eco/src/rtl/bds_slot_seq.sv && grep -q 'assign seq_stopped = !run_q;' build/eco/src/rtl/bds_slot_seq.sv"
+fails = "bench"
+
+[[fault]]
+name = "pending_ports_reversed"
+build = "sed -i 's/port_pending\\[p\\] = port_pending\\[p\\] || owned\\[d\\]\\[p\\] != 2.d0;/port_pending[p] = port_pending[p] || owned[d][PORTS-1-p] != 2'\"'\"'d0;/' build/eco/src/rtl/bds_voq_table.sv && grep -q 'owned\\[d\\]\\[PORTS-1-p\\]' build/eco/src/rtl/bds_voq_table.sv"
+fails = "bench"
+
+[[fault]]
+name = "pending_low_count_bit"
+build = "sed -i 's/port_pending\\[p\\] = port_pending\\[p\\] || owned\\[d\\]\\[p\\] != 2.d0;/port_pending[p] = port_pending[p] || owned[d][p][0];/' build/eco/src/rtl/bds_voq_table.sv && grep -q 'owned\\[d\\]\\[p\\]\\[0\\];' build/eco/src/rtl/bds_voq_table.sv"
+fails = "bench"
+
+[[fault]]
+name = "seq_state_at_next_word"
+build = "sed -i \"s/10'h006: read_data/10'h007: read_data/\" build/eco/src/rtl/bds_event_counters.sv && grep -q \"10'h007: read_data\" build/eco/src/rtl/bds_event_counters.sv"
+fails = "bench"
