@@ -5,7 +5,9 @@ Kamakura-BDS design review
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
 second. D1 to D22 were found in the design itself, by the testbench, the protocol models, the flow, the
-sign-off command's mutants and reasoning. The bench runs are listed in the specification, section Verification. The last column names
+sign-off command's mutants and reasoning. E1 to E8 come from the review of the SEQ_STATE change of
+release 1.1, by one reviewer who had the requirements, the specification and the change only, and E9
+and E10 from that change's testbench. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -396,4 +398,89 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        the signed-off layout under its run's name.
      - fixed
      - signoff_top_5
-
+   * - E1
+     - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
+       each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so
+       every port whose read pointer is off row 0 sends one lane word with the marker high (the next
+       burst's prepared header or a stale row). The driver's stop would then cut a burst on the line.
+     - serious
+     - The stop sequence asserts ``port_rst_n[3:0]`` together with ``core_rst_n`` and releases them after
+       it (interface specification, section SEQ_STATE), and the specification's reset table says what a
+       core reset alone sends. The partition is not changed, since the ECO leaves it as released.
+     - procedure fixed, partition behaviour listed as a weakness
+     - ``test=seqstop`` with 195-word bursts: core resets after the stop with the port resets send no lane
+       word; a trial with the core reset alone sent one on each of the 4 ports (verif_seq_state_1)
+   * - E2
+     - A port whose ``port_clk`` stops with its reset released cannot drain its FIFO, so its last read is
+       never issued, its commit never comes and the poll for 0x00000001 never ends.
+     - minor
+     - The poll is bounded at 1 us, after which the driver asserts ``port_rst_n`` of every port whose bit
+       is still 1 and polls again. The FIFO write side in reset takes the remaining words.
+     - specified
+     - ``test=seqstop`` (a port reset with a burst open ends the poll); a stopped port clock is not
+       simulated
+   * - E3
+     - The specification counted the words left after the commit as 32 in the FIFO, 16 in the word buffer,
+       two in the packer and a CRC word. The word buffer holds 17 words with its head register, and the
+       CRC is inside the trailer. The total of 52 words held.
+     - minor
+     - The 52 words are given by source: FIFO 32, packer output word 1, partial word and word buffer at most
+       18 (143 bytes), trailer 1.
+     - fixed
+     - ``test=seqstop`` (``seq_fall_drain_ns`` 56.4 ns against 71.7 ns, ``seq_drain_ns`` 52.0 ns against
+       100 ns)
+   * - E4
+     - The specification said that the first read after a write of run at 0 could return ``stopped`` at 0.
+       That read is sampled at least 6 core cycles after the sequencer takes the new run, so it cannot.
+     - minor
+     - The first read after the write's response returns ``stopped`` at 1, with a slot start taken in the
+       cycle before run fell already counted in ``pending``.
+     - fixed
+     - ``test=seqstate`` (run cleared at 11 positions around a slot start, first read at least 11 edges
+       after the write)
+   * - E5
+     - ``pending`` was said to rise two cycles after the edge that makes the command current. It rises at
+       the next edge (E3).
+     - minor
+     - The field's description names E3.
+     - fixed
+     - ``test=seqstate`` (reads from 3 edges before to 30 after a slot start: counted from 3 edges after
+       its sampling)
+   * - E6
+     - A cfg reset during the poll returns the AXI4-Lite slave to idle, so a read whose address handshake
+       is done gets no response, and the port enables return to 0xF.
+     - minor
+     - The specification says so, and that the master is reset with it and starts the poll again.
+     - specified
+     - ``test=seqstop`` (register reset during the poll, reads after it); the lost read in flight is not
+       tested
+   * - E7
+     - After scan shift CONTROL.run is arbitrary. A core reset alone with run at 1 restarts the sequencer
+       with the GUARD, WINDOW and port enables left by the shift.
+     - minor
+     - Both a core reset and a cfg reset are needed after scan shift, the cfg reset released last.
+     - specified
+     - not tested: the shift simulations flush the chains only
+   * - E8
+     - The specification said that a disabled port never holds ``pending`` up. A burst that started before
+       its port was disabled finishes and holds the bit until it commits.
+     - minor
+     - Only commands that find the port disabled or in reset commit null at once.
+     - fixed
+     - ``test=seqstate`` (port 2 disabled for three slots in traffic)
+   * - E9
+     - The specification said that once ``stopped`` had read 1, no command is made current until run is
+       written to 1. A core reset that ends with run at 1 restarts the sequencer on its own.
+     - minor
+     - The exception is stated.
+     - fixed
+     - ``test=seqstate`` (first read after a core reset in traffic with run at 1)
+   * - E10
+     - A mutant that takes ``stopped`` from run alone, without the slot start still on its way, changes
+       no read at the pins, because the first read after a write of run is sampled 11 edges later.
+     - minor
+     - The patched top asserts that no busy count rises in the cycle after ``stopped`` was 1. A mutant that
+       raises ``stopped`` one cycle late changes no read either and is safe, so it is not planted.
+     - fixed
+     - sign-off fault ``stopped_ignores_slot_start``, caught in ``test=registers,seqstate`` by the
+       assertion

@@ -480,13 +480,15 @@ SEQ_STATE was added in release 1.1. It is reset by ``core_rst_n`` only. Bits [3:
 reset until run is seen at 1, and from one ``core_clk`` cycle after a write of run to 0. It stays 0
 for one more cycle while a ``slot_start`` taken before run fell is made current, so that the command
 is already counted in ``pending`` when ``stopped`` rises. Once a read has returned ``stopped`` at 1, no
-slot command is made current until run is written to 1 again.
+slot command is made current until run is written to 1 again, or until a core reset ends while run
+is 1, after which the sequencer starts on its own.
 
 ``pending`` bit p is 1 while any of port p's ``busy`` counts (the specification, section Slot protocol)
 is above 0, that is from the edge after the one that makes a command with enable 1 current (E3 in the
 specification, section Latency) until the VOQ table applies the port's commit for it. A command with enable 0 is never counted. A
 command that the port skips, or that finds its port disabled, in reset or with a short budget, commits
-null within a few cycles, and its bit falls then.
+null within 24 core cycles of its slot start (about 8 when no other commit waits), and its bit falls
+then.
 
 The field is read over the timed path from ``cfg_clk``. A read of SEQ_STATE returns the state of the
 ``core_clk`` cycle that ends at its sample edge, which is the ``cfg_clk`` falling edge between the
@@ -527,7 +529,8 @@ the commit follows. A command that finds its port disabled or in reset commits n
 burst that started before its port was disabled finishes and holds the bit until it commits.
 
 A core reset during the poll stalls AXI4-Lite until it ends (section AXI4-Lite). A read in flight when
-it starts completes after it and returns 0, the value sampled before the reset or 0x00000001, and
+it starts completes after it and returns 0, the state of the cycle in which the reset was asserted,
+or 0x00000001, and
 every read accepted after the reset returns 0x00000001 while run is 0. A read of 0 only prolongs the
 poll. A cfg reset during the poll clears run, which the driver had already cleared, and returns the
 port enables to 0xF. It leaves SEQ_STATE unchanged but drops a read in flight, which gets no
