@@ -8,15 +8,19 @@ to M7 and leaves M8 and M9 to the chip. Its ports and their protocols are given 
 specification, and its function in the specification. These notes give what the chip needs to place,
 supply, clock, time and test the block.
 
-The figures below come from run handoff_3 (``runs/``), on the layout that passed sign-off in run
-signoff_top_5 (+4.1 ps setup and +3.2 ps hold at SS), unless another run is named.
+Release 1.1 is release 1.0 with the register SEQ_STATE added as an ECO on the routed top (section
+SEQ_STATE and stopping the block). Its views are made from the ECO layout. The figures below come from
+run handoff_4 (``runs/``), on the ECO layout that passed sign-off in run signoff_eco_1 (+4.1 ps setup
+and +3.2 ps hold at SS), unless another run is named. Every figure of the read-back there equals the
+one of run handoff_3 on the 1.0 layout.
 
 
 Views
 =====
 
 ``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
-the flow variant that ``HANDOFF_VARIANT`` names (``base``, the layout of release 1.0, unless it is set).
+the flow variant that ``HANDOFF_VARIANT`` names: ``eco``, the SEQ_STATE ECO of release 1.1, unless it is
+set, or ``base`` for the layout of release 1.0.
 ``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
 times the model against the netlist. The views of run handoff_3 were made from the layout of the build
 inputs of commit c742729 with the view scripts of commit 600aa3e.
@@ -297,6 +301,27 @@ block in every domain that it resets.
 ``cfg_clk`` stops during a core reset. When both resets are asserted, ``cfg_rst_n`` must therefore rise
 at least 20 core cycles after ``core_rst_n``. The lane clocks run during a port reset.
 
+A core reset alone lets each port whose FIFO pointers are off row 0 send one stale lane word with the
+marker high. Wherever the lanes must stay idle, ``port_rst_n[3:0]`` are asserted with ``core_rst_n``
+and released after it.
+
+
+SEQ_STATE and stopping the block
+================================
+
+Release 1.1 adds the read-only register SEQ_STATE at 0x018 (interface specification, section
+SEQ_STATE): bit 0 is 1 while the sequencer is stopped, and bit 4+p is 1 while port p has a slot
+command that has not committed. It reads 0x00000001 after a core reset. No pin was added and the
+partitions are those of release 1.0. Before a PHY retrain or a controlled shutdown the driver:
+
+1. writes CONTROL with run at 0,
+2. reads SEQ_STATE until it returns 0x00000001, for at most 1 us, after which it resets each port whose
+   bit is still 1 and reads again,
+3. waits 100 ns, after which every burst has left the lanes with its trailer,
+4. resets the port, or the core together with all four ports.
+
+The testbench measured at most 52.0 ns from the quiet read to the last lane word (``test=seqstop``).
+
 
 Lanes
 =====
@@ -488,6 +513,9 @@ model's arcs, with its ``core_clk`` tree balanced to the block's insertion (sect
 Known weaknesses
 ================
 
+- A core reset alone sends one stale lane word with the marker high on each port whose FIFO pointers
+  are off row 0 (section Resets). The ECO leaves the partition as released, so the stop sequence
+  asserts the port resets with the core reset instead.
 - The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
   at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
   again, and new views.
