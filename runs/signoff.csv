@@ -30,3 +30,21 @@ kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
 kamakura_bds,wire_length_um,596649
+kamakura_bds_seq_state,bench_line_gbps,190
+kamakura_bds_seq_state,bench_seq_drain_ns,52
+kamakura_bds_seq_state,bench_seq_fall_drain_ns,56.4
+kamakura_bds_seq_state,bench_slot_latency_cycles,6
+kamakura_bds_seq_state,cell_area_um2,8892.76
+kamakura_bds_seq_state,core_area_um2,62193.6
+kamakura_bds_seq_state,die_area_um2,62752.2
+kamakura_bds_seq_state,excepted_endpoints,22340
+kamakura_bds_seq_state,exceptions,13
+kamakura_bds_seq_state,hold_slack_ns,0.003181
+kamakura_bds_seq_state,max_delays_ns,12.6667
+kamakura_bds_seq_state,multicycles,-1
+kamakura_bds_seq_state,period_ns,0.8889
+kamakura_bds_seq_state,power_mw,125.971
+kamakura_bds_seq_state,setup_slack_ns,0.004137
+kamakura_bds_seq_state,synth_cells,42804
+kamakura_bds_seq_state,timed_endpoints,50294
+kamakura_bds_seq_state,wire_length_um,598653
