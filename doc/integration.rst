@@ -9,10 +9,11 @@ specification, and its function in the specification. These notes give what the 
 supply, clock, time and test the block.
 
 Release 1.1 is release 1.0 with the register SEQ_STATE added as an ECO on the routed top (section
-SEQ_STATE and stopping the block). Its views are made from the ECO layout. The figures below come from
-run handoff_4 (``runs/``), on the ECO layout that passed sign-off in run signoff_eco_1 (+4.1 ps setup
-and +3.2 ps hold at SS), unless another run is named. Every figure of the read-back there equals the
-one of run handoff_3 on the 1.0 layout.
+SEQ_STATE and stopping the block). Its views are made from the ECO layout, which passed sign-off in run
+signoff_eco_1 (+4.1 ps setup and +3.2 ps hold at SS). The figures below come from runs handoff_2 and
+handoff_3 on the 1.0 layout, as each table names. In run make_signoff_4 the views of both layouts were
+read back by ``make handoff-check``, and every figure that it prints was within 0.2 ps between them,
+but for the netlist's instance count (57,717 in 1.1, 57,624 in 1.0).
 
 
 Views

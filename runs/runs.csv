@@ -64,3 +64,4 @@ make_signoff_3,2026-12-26,both,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,
 eco_seq_state_1,2026-12-26,kamakura_bds,func,ECO after routing (SEQ_STATE),75.3 (new paths),0.0,34.0 (new paths),n/a,0,n/a,93 added,n/a
 signoff_eco_1,2026-12-26,kamakura_bds (ECO),func,GDS,4.1,0.0,3.2,780 tracks (1.0's global route),0,8893,57692,63.5
 signoff_eco_1,2026-12-26,kamakura_bds (ECO),shift,GDS,5489.3,0.0,8.0,780 tracks (1.0's global route),0,8893,57692,63.5
+make_signoff_4,2026-12-26,all three,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a

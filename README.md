@@ -7,19 +7,24 @@ it into one burst with a header and a CRC-32 trailer, and sends it on four sourc
 It is built in ASAP7 at a 1.125 GHz core clock as a top level, `kamakura_bds`, with 21 SRAM macros and
 four hardened copies of the port partition `bds_port`.
 
-This is release 1.0 of the block. Both levels pass the installed sign-off command whole, SIGNOFF PASS
-in runs signoff_port_7 and signoff_top_5 (build inputs of commit c742729), and a `make signoff` with
-the release bars and a `make handoff` from a clean checkout of commit 4efab55 (run make_signoff_3)
-rebuilt both levels with the same figures. Later commits change documents only; CI passed from a
-clean clone of commit 8bdf023 in 16 min 28 s. What stays open or
-weak is listed under Status.
+This is release 1.1 of the block: release 1.0 with the read-only register SEQ_STATE (0x018), which
+tells the driver when the sequencer has stopped and no slot command is open, added as an ECO on the
+routed 1.0 top. The RTL and testbench of 1.0 stay as they were; the change is a pair of patches in
+`eco/` and a layout script on the 1.0 database (specification, section ECOs). The partition, the 1.0
+top and the ECO top each pass the installed sign-off command whole, SIGNOFF PASS in runs
+signoff_port_7, signoff_top_5 and signoff_eco_1, and a `make signoff` with the release bars, a
+`make handoff` and a `make handoff-check` from a clean checkout of commit dc4ea3b (run
+make_signoff_4) rebuilt 1.0 at both levels and then the ECO with the same figures. The hand-off views
+of 1.1 come from the ECO layout. Later commits change documents only; CI passed from a clean clone of
+commit dc4ea3b in 23 min 4 s. What stays open or weak is listed under Status.
 
-![routed top level, run signoff_top_5](doc/images/kamakura_bds_routed_signoff_top_5.png)
+![routed ECO top level, run signoff_eco_1](doc/images/kamakura_bds_routed_signoff_eco_1.png)
 
-The signed-off top level of run signoff_top_5, drawn from its GDS by `make routed-picture` (M2 to M6,
-M7 hatched): the four partitions along the south edge, the crossbar band above them, the four bank
-clusters and the descriptor cluster in the middle, the schedule memory at the west end and the
-stream band along the north edge.
+The signed-off ECO top of run signoff_eco_1, drawn from its GDS by `make routed-picture-eco` (M2 to M6,
+M7 hatched), with the 93 cells that the ECO added marked as black squares: the pending trees beside the
+VOQ table at the east end, the repeaters of the five new nets along the middle, and the read mux gates
+beside the register file at the west end. Below them are the four partitions along the south edge and
+the crossbar band, above them the bank clusters, the descriptor cluster and the stream band.
 
 ## Targets and results
 
@@ -28,8 +33,14 @@ the specification's memory estimates; all of these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_3 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_3 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_4 |
+| sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_4 |
+| sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_4 |
+| ECO: cells added | at most 1.5 times the estimate of 80 | 93 (56 gates, 37 repeaters) | signoff_eco_1 |
+| ECO: start cells moved or removed | none | none; pins, pin order, outline and clock tree unchanged | signoff_eco_1 |
+| ECO: lanes | no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF | 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry | eco_seq_state_1, make_signoff_4 |
+| ECO: timing | met at every corner | as 1.0 (the worst paths are lane outputs); the new paths +75.3 ps setup, +34.0 ps hold | signoff_eco_1, eco_seq_state_1 |
+| SEQ_STATE drain after the quiet read | 100 ns | 52.0 ns to the last lane word (56.4 ns from the pending bit's fall, against 71.7 ns) | `test=portreset,seqstop` |
 | setup, partition | met at 1.125 GHz | +53.1 ps func at SS (+310.4 at TT, +418.7 at FF), +496.3 ps shift at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF, +15.0 at TT, +32.2 at SS | signoff_port_7 |
 | setup, top | met at 1.125 GHz | +4.1 ps func at SS (a lane marker; +6.4 at TT, +6.6 at FF), +5489.2 ps shift at SS | signoff_top_5 |
@@ -48,10 +59,15 @@ the specification's memory estimates; all of these are estimates.
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches at both levels | signoff_port_7, signoff_top_5 |
 | mutants | 26 of 30 and 14 of 20 caught | partition 29/30 and 19/20, top 29/30 and 17/20 | signoff_port_7, signoff_top_5 |
 | partition cells | about 12,000 synthesized, ceiling 24,000 | 11,989 synthesized, 14,436 placed and routed | signoff_port_7 |
-| top cells | about 43,000 synthesized, ceiling 86,000 | 43,035 synthesized, 57,599 placed and routed | signoff_top_5 |
+| top cells | about 43,000 synthesized, ceiling 86,000 | 43,035 synthesized, 57,599 placed and routed (ECO: 42,804 for the patched RTL, 57,692 placed) | signoff_top_5, signoff_eco_1 |
 | outline | die area at most 4,404 um2 (partition) and 62,753 um2 (top) | 4,403.6 um2 (66.36 x 66.36 um, 68.3% after routing), 62,752.2 um2 (325.51 x 192.78 um, 63.5%) | signoff_port_7, signoff_top_5 |
 | routing | | no violation in the router's own count at either level; global routing of the top 780 tracks over the adjusted capacity, of the partition none | route_top_4 |
 | DRC, LVS | no error beyond a stock block's | none at both levels | both runs |
+
+The top's rows give the 1.0 top. The ECO top of 1.1 has the same figures in every row (timing, lane
+window, clock trees, slew, IR drop, power to 0.01 mW, SLVT share, coverage, outline, routing, DRC and
+LVS) except the cell counts, and its mutant draws gave the same four survivors (signoff_eco_1, and the
+project's checks on its layout in eco_seq_state_1).
 
 Placed timing at SS with scan flops, 5% OCV and the specified uncertainty, ideal clocks (runs
 place_port_2 at commit 1523655 and place_top_6 at commit c742729, `make place-port place-top`); hold
@@ -69,44 +85,62 @@ yet; after the clock tree and routing they meet their window (run signoff_top_5)
 
 ## Status
 
-Signed off: both levels pass the sign-off command whole (runs signoff_port_7 and signoff_top_5), and
-with the release bars in run make_signoff_3. The RTL is frozen at commit defa5ec (specification,
-section Floorplan), with the outline; since then only assertions, which synthesis does not keep, were
-added to it. `signoff/pending` is empty.
+Signed off: the partition, the 1.0 top and the ECO top of 1.1 pass the sign-off command whole (runs
+signoff_port_7, signoff_top_5 and signoff_eco_1), and with the release bars from a clean checkout in
+run make_signoff_4. The RTL is frozen at commit defa5ec (specification, section Floorplan), with the
+outline; since then only assertions, which synthesis does not keep, were added to it, and release 1.1
+changes it only through the patches in `eco/`. `signoff/pending` is empty.
 
-Closed: the specification, interface specification and design review (rows R1 to R13, S1 to S5 and
-D1 to D22); the Murphi models; the reference model, RTL and testbench at full size; constraints of
-both modes at both levels; synthesis, floorplan, power grid, scan, placement, clock trees, routing,
-timing repair after routing, the lane trim, fill and GDS at both levels; the partition's views, one
-corner a session; the hand-off views of the top, read back with the timer, the router and the layout
-viewer and the model timed against the netlist (`make handoff-check`, runs handoff_2, make_signoff_3
-and handoff_3), and the integration notes
-([doc/integration.rst](doc/integration.rst)); the lane table at SS and FF from extracted parasitics;
-the slot latency measured at the port FIFOs; the scan shift simulation through all 4 chains of the
-partition and all 20 of the top; the four-state check of the resets; CI with coverage, mutants and the
-RTL's assertions. The project's own checks pass on the signed-off layouts, each also seen to fail on
-a faulty input: lane table, clock figures, cell mix, flat timing of both levels (worst slack +4.1 ps
-setup and +3.2 ps hold at SS, +6.6 and +6.7 ps at FF, hold inside each partition equal to its own
-run), both shift simulations, the four-state check, the slot latency and the assertion checks.
+Closed: the specification, interface specification and design review (rows R1 to R13, S1 to S5, D1 to
+D22 and, for SEQ_STATE, E1 to E10); the Murphi models, run again for 1.1 (model_1); the reference model,
+RTL and testbench at full size; constraints of both modes at both levels; synthesis, floorplan, power
+grid, scan, placement, clock trees, routing, timing repair after routing, the lane trim, fill and GDS at
+both levels; the SEQ_STATE ECO on the routed 1.0 top, its own sign-off configuration with the 1.0
+database as its frozen start, and its tests (reset value, each field in sustained traffic, the driver's
+stop sequence, reads after each reset and against run writes, slot starts and commits, each reset
+during the poll) with four planted mutants caught; the partition's views, one corner a session; the
+hand-off views of the top from the ECO layout (the 1.0 views with `HANDOFF_VARIANT=base`), read back
+with the timer, the router and the layout viewer, with plain SDC for the netlist and for the model,
+AXI4-Lite timed on the model through `cfg_clk_out`, and the model's stream, AXI4-Lite and `slot_start`
+arcs compared with the netlist at SS, TT and FF (runs handoff_3 and make_signoff_4); the integration
+notes ([doc/integration.rst](doc/integration.rst)); the lane table at SS and FF from extracted
+parasitics; the slot latency measured at the port FIFOs; the scan shift simulations; the four-state
+check of the resets; CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on
+the patched ones. The project's own checks pass on both top layouts, each also seen to fail on a faulty
+input: lane table, clock figures, cell mix, flat timing of both levels (worst slack +4.1 ps setup and
++3.2 ps hold at SS, +6.6 and +6.7 ps at FF, hold inside each partition equal to its own run), both
+shift simulations, the four-state check, the slot latency and the assertion checks, and on the ECO the
+comparison of its lanes with 1.0's.
 
-Open: nothing of the specification.
+Open: nothing of the specification or of release 1.1.
 
 Weaknesses, listed and left as they are:
 
+- A core reset alone sends one stale lane word with the marker high on each port whose FIFO pointers
+  are off row 0: the FIFO's published pointer is reset at once and its read side one `port_clk` edge
+  later (design review, row E1). The ECO leaves the partition as released, so the driver's stop
+  sequence holds the port resets over a core reset instead, and the testbench checks that no lane word
+  follows it; a trial with a core reset alone sent the stale word on all four ports (verif_seq_state_1).
+- The SEQ_STATE poll cannot end while a port's clock is stopped with its reset released; the driver
+  bounds it at 1 us and resets such a port (row E2). That case, a read lost in flight at a cfg reset and
+  the register after scan shift are not simulated.
+- A mutant that raises SEQ_STATE.stopped one cycle late survives: the first read after a write of run
+  is sampled 11 core edges later, so no read sees it, and it can only delay the quiet state.
 - Global routing of the top ends with 780 tracks over the adjusted capacity (from 1,591), all on the
   horizontal layers of the crossbar band over partitions 1 and 2. Every port reads every bank group,
   and the read data that crosses the die's centre (512 wires) has only that 16 um band below the
   memories. Eight placements were compared (run route_top_4); detailed routing and the eco's routes
-  end with no violation, so the overflow is a margin lost for later changes, not an open net.
+  end with no violation. The SEQ_STATE ECO routed its five long nets above the band, at y = 105 um.
 - The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold
   slack at SS in sign-off, so a change to the lane stage or its routes needs the lane trim and the
   lane table again.
 - The timing model in the hand-off cannot carry the lane window: it has no common clock path, so its
   derated lane arcs are up to 11 ps wider than the layout on each side. The integration notes give
-  the rule (take the lane offsets from the lane table).
+  the rule (take the lane offsets from the lane table). Its AXI4-Lite arcs through `cfg_clk_out` are
+  22 to 43 ps pessimistic against the netlist.
 - Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for some
   compare points rather than a proof: 32 of 14,470 at the partition (the CRC's word register) and 5
-  of 36,653 at the top (the stream slave's beat byte count).
+  of 36,653 at the top (the stream slave's beat byte count), the ECO top alike.
 - The lane multicycle exception (specification, section Lane timing exception) rests on the
   structural argument and the testbench's per-lane check, not on a formal proof.
 - The top's mutant of a bank group's round-robin pointer survives in sign-off: the RTL's assertion of
@@ -124,17 +158,20 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off command on the sources, the testbench, coverage and mutants at both levels, the
+It runs the sign-off command on the sources, the testbench, coverage and mutants at both levels and on
+the ECO's patched sources, the
 partition's flow to GDS with its checks, equivalence, shift simulation and timing views, the top's
 placement with its twenty scan chains, the floorplan checks, the early constraint checks of both
-levels, the slot latency at the port FIFOs and the faults of the RTL's assertions. Other targets:
+levels, the slot latency at the port FIFOs and the faults of the RTL's assertions, on the 1.0 sources
+and on the patched ones. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every level rebuilt to GDS, the sign-off command at the partition and then at the top (`SIGNOFF_FLAGS=--release` for the release bars), then the project's own checks: lane table, clock figures, cell mix, flat timing, both shift simulations, the four-state check, the slot latency and the assertion faults, each with its seen failure |
+| `make signoff` | every level of 1.0 rebuilt to GDS and then the SEQ_STATE ECO, the sign-off command at the partition, the 1.0 top and the ECO top (`SIGNOFF_FLAGS=--release` for the release bars), then the project's own checks on both top layouts: lane table, clock figures, cell mix, flat timing, both shift simulations, the four-state check, the slot latency and the assertion faults, each with its seen failure, and the ECO's lanes against 1.0's (`make eco-checks`) |
 | `make gds-port`, `make gds-top` | one level from synthesis to GDS |
+| `make gds-eco` | the patched sources, their synthesis, the SEQ_STATE ECO on the routed 1.0 top, and its fill, reports and GDS |
 | `make place-port`, `make place-top` | one level to detailed placement, with the placed checks in both modes |
-| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, plain constraints of both modes for the netlist and for the model, and the lane table (written by `make signoff`) in `build/handoff/<variant>`, from the layout of the flow variant `HANDOFF_VARIANT` (`base` unless set) |
+| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, plain constraints of both modes for the netlist and for the model, and the lane table (written by `make signoff`) in `build/handoff/<variant>`, from the layout of the flow variant `HANDOFF_VARIANT` (`eco` for release 1.1 unless set, `base` for 1.0) |
 | `make handoff-check` | every hand-off view read back with the timer, the router and KLayout, the constraints checked as plain SDC, the model's lanes compared with the lane table, and its stream, AXI4-Lite and `slot_start` ports timed against the netlist at SS, TT and FF; `make handoff-check-fault` shows it failing on a model without one lane bit's arcs and `cfg_clk_out`'s arc, `make handoff-check-sdc-fault` on constraints with a Tcl variable |
 | `make equiv-port` | equivalence of the placed partition with its RTL |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
@@ -144,7 +181,7 @@ levels, the slot latency at the port FIFOs and the faults of the RTL's assertion
 | `make assertion-faults` | the RTL's assertions seen to fail on copies with a held round-robin pointer and a request in reset |
 | `make sim` | every testbench run in the four-state simulator |
 | `make model` | the Murphi protocol models (outside CI, needs the Debian package rumur) |
-| `make picture`, `make routed-picture` | pictures of both placed levels, and of the routed top from its GDS |
+| `make picture`, `make routed-picture`, `make routed-picture-eco` | pictures of both placed levels, of the routed top from its GDS, and of the routed ECO top with its added cells marked |
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenSTA, OpenROAD, Verilator,
@@ -155,7 +192,9 @@ and the step each one runs are given in [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
+| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1) |
+| `designs/` | design files of the partition and of the ECO's patched sources |
 | `tb/` | reference model, testbench, slot latency, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
