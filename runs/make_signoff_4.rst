@@ -36,6 +36,8 @@ cells added / moved / removed                                   93 / 0 / 0
 nets routed again                                               244
 setup slack, func, SS               +4.1 ps (a lane marker)     +4.1 ps (a lane marker)
 hold slack, func, SS                +3.2 ps                     +3.2 ps
+setup slack, func, FF               +6.6 ps                     +6.6 ps
+hold slack, func, FF                +8.0 ps                     +8.0 ps
 flat timing, SS setup / hold        +4.1 / +3.2 ps              +4.1 / +3.2 ps
 flat timing, FF setup / hold        +6.6 / +6.7 ps              +6.6 / +6.7 ps
 lane table                          -26.8 to +0.9 ps at SS,     equal to 1.0's, byte for byte
