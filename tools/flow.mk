@@ -45,9 +45,10 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(or $(2),base)
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 stamps = $(FLOW_BUILD)/$(1)/stamps
 
-# the OpenROAD flow scripts, run on one level, in the base variant unless $(2) names another
+# the OpenROAD flow scripts, run on one level, in the base variant unless $(2) names another; their steps
+# run one after the other even under make -j, since the do- targets name no inputs
 orfs = env FLOW_CONSTRAINTS=$(call constraints,$(1),func) \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_DIR)/common/flow.sdc \
   WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=$(or $(2),base) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(DONT_USE_CELLS)" SKIP_REPORT_METRICS=1 \
