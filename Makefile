@@ -4,11 +4,13 @@
 
 all: place-port place-top check-floorplan
 
-# release 1.1 hands off the layout of the SEQ_STATE ECO; HANDOFF_VARIANT=base gives the 1.0 views
-HANDOFF_VARIANT ?= eco
+# release 1.2 hands off the 1.1 top with the partition of the reset idle ECO; HANDOFF_VARIANT=eco gives
+# the 1.1 views and HANDOFF_VARIANT=base the 1.0 views
+HANDOFF_VARIANT ?= reset_idle
 
 include tools/flow.mk
 include tools/seq_state.mk
+include tools/reset_idle.mk
 
 # port partition
 synth-port: bds_port-synth
@@ -29,16 +31,21 @@ gds-top: kamakura_bds-gds
 # hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
 # netlist holds the partitions as cells, so the partition's timing views go with it
 HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
-HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)/lane_table.txt
+HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)/lane_table.txt
+HANDOFF_ABSTRACT ?= kamakura_bds-abstract
+HANDOFF_PORT_RESULTS ?= $(call results,bds_port)
 .PHONY: handoff
-handoff: kamakura_bds-abstract
+handoff: $(HANDOFF_ABSTRACT)
 	@test -f $(HANDOFF_LANE_TABLE) || { echo "handoff: no lane table $(HANDOFF_LANE_TABLE): run make signoff first"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/kamakura_bds.gds
 	cp $(HANDOFF_RESULTS)/kamakura_bds.lef $(HANDOFF_DIR)/kamakura_bds.lef
 	$(foreach corner,slow typical fast,cp $(HANDOFF_RESULTS)/kamakura_bds_$(corner).lib $(HANDOFF_DIR)/;)
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/kamakura_bds.v
-	$(foreach corner,slow typical fast,cp $(call results,bds_port)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
+	$(foreach corner,slow typical fast,cp $(HANDOFF_PORT_RESULTS)/bds_port_$(corner).lib $(HANDOFF_DIR)/;)
+	cp $(HANDOFF_PORT_RESULTS)/bds_port.lef $(HANDOFF_DIR)/bds_port.lef
+	cp $(HANDOFF_PORT_RESULTS)/6_final.v $(HANDOFF_DIR)/bds_port.v
+	cp $(HANDOFF_PORT_RESULTS)/6_final.spef $(HANDOFF_DIR)/bds_port.spef
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/kamakura_bds.spef
 	$(foreach mode,func shift,cp $(HANDOFF_RESULTS)/kamakura_bds_$(mode).sdc $(HANDOFF_RESULTS)/kamakura_bds_$(mode)_model.sdc $(HANDOFF_DIR)/;)
 	cp $(HANDOFF_LANE_TABLE) $(HANDOFF_DIR)/kamakura_bds_lane_table.txt
@@ -67,7 +74,7 @@ picture: picture-bds_port picture-kamakura_bds
 .PHONY: routed-picture
 routed-picture: kamakura_bds-gds
 	PICTURE_GDS=$(call results,kamakura_bds)/6_final.gds PICTURE=build/kamakura_bds_routed.png PICTURE_WIDTH=800 \
-	  klayout -zz -r scripts/routed_picture.py
+	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed.png"
 
 # the routed ECO top, with the cells that the ECO added marked
@@ -75,15 +82,22 @@ routed-picture: kamakura_bds-gds
 routed-picture-eco: kamakura_bds-seq_state_gds
 	python3 scripts/eco_cells.py $(ECO_RESULTS)/seq_state_start.def $(ECO_RESULTS)/6_final.def build/seq_state_cells.txt
 	PICTURE_GDS=$(ECO_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_seq_state.png PICTURE_WIDTH=800 \
-	  PICTURE_MARKS=build/seq_state_cells.txt klayout -zz -r scripts/routed_picture.py
+	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_MARKS=build/seq_state_cells.txt klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed_seq_state.png"
+
+# the routed top of release 1.2, with its memories, partitions and channels outlined
+.PHONY: routed-picture-idle
+routed-picture-idle: kamakura_bds-reset_idle_top
+	PICTURE_GDS=$(IDLE_TOP_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_reset_idle.png PICTURE_WIDTH=800 \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed_reset_idle.png"
 
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
   check-floorplan-cases
 
-# sign-off checks run in CI: sources and bench at both levels and on the ECO's patched sources, and the early
+# sign-off checks run in CI: sources and bench at both levels and on the ECOs' patched sources, and the early
 # of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
@@ -93,13 +107,22 @@ TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 .PHONY: ci ci-signoff ci-early ci-sim
 ci: ci-signoff ci-flow ci-early ci-sim
 
-# the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each
-ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks
+# the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each, on the frozen
+# sources and on both patched copies
+ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks
 
-ci-signoff: macro-views eco-sources
-	signoff run signoff/bds_port.toml --only $(CI_CHECKS) --out $(CI_OUT)/bds_port
-	signoff run signoff/kamakura_bds.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds
-	signoff run signoff/kamakura_bds_seq_state.toml --only $(CI_CHECKS) --out $(CI_OUT)/kamakura_bds_seq_state
+# the five configurations side by side, three cores each; every run ends before the target fails
+CI_CONFIGS = bds_port kamakura_bds kamakura_bds_seq_state bds_port_reset_idle kamakura_bds_reset_idle
+CI_CORES ?= 3
+ci-signoff: macro-views eco-sources idle-sources
+	@mkdir -p $(CI_OUT)
+	@for config in $(CI_CONFIGS); do \
+	  ( signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config \
+	    > $(CI_OUT)/$$config.log 2>&1; echo $$? > $(CI_OUT)/$$config.status ) & \
+	done; wait; \
+	status=0; for config in $(CI_CONFIGS); do \
+	  cat $(CI_OUT)/$$config.log; [ "$$(cat $(CI_OUT)/$$config.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 ci-early: def-bds_port def-kamakura_bds abstract-port
 	signoff run signoff/bds_port.toml --early $(PORT_PLACED_DEF) --out $(CI_OUT)/bds_port.early
@@ -114,6 +137,7 @@ include scripts/signoff_scripts.mk
 include scripts/handoff_check.mk
 include scripts/flat_timing.mk
 include scripts/eco_checks.mk
+include scripts/idle_checks.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views
@@ -123,22 +147,55 @@ macro-views:
 	@mkdir -p $(MACRO_VIEWS)
 	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
 
-# sign-off: every level rebuilt to GDS, then the SEQ_STATE ECO on the top, the sign-off command at the
-# partition, the 1.0 top and the ECO top, and the project's own checks on both top layouts; every step
-# runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds them to the release bars)
+# sign-off: every level rebuilt to GDS with both ECOs, the sign-off command on the 1.0 partition and top,
+# the 1.1 top, the ECO partition and the 1.2 top, and the project's own checks on the three top layouts.
+# Every step runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds the runs to
+# the release bars). The partitions' runs go side by side with the top's builds, and each group of the
+# project's checks goes beside the next top run; the top runs go one at a time for their memory, and every
+# step that calls make again waits for the builds, so that no two of them check a stage at once
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-levels
-signoff-levels: gds-port abstract-port gds-top gds-eco macro-views
-	status=0; \
-	signoff run signoff/bds_port.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bds_port || status=1; \
-	signoff run signoff/kamakura_bds.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kamakura_bds || status=1; \
-	signoff run signoff/kamakura_bds_seq_state.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/kamakura_bds_seq_state || status=1; \
-	exit $$status
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES_PORT ?= 4
+SIGNOFF_CORES_TOP ?= 8
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+SIGNOFF_RUNS = bds_port bds_port_reset_idle kamakura_bds kamakura_bds_seq_state kamakura_bds_reset_idle
+SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
-  shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults eco-checks
+  shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
+.PHONY: signoff signoff-steps signoff-builds-port signoff-builds
+
+signoff-builds-port: gds-port abstract-port gds-idle-port abstract-idle-port macro-views
+signoff-builds: signoff-builds-port gds-top gds-eco gds-idle
+
+# one sign-off run or group of checks; its exit status goes to a file
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && { ( $(1) ); echo $$? > $(SIGNOFF_STATUS)/$(2); }
+signoff_run = $(call signoff_step,signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/$(1).log; exit $$status,$(1))
+signoff_checks = $(call signoff_step,status=0; for check in $(1); do $(MAKE) -j1 --no-print-directory $$check || status=1; done; exit $$status,$(2))
+
+$(SIGNOFF_STATUS)/bds_port: signoff-builds-port
+	@$(call signoff_run,bds_port,$(SIGNOFF_CORES_PORT))
+$(SIGNOFF_STATUS)/bds_port_reset_idle: signoff-builds-port
+	@$(call signoff_run,bds_port_reset_idle,$(SIGNOFF_CORES_PORT))
+$(SIGNOFF_STATUS)/kamakura_bds: signoff-builds $(SIGNOFF_STATUS)/bds_port $(SIGNOFF_STATUS)/bds_port_reset_idle
+	@$(call signoff_run,kamakura_bds,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/kamakura_bds_seq_state: $(SIGNOFF_STATUS)/kamakura_bds
+	@$(call signoff_run,kamakura_bds_seq_state,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/kamakura_bds_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_seq_state
+	@$(call signoff_run,kamakura_bds_reset_idle,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/scripts_base: $(SIGNOFF_STATUS)/kamakura_bds
+	@$(call signoff_checks,$(SIGNOFF_SCRIPTS),scripts_base)
+$(SIGNOFF_STATUS)/scripts_seq_state: $(SIGNOFF_STATUS)/kamakura_bds_seq_state $(SIGNOFF_STATUS)/scripts_base
+	@$(call signoff_checks,eco-checks,scripts_seq_state)
+$(SIGNOFF_STATUS)/scripts_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle $(SIGNOFF_STATUS)/scripts_seq_state
+	@$(call signoff_checks,idle-checks,scripts_reset_idle)
+
+signoff-steps: $(foreach step,$(SIGNOFF_RUNS) $(SIGNOFF_GROUPS),$(SIGNOFF_STATUS)/$(step))
 signoff:
-	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATUS)
+	@status=0; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps || status=1; \
+	for step in $(SIGNOFF_RUNS) $(SIGNOFF_GROUPS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "not run"); \
+	  echo "signoff step $$step: exit $$result"; [ "$$result" = 0 ] || status=1; \
+	done; exit $$status

@@ -283,6 +283,8 @@ the word after the header.
 
 A burst is sent as consecutive lane words, one per ``port_clk<p>`` cycle, from the header to the
 trailer, with the marker high on every one of them. Between bursts the marker and the data are low.
+A core or port reset cuts a burst in progress without its trailer, and the last word before the lanes
+go idle can then have any of its bits at 0, the marker included (specification, section Resets).
 The lane clock runs whenever ``port_clk<p>`` runs, including during a port reset.
 
 .. list-table:: Lane timing at the pins
@@ -511,13 +513,16 @@ Before a port or core reset that must not cut a burst, the driver stops the bloc
 1. write CONTROL with run at 0 and the port enables unchanged,
 2. read SEQ_STATE until a read returns ``stopped`` at 1 and ``pending`` at 0 (0x00000001),
 3. wait 100 ns, after which every burst has left the lane pins with its trailer,
-4. assert the reset. A core reset is asserted together with ``port_rst_n[3:0]``, which are released
-   after ``core_rst_n``.
+4. assert the reset.
 
-A core reset alone must not follow the stop. It resets each FIFO's published pointer at once, while
-the FIFO read side takes its reset one ``port_clk`` edge later, so every port whose read pointer is not at row 0 sends one
-lane word with the marker high (the next burst's prepared header, or an old row). A port reset held over the core
-reset keeps the lanes idle. This is a property of release 1.0 that the register does not change.
+From release 1.2 a core reset alone after the stop keeps every lane idle, so ``port_rst_n[3:0]`` are
+no longer needed with it. The FIFO read side reports empty from the moment its synchronized reset
+asserts, and the read side's copy of the published pointer has no reset of its own and follows the
+write side, so no reset can make a drained FIFO look non-empty (specification, section Resets). Port resets asserted together with the core reset are still allowed and change nothing on
+the lanes. The partitions of releases 1.0 and 1.1 clear that copy with the reset one ``port_clk``
+edge before the read pointer, so every port whose read pointer is not at row 0 sends one old row with
+the marker high. With those releases the driver asserts ``port_rst_n[3:0]`` together
+with ``core_rst_n`` and releases them after it.
 
 A read that returns ``stopped`` at 1 and ``pending`` at 0 is final while run stays 0: no slot command
 can be made current and none is open. While every port's clock runs, the poll takes at most one slot

@@ -635,12 +635,27 @@ Resets
 
 Each of ``core_rst_n``, ``cfg_rst_n`` and ``port_rst_n[3:0]`` resets one domain through its own
 ``bds_reset_sync``, which asserts at once and releases on the second edge of its clock. The
-synchronizers ``bds_sync`` are reset asynchronously by raw resets, the FIFO's pointer synchronizers by
-``core_rst_n & port_rst_n[p]`` and the core side's view of the port reset by ``core_rst_n``. Every
+synchronizers ``bds_sync`` are reset asynchronously by raw resets: the write side's copy of the FIFO
+read pointer by ``core_rst_n & port_rst_n[p]`` and the core side's view of the port reset by
+``core_rst_n``. From release 1.2 the read side's copy of the published pointer has no reset. Every
 other flop has a synchronous reset or none. Each side of a port FIFO is reset by
-``bds_reset_sync(core_rst_n & port_rst_n[p])`` in its own clock domain. The divider's reset is the
-synchronized core reset taken through one more ``core_clk`` flop, so ``cfg_clk`` stops low and starts
-again without a runt pulse.
+``bds_reset_sync(core_rst_n & port_rst_n[p])`` in its own clock domain, and the read side reads empty
+while its synchronized reset is asserted. The divider's reset is the synchronized core reset taken
+through one more ``core_clk`` flop, so ``cfg_clk`` stops low and starts again without a runt pulse.
+
+A core or port reset therefore reaches the FIFO's read side only through the read side's
+``bds_reset_sync``, whose output asserts at once and can only stop the read. It reaches the lane
+register and the read pointer through the clear arc of that synchronizer, within one ``port_clk``
+period of the reset pin (run record eco_reset_idle_1). The read side's copy of the published pointer
+follows the write side, which resets its own pointer on the first ``core_clk`` edge. That jump changes
+several Gray bits at once, but it reaches the copy's second stage no earlier than the second
+``port_clk`` edge after the assertion, by which edge the read side reads empty. The copy has settled to
+0 two edges later, long before the read side's reset is released (at least 16 core cycles plus two
+``port_clk`` edges after the assertion). With its port clock stopped, the read side stays in reset
+until the second edge after the clock returns, and the copy takes the write side's pointer at those
+two edges. Releases 1.0 and 1.1 cleared the copy asynchronously with the FIFO's reset. The FIFO then
+looked non-empty until its read pointer was reset at the next ``port_clk`` edge, so a port whose read
+pointer was off row 0 sent one old row with the marker high (design review, row E1).
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -652,11 +667,18 @@ again without a runt pulse.
    * - ``core_rst_n``
      - Every ``core_clk`` flop of the top and the partitions (pointers, credits, VOQ state, ``busy``,
        sequence numbers, sequencer, counters, STATUS), the divider, and both sides of every port FIFO.
-     - ``cfg_clk`` and ``cfg_clk_out`` stop low. Every lane goes idle. A port whose FIFO read
-       pointer is not at row 0 first sends one stale FIFO row with the marker high, unless the port's
-       reset is asserted as well (interface specification, section SEQ_STATE). Ring, descriptor and schedule
-       contents are kept, but only the schedule stays usable. The register file keeps its values and
-       an access in progress completes after the reset. ``s_axis_tready`` is low and AXI4-Lite stalls.
+     - ``cfg_clk`` and ``cfg_clk_out`` stop low. Every lane goes idle. The lanes carry only the words
+       that the partition's and the top's lane registers held at the assertion, and at most one more
+       word read from the FIFO at the first ``port_clk`` edge after it. The partition's lane register
+       is idle from the second edge and the pins from the third. A port whose FIFO is drained and
+       whose lanes are idle at the assertion, as after a clean stop, stays idle through the reset. A
+       burst in progress is cut without its trailer, unless the trailer is among those words. The
+       reset reaches the lane register's inputs asynchronously, so the word read at the first edge
+       can have any of its bits at 0, the marker included, and a word with the marker low and data
+       bits high can then appear once at the pins. The next word on the lanes is the header of a
+       burst that starts after the reset. Ring, descriptor and schedule contents are kept, but only the schedule
+       stays usable. The register file keeps its values and an access in progress completes after the
+       reset. ``s_axis_tready`` is low and AXI4-Lite stalls.
    * - ``cfg_rst_n``
      - The register file and the AXI4-Lite slave. CONTROL, GUARD and WINDOW return to their reset
        values.
@@ -690,7 +712,9 @@ lengths below round that need up with margin.
      - minimum
    * - ``core_rst_n``
      - Core flops one edge after the synchronizer asserts, the divider one edge later, every FIFO read
-       side and lane stage two ``port_clk`` edges after assertion (up to 3.84 ns with the phase).
+       side and lane stage two ``port_clk`` edges after assertion (up to 3.84 ns with the phase), and
+       from release 1.2 the read side's pointer copy two ``port_clk`` edges after the write side's
+       reset (up to 5.3 ns).
      - 5 core cycles
      - 16 ``core_clk`` cycles (14.2 ns)
    * - ``port_rst_n[p]``
@@ -959,6 +983,13 @@ No register field reaches a port clock domain.
        ``cfg_clk`` period from ``cfg_rst_n``, data path only, with no hold check, because the input is
        asynchronous. In ``shift`` the bypass takes the raw resets to the registers across the die and
        the bound is the shift period. The synchronized release is timed as usual.
+   * - the FIFO read side's synchronized reset into the lane register and the read pointer (from
+       release 1.2)
+     - Asserts through the clear arc of the read side's ``bds_reset_sync`` and can only force the
+       read side empty, so a late arrival lets one more word through and a partial one clears some of
+       its bits. The arrival is bounded by the reset pins' maximum delay when the clear arcs are
+       traced, which sign-off's timing does not do, so the ECO reports it (run record
+       eco_reset_idle_1).
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 
@@ -1523,12 +1554,29 @@ ECOs
 
 A change to the released block is made as an ECO on its routed database. The frozen RTL and layout
 scripts stay as they are, so ``make`` still rebuilds the released database. The RTL and testbench
-changes are patches in ``eco/``, which the build applies to a copy of the sources in
-``build/eco/src``. The ECO is a layout script that starts from the released top after routing, timing
-repair and lane trim and before fill. It adds and connects cells, places them in free sites, routes
-only their nets, and then the top is filled, reported and streamed as any layout is. The partition
-and its views are not touched. Each ECO has a sign-off configuration of its own with the top's locked
-limits and a frozen start.
+changes are patches in ``eco/``, which the build applies to a copy of the sources (``build/eco/src``
+for release 1.1, ``build/eco/src_reset_idle`` for release 1.2, which takes the 1.1 patches first). The
+ECO is a layout script that starts from the released level after routing and before fill. It adds and
+connects cells, places them in free sites, routes only the nets that it changed, and then the level
+is filled, reported and streamed as any layout is. Each ECO has a sign-off configuration of its own
+with the level's locked limits and a frozen start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - release
+     - partition
+     - top
+   * - 1.0
+     - as built by the flow
+     - as built by the flow
+   * - 1.1
+     - 1.0
+     - SEQ_STATE ECO on the 1.0 top, 1.0 partition views
+   * - 1.2
+     - reset idle ECO on the 1.0 partition
+     - the 1.1 top layout unchanged, with the 1.2 partition's views and GDS
 
 SEQ_STATE (release 1.1)
 -----------------------
@@ -1588,3 +1636,38 @@ to the patched RTL synthesized again. The lanes are held to the released ones by
 comparison: every lane cell in place with its master, every wire of a net on a lane cell or lane port
 unchanged, and the lane table within 0.5 ps of the released one at SS and FF. The figures are in the
 run record of the ECO.
+
+Reset idle (release 1.2)
+------------------------
+
+Release 1.2 removes the old FIFO row that a core reset alone sent on the lanes (section Resets, and
+the design review, row E1). The patched RTL changes two things in ``bds_async_fifo``:
+
+- the read side's synchronizer of the published pointer has no reset instead of
+  ``core_rst_n & port_rst_n``,
+- ``rd_empty`` is ``!rd_rst_n || (rd_gray == pub_gray_sync)``, so the read side reports empty while its
+  synchronized reset is asserted.
+
+No register is added. Synthesis folds ``rd_empty`` into the read pointer's logic, where the reset
+already dominates, and into the lane register's load, where it appears as a second reset term. The
+next state of the 65 ``lane_word`` registers becomes
+
+``lane_word next = (port_reset_n & fifo_rd_reset_n) ? released next without reset : 0``
+
+and every other register keeps its next state. In the released netlist the lane registers' reset
+term is one tree, headed by the inverter of the synchronized port reset, which also feeds the core
+side's synchronizer of the port reset (``u_port_up_sync``). The ECO therefore adds one NAND2 of the
+two synchronized resets beside the tree's head, moves every load of the head's output to it, and
+gives the inverter in front of ``u_port_up_sync`` the head's output back, so that the core side still
+sees the port reset alone. The twelve reset pins of the pointer synchronizer leave the net of
+``core_rst_n & port_rst_n`` for the tie cells that already hold each flop's set pin high, which adds
+no cell. The estimate of the change is two
+cells, the NAND2 and at most one repeater, and its sign-off goal allows three. The clock trees, the
+lane registers' clock and output pins and their wires to the partition's pins are not touched.
+
+The partition ECO starts from the 1.0 partition after detailed routing and before fill. Its sign-off
+holds the ECO layout to that start for ports, pin shapes, pin order, outline, placement and the clock
+tree, and proves its netlist equal to the patched RTL synthesized again. The top of release 1.2 is the
+1.1 top layout with the ECO partition's abstract, timing views and GDS: its own netlist, placement,
+wires and clock tree are those of 1.1, and sign-off holds them so. The figures are in the run record
+of the ECO.
