@@ -499,7 +499,65 @@ are optimistic on the model.
      - -18.4 to -12.3
      - -18.6 to -12.4
 
-The model is never optimistic by more than 0.3 ps. Against ``cfg_clk_out`` it is pessimistic by 22 to
+The model is optimistic by up to 0.35 ps, at the hold checks of the stream inputs, as the table below
+gives for the views of release 1.1 at every corner. It reduces the wire between each pin and the block's
+first or last cell to a capacitance at the pin and a part of its arcs, while the netlist times the drive
+of that wire with its parasitics, so the delay and the slew at the first cell differ by a fraction of a
+picosecond. The tables add their interpolation between the slews they were written at and their rounding
+to 0.01 ps. The chip must therefore add a margin of 0.5 ps to the setup and to the hold requirement of
+every path through a stream, AXI4-Lite or ``slot_start`` pin of the model, inputs and outputs alike, at
+SS, TT and FF (for example as clock uncertainty on those paths). ``make handoff-check`` fails when the
+model is more optimistic than this margin at any of these pins, from ``core_clk`` or against
+``cfg_clk_out``.
+
+.. list-table:: Most optimistic port, model minus netlist from ``core_clk``, in ps, release 1.1 views
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - ports
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - stream inputs (294)
+     - +0.10
+     - +0.35
+     - +0.04
+     - +0.34
+     - +0.09
+     - +0.25
+   * - stream outputs (22)
+     - -0.37
+     - -0.07
+     - -0.27
+     - +0.09
+     - -0.10
+     - +0.06
+   * - ``slot_start``
+     - -0.09
+     - +0.10
+     - -0.10
+     - -0.04
+     - -0.02
+     - -0.07
+   * - AXI4-Lite inputs (57)
+     - +0.11
+     - +0.22
+     - +0.08
+     - +0.14
+     - +0.03
+     - +0.07
+   * - AXI4-Lite outputs (37)
+     - -0.21
+     - +0.11
+     - +0.02
+     - +0.09
+     - +0.01
+     - +0.07
+
+Against ``cfg_clk_out`` the model is pessimistic by 22 to
 43 ps, because the netlist removes the derate on the clock path that ``cfg_clk_out`` and the registers
 share (``core_clk``, the divider and ``cfg_clk``'s tree down to its leaves), and the model holds the two
 as separate arcs. The model's setup and hold arcs at its inputs were written with the constraints' 5%

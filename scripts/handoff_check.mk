@@ -1,6 +1,7 @@
 # the hand-off views read back with the integrator's tools
 .PHONY: handoff-check handoff-check-sdc handoff-check-model handoff-check-netlist handoff-check-compare
 .PHONY: handoff-check-abstract handoff-check-layout handoff-check-fault handoff-check-sdc-fault
+.PHONY: handoff-check-compare-fault
 
 HANDOFF_CHECK_DIR ?= build/handoff_check/$(HANDOFF_VARIANT)
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -48,10 +49,14 @@ handoff-check-netlist:
 	$(call handoff_netlist,shift,slow,SS) || status=1; grep -E $(NETLIST_LINES) $(HANDOFF_CHECK_DIR)/netlist_shift_slow.log; \
 	exit $$status
 
-# stream, AXI4-Lite and slot_start on the model against the netlist with its parasitics, at every corner
+# stream, AXI4-Lite and slot_start on the model against the netlist with its parasitics, at every corner.
+# The model may be optimistic by no more than the margin that the chip adds to those pins, as given in
+# the Kamakura-BDS integration notes, section Timing model limits.
+HANDOFF_MODEL_MARGIN = 0.5
 handoff-check-compare:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@env HANDOFF_DIR=$(HANDOFF_DIR) REPORT_DIR=$(HANDOFF_CHECK_DIR)/compare RAM_LIBS="$(RAM_LIBS)" \
+	  MODEL_MARGIN=$(HANDOFF_MODEL_MARGIN) \
 	  CELL_LIBS_SS="$(call asap7_libs,SS)" CELL_LIBS_TT="$(call asap7_libs,TT)" CELL_LIBS_FF="$(call asap7_libs,FF)" \
 	  $(STA_RUN) scripts/handoff_compare.tcl
 
@@ -103,3 +108,27 @@ handoff-check-sdc-fault:
 	@for finding in '$(HANDOFF_SDC_FAULT_FILE) holds the command set' '$(HANDOFF_SDC_FAULT_FILE) holds a variable outside braces'; do \
 	  grep -F "$$finding" $(HANDOFF_CHECK_DIR)/sdc_fault.log || { cat $(HANDOFF_CHECK_DIR)/sdc_fault.log; \
 	  echo "handoff-check-sdc-fault: the finding '$$finding' is not named"; exit 1; }; done
+
+# a slow model whose setup arcs at s_axis_tlast are 2 ps short must fail the compare, with the stream
+# inputs named over the margin and no other interface
+HANDOFF_COMPARE_FAULT_DIR = $(HANDOFF_CHECK_DIR)/compare_fault/handoff
+HANDOFF_COMPARE_FAULT_EDIT = $$arcs = 0; s{(\n    pin\("s_axis_tlast"\) \{.*?\n    \})}{ my $$pin = $$1; \
+  $$pin =~ s{(\n      timing\(\) (\{(?:[^{}]++|(?2))*\}))}{ my $$arc = $$1; if ($$arc =~ /timing_type : setup_/) { $$arcs++; \
+  $$arc =~ s{values\(([^)]*)\)}{ my $$values = $$1; $$values =~ s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 - 2)/ge; "values($$values)" }ge } \
+  $$arc }ge; $$pin }se; END { $$arcs == 1 or die "setup arcs of s_axis_tlast edited: $$arcs, not 1\n" }
+handoff-check-compare-fault:
+	@test -f $(HANDOFF_DIR)/kamakura_bds_slow.lib || { echo "handoff-check-compare-fault: no slow model in $(HANDOFF_DIR)"; exit 1; }
+	@rm -rf $(HANDOFF_COMPARE_FAULT_DIR) && mkdir -p $(HANDOFF_COMPARE_FAULT_DIR)
+	@for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(HANDOFF_COMPARE_FAULT_DIR)/; done
+	@rm $(HANDOFF_COMPARE_FAULT_DIR)/kamakura_bds_slow.lib
+	perl -0777 -pe '$(HANDOFF_COMPARE_FAULT_EDIT)' $(HANDOFF_DIR)/kamakura_bds_slow.lib > $(HANDOFF_COMPARE_FAULT_DIR)/kamakura_bds_slow.lib
+	@if $(MAKE) --no-print-directory handoff-check-compare HANDOFF_DIR=$(HANDOFF_COMPARE_FAULT_DIR) \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/compare_fault > $(HANDOFF_CHECK_DIR)/compare_fault.log 2>&1; then \
+	  echo "handoff-check-compare-fault: passed on a model 2 ps optimistic at s_axis_tlast"; exit 1; fi
+	@grep -E '^SS arc stream input: the model is \+[0-9.]+ ps optimistic, over the margin of $(HANDOFF_MODEL_MARGIN) ps$$' \
+	  $(HANDOFF_CHECK_DIR)/compare_fault.log || { tail -20 $(HANDOFF_CHECK_DIR)/compare_fault.log; \
+	  echo "handoff-check-compare-fault: the stream inputs are not named over the margin"; exit 1; }
+	@others=$$(grep -E 'over the margin|session failed|no figure|one side only|unparsed' $(HANDOFF_CHECK_DIR)/compare_fault.log \
+	  | grep -v '^SS arc stream input: '); \
+	  [ -z "$$others" ] || { echo "$$others"; echo "handoff-check-compare-fault: the compare failed on more than the stream inputs"; exit 1; }
+	@grep -E '^SS +arc +stream +inp +[0-9]|^compare: ' $(HANDOFF_CHECK_DIR)/compare_fault.log

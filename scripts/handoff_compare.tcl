@@ -157,6 +157,12 @@ if { [info exists ::env(COMPARE_SIDE)] } {
 
 # sessions
 set report_dir $::env(REPORT_DIR)
+# the margin is read before the sessions, so that a run without it fails at once
+set margin $::env(MODEL_MARGIN)
+if { ![string is double -strict $margin] || $margin < 0 } {
+  puts "compare: the model's margin '$margin' is no number of ps"
+  exit 1
+}
 file mkdir $report_dir
 foreach path [glob -nocomplain -directory $report_dir *.tsv *.log] {
   file delete $path
@@ -209,20 +215,18 @@ foreach path [lsort [glob -nocomplain -directory $report_dir *.tsv]] {
   close $file
 }
 
-# With the derates of the constraints the model may be optimistic by no more than the rounding of its
-# tables. With none it is pessimistic, since its check arcs hold the derates they were written with.
-set optimism_limit 1.0
-
 proc extremes { values } {
   if { ![llength $values] } { return {- -} }
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+set worst {}
 set out [open [file join $report_dir compare.txt] w]
 puts $out "Worst slack at the ports of each interface, in ps, on the netlist with its parasitics and on the timing"
 puts $out "model, and the difference model minus netlist port by port. cfg: the shipped constraints, AXI4-Lite"
 puts $out "against cfg_clk_out; arc: every port from core_clk's edge at its pin, no uncertainty; flat: arc with"
-puts $out "no derate.\n"
+puts $out "no derate. Positive differences are optimistic on the model, which may be so by no more than"
+puts $out "the margin of $margin ps in cfg and arc.\n"
 puts $out [format "%-6s %-5s %-11s %-4s %5s  %8s %8s  %8s %8s  %15s  %15s" corner view interface dir ports \
   "netlist" "" "model" "" "model - netlist" ""]
 puts $out [format "%-6s %-5s %-11s %-4s %5s  %8s %8s  %8s %8s  %15s  %15s" "" "" "" "" "" \
@@ -254,7 +258,7 @@ foreach name [dict values $corners] {
             continue
           }
           if { $netlist_setup eq "-" } continue
-          lappend rows [list $netlist_setup $netlist_hold $model_setup $model_hold]
+          lappend rows [list $netlist_setup $netlist_hold $model_setup $model_hold $port]
         }
         if { ![llength $rows] } continue
         foreach index { 0 1 2 3 } { set column($index) [lmap row $rows { lindex $row $index }] }
@@ -269,13 +273,31 @@ foreach name [dict values $corners] {
           puts $out "$name cfg $interface $direction: AXI4-Lite against cfg_clk_out fails its budget"
           incr misses
         }
-        if { $label ne "flat" && max([lindex $setup_diff 1], [lindex $hold_diff 1]) > $optimism_limit } {
-          puts $out "$name $label $interface $direction: the model is more than $optimism_limit ps optimistic"
+
+        # With the derates of the constraints the model may be optimistic by no more than the margin that
+        # the chip adds. With none it is pessimistic, since its check arcs hold the derates they were
+        # written with.
+        if { $label eq "flat" } continue
+        foreach row $rows {
+          foreach {check netlist_column model_column} { setup 0 2 hold 1 3 } {
+            set difference [expr { [lindex $row $model_column] - [lindex $row $netlist_column] }]
+            if { ![llength $worst] || $difference > [lindex $worst 0] } {
+              set worst [list $difference "$name $label $interface $direction $check, [lindex $row 4]"]
+            }
+          }
+        }
+        set most [expr { max([lindex $setup_diff 1], [lindex $hold_diff 1]) }]
+        if { $most > $margin } {
+          puts $out [format "%s %s %s %s: the model is %+.2f ps optimistic, over the margin of %s ps" \
+            $name $label $interface $direction $most $margin]
           incr misses
         }
       }
     }
   }
+}
+if { [llength $worst] } {
+  puts $out [format "\nmost optimistic: %+.2f ps at %s, against the margin of %s ps" {*}$worst $margin]
 }
 close $out
 puts [exec cat [file join $report_dir compare.txt]]
@@ -283,5 +305,6 @@ if { $misses } {
   puts "compare: $misses misses, see $report_dir"
   exit 1
 }
-puts "compare: stream, AXI4-Lite and slot_start timed on the model and the netlist at SS, TT and FF"
+puts "compare: stream, AXI4-Lite and slot_start timed on the model and the netlist at SS, TT and FF,\
+  the model within its margin of $margin ps"
 exit 0
