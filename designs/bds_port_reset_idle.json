@@ -73,11 +73,11 @@
       "+test=credits",
       "+test=sizes",
       "+test=samegroup",
-      "+test=portreset,seqstop",
-      "+test=resets +verilator+rand+reset+2",
+      "+test=portreset,seqstop,seqcases",
+      "+test=resets,coreidle,corecut +verilator+rand+reset+2",
       "+test=guard",
       "+test=conflict",
-      "+test=latetail",
+      "+test=seqscan,latetail +verilator+rand+reset+2",
       "+test=counters",
       "+test=registers,seqstate",
       "+test=random +seed=1"
