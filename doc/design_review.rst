@@ -7,7 +7,11 @@ concrete failing case. R1 to R13 come from the first design review of the plan a
 second. D1 to D22 were found in the design itself, by the testbench, the protocol models, the flow, the
 sign-off command's mutants and reasoning. E1 to E8 come from the review of the SEQ_STATE change of
 release 1.1, by one reviewer who had the requirements, the specification and the change only, and E9
-and E10 from that change's testbench. The bench runs are listed in the specification, section Verification. The last column names
+and E10 from that change's testbench. F1 to F20 come from the review of the reset idle change of
+release 1.2, again by one reviewer with the requirements, the specification and the change only, who
+worked a core reset at each phase of the FIFO's pointer crossing, overlapping port resets, scan mode,
+the first slot after the release, a full or empty FIFO and a stopped port clock; F7 to F20 are the
+cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -407,9 +411,10 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - The stop sequence asserts ``port_rst_n[3:0]`` together with ``core_rst_n`` and releases them after
        it (interface specification, section SEQ_STATE), and the specification's reset table says what a
        core reset alone sends. The partition is not changed, since the ECO leaves it as released.
-     - procedure fixed, partition behaviour listed as a weakness
-     - ``test=seqstop`` with 195-word bursts: core resets after the stop with the port resets send no lane
-       word; a trial with the core reset alone sent one on each of the 4 ports (verif_seq_state_1)
+     - procedure fixed in 1.1, partition fixed in 1.2 (rows F1 to F20): the FIFO's read side reads empty
+       while its reset is asserted, and its copy of the published pointer has no clear
+     - ``test=seqstop`` with 195-word bursts (1.1); ``test=coreidle``: a core reset alone after a clean
+       stop, with every port's read pointer at each of the 32 rows, sends no lane word (verif_reset_idle_1)
    * - E2
      - A port whose ``port_clk`` stops with its reset released cannot drain its FIFO, so its last read is
        never issued, its commit never comes and the poll for 0x00000001 never ends.
@@ -417,8 +422,8 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - The poll is bounded at 1 us, after which the driver asserts ``port_rst_n`` of every port whose bit
        is still 1 and polls again. The FIFO write side in reset takes the remaining words.
      - specified
-     - ``test=seqstop`` (a port reset with a burst open ends the poll); a stopped port clock is not
-       simulated
+     - ``test=seqstop`` (a port reset with a burst open ends the poll); from release 1.2 ``test=seqcases``
+       stops a port's clock in a burst during the poll, and the bound and the port reset end it
    * - E3
      - The specification counted the words left after the commit as 32 in the FIFO, 16 in the word buffer,
        two in the packer and a CRC word. The word buffer holds 17 words with its head register, and the
@@ -452,15 +457,17 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - minor
      - The specification says so, and that the master is reset with it and starts the poll again.
      - specified
-     - ``test=seqstop`` (register reset during the poll, reads after it); the lost read in flight is not
-       tested
+     - ``test=seqstop`` (register reset during the poll, reads after it); from release 1.2
+       ``test=seqcases``: a read lost at four points of its transfer gets no response
    * - E7
      - After scan shift CONTROL.run is arbitrary. A core reset alone with run at 1 restarts the sequencer
        with the GUARD, WINDOW and port enables left by the shift.
      - minor
      - Both a core reset and a cfg reset are needed after scan shift, the cfg reset released last.
      - specified
-     - not tested: the shift simulations flush the chains only
+     - from release 1.2 ``test=seqscan``: shift mode from a random start state, then both resets, with
+       every register at its reset value and a clean run after them (the RTL has no chains, so the random
+       start stands in for the shifted state)
    * - E8
      - The specification said that a disabled port never holds ``pending`` up. A burst that started before
        its port was disabled finishes and holds the bit until it commits.
@@ -484,3 +491,147 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - fixed
      - sign-off fault ``stopped_ignores_slot_start``, caught in ``test=registers,seqstate`` by the
        assertion
+   * - F1
+     - A burst whose header was read from the FIFO just before a core reset alone, while the pins were
+       still idle, shows that header at the pins after the assertion, since the words already in the two
+       lane registers leave.
+     - minor
+     - The specification states the rule at the lane registers: the words they hold at the assertion and
+       at most one word read at the first port_clk edge after it, then idle.
+     - fixed in the specification
+     - ``test=corecut`` (reset asserted at steps across the first words of a burst)
+   * - F2
+     - The word read at the first edge, or one already in the lane registers, can be the trailer, so the
+       burst then ends complete rather than cut.
+     - minor
+     - The specification says the burst is cut unless the trailer is among those words.
+     - fixed in the specification
+     - ``test=corecut``
+   * - F3
+     - The reset reaches the 65 lane register inputs asynchronously, so the word taken at the first edge
+       can have any bits at 0, the marker included, and the pins can show a marker low with data high
+       once.
+     - minor
+     - Stated in the specification's reset table and in the interface specification's Lanes section. A
+       clean cut would need a new register on the port clock.
+     - specified
+     - ``test=corecut`` accepts only words whose bits are a subset of the expected word's
+   * - F4
+     - The read side's reset reaches the lane register through the clear arc of its synchronizer, which
+       sign-off's timing does not trace, so the bound of one more word rests on an untimed arrival.
+     - minor
+     - The ECO reports the path with the clear arcs traced: 0.79 ns from the core reset pin at SS, within
+       the reset pins' one-period bound. Listed as a weakness.
+     - bounded by the ECO's report
+     - eco_reset_idle_1
+   * - F5
+     - A port reset cleared the read side's pointer copy asynchronously in 1.0 and 1.1, so a port reset,
+       alone or over a core reset, raced the read pointer's reset and could send one old row as E1 did.
+     - minor
+     - The copy has no clear from 1.2 on. It follows the write side, which resets its pointer, while the
+       read side reads empty.
+     - fixed in 1.2, open in the 1.0 and 1.1 partitions
+     - ``test=portreset``, ``test=resets``, ``test=coreidle``
+   * - F6
+     - The specification's row of reset crossings had lost the core side's synchronizer of the port
+       reset.
+     - minor
+     - Restored, and a row added for the read side's reset into the lane register.
+     - fixed
+     - review of the specification, section Crossings
+   * - F7
+     - Core reset alone after a clean stop with the read pointer at row 13, at each phase: the copy
+       cannot change before the second port_clk edge after the assertion, when the read side already
+       reads empty.
+     - none
+     - none needed
+     - holds
+     - ``test=coreidle``
+   * - F8
+     - Core reset alone in mid-traffic, with a publish before, during and after the pointer's
+       synchronizer.
+     - none
+     - none needed
+     - holds
+     - ``test=corecut``
+   * - F9
+     - Full FIFO at the reset: the write side's copy of the read pointer is still cleared asynchronously,
+       so the write side briefly sees a FIFO with room, as in 1.0; the write side is in reset by then.
+     - none
+     - Left as in 1.0.
+     - holds
+     - ``test=corecut`` with a stalled, full FIFO
+   * - F10
+     - Empty FIFO, or a prepared header not yet published, at the reset: unpublished rows are never read
+       and the write side's reset drops them.
+     - none
+     - none needed
+     - holds
+     - ``test=coreidle``, ``test=resets``
+   * - F11
+     - Port clock stopped at the reset: the read side stays in reset until the second edge after the
+       clock returns, and the copy takes the write side's pointer at those edges.
+     - none
+     - none needed
+     - holds
+     - ``test=seqcases`` (a port clock stopped during the poll)
+   * - F12
+     - Port reset overlapping a core reset in every order.
+     - none
+     - none needed
+     - holds
+     - ``test=resets`` at the minimum lengths
+   * - F13
+     - Port reset alone and cfg reset alone behave as in 1.0.
+     - none
+     - none needed
+     - holds
+     - ``test=portreset``, ``test=resets``
+   * - F14
+     - Scan bypass: with scan_mode high the raw reset reaches the read side's register inputs, bounded by
+       the shift period.
+     - none
+     - none needed
+     - holds
+     - shift simulations of the ECO netlists
+   * - F15
+     - Minimum core reset length: the copy settles within about 5.3 ns and the read side is released no
+       earlier than 15.5 ns after assertion.
+     - none
+     - The minimum length table names the term.
+     - holds
+     - ``test=coreidle`` and ``test=corecut`` at 16 core cycles
+   * - F16
+     - Release order and the first slot after the reset: the write side leaves reset after two core
+       edges, the read side after two port edges, and the first publish is at least 64 cycles later.
+     - none
+     - none needed
+     - holds
+     - ``test=resets`` (accesses in the first cycle after each reset)
+   * - F17
+     - Metastability of the flops that sample the asynchronous assertion: each resolves before anything
+       reads it or is cleared again.
+     - none
+     - none needed
+     - holds
+     - reasoning only
+   * - F18
+     - The ECO's equation against the RTL: the lane register's next state and the read pointer's logic.
+     - none
+     - none needed
+     - holds
+     - sign-off ``equiv`` and ``rtl`` of the ECO partition
+   * - F19
+     - Four-state start with the core reset alone: the copy starts unknown, and the read side reads empty
+       until it has flushed.
+     - none
+     - none needed
+     - holds
+     - ``make xcheck`` on the patched sources
+   * - F20
+     - The 1.2 stop procedure with a core reset alone: nothing is published after the stop, so every read
+       side is empty at every edge.
+     - none
+     - none needed
+     - holds
+     - ``test=coreidle``

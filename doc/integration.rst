@@ -8,20 +8,20 @@ to M7 and leaves M8 and M9 to the chip. Its ports and their protocols are given 
 specification, and its function in the specification. These notes give what the chip needs to place,
 supply, clock, time and test the block.
 
-Release 1.1 is release 1.0 with the register SEQ_STATE added as an ECO on the routed top (section
-SEQ_STATE and stopping the block). Its views are made from the ECO layout, which passed sign-off in run
-signoff_eco_1 (+4.1 ps setup and +3.2 ps hold at SS). The figures below come from runs handoff_2 and
-handoff_3 on the 1.0 layout, as each table names. In run make_signoff_4 the views of both layouts were
-read back by ``make handoff-check``, and every figure that it prints was within 0.2 ps between them,
-but for the netlist's instance count (57,717 in 1.1, 57,624 in 1.0).
-
+Release 1.2 is release 1.1 with the port partition changed by an ECO, so that a core reset alone no
+longer sends an old FIFO row on the lanes (section Resets). The top's own layout is that of 1.1, which
+added the register SEQ_STATE as an ECO on the routed 1.0 top (section SEQ_STATE and stopping the block).
+The views of 1.2 are made from the 1.1 top with the ECO partition's abstract, timing views and GDS in
+place of 1.0's. The figures below come from runs handoff_2 and handoff_3 on the 1.0 layout and from the
+release runs that read back the views of each release, as each table names.
 
 Views
 =====
 
 ``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
-the flow variant that ``HANDOFF_VARIANT`` names: ``eco``, the SEQ_STATE ECO of release 1.1, unless it is
-set, or ``base`` for the layout of release 1.0.
+the flow variant that ``HANDOFF_VARIANT`` names: ``reset_idle``, the top of release 1.2 with the ECO
+partition, unless it is set, ``eco`` for release 1.1 or ``base`` for release 1.0. The partition's views
+come from the same release.
 ``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
 times the model against the netlist. The views of run handoff_3 were made from the layout of the build
 inputs of commit c742729 with the view scripts of commit 600aa3e.
@@ -48,6 +48,9 @@ inputs of commit c742729 with the view scripts of commit 600aa3e.
    * - ``bds_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the partition's timing model, which the netlist needs
      - as the top's models, from the partition's routed layout
+   * - ``bds_port.lef``, ``bds_port.v``, ``bds_port.spef``
+     - the partition's abstract, netlist and parasitics, for flat timing of the block
+     - the partition's routed layout (from release 1.2 on, the ECO partition)
    * - ``kamakura_bds.spef``
      - parasitics of the top's nets
      - the flow's extraction of the routed top (ASAP7 has one RC set)
@@ -302,9 +305,13 @@ block in every domain that it resets.
 ``cfg_clk`` stops during a core reset. When both resets are asserted, ``cfg_rst_n`` must therefore rise
 at least 20 core cycles after ``core_rst_n``. The lane clocks run during a port reset.
 
-A core reset alone lets each port whose FIFO pointers are off row 0 send one stale lane word with the
-marker high. Wherever the lanes must stay idle, ``port_rst_n[3:0]`` are asserted with ``core_rst_n``
-and released after it.
+From release 1.2 a core reset alone stops every port's FIFO read at once. A port whose FIFO is drained
+and whose lanes are idle, as after the stop below, stays idle through the reset. A port in a burst ends
+it within two ``port_clk<p>`` cycles, without its trailer, and the last word can have any of its bits at
+0, the marker included (specification, section Resets). The next burst on the lanes starts after the
+reset. The partitions of releases 1.0 and 1.1 let each port whose FIFO pointers are off row 0 send one
+stale lane word with the marker high at a core reset alone, so with those releases ``port_rst_n[3:0]``
+are asserted with ``core_rst_n`` and released after it wherever the lanes must stay idle.
 
 
 SEQ_STATE and stopping the block
@@ -312,14 +319,15 @@ SEQ_STATE and stopping the block
 
 Release 1.1 adds the read-only register SEQ_STATE at 0x018 (interface specification, section
 SEQ_STATE): bit 0 is 1 while the sequencer is stopped, and bit 4+p is 1 while port p has a slot
-command that has not committed. It reads 0x00000001 after a core reset. No pin was added and the
-partitions are those of release 1.0. Before a PHY retrain or a controlled shutdown the driver:
+command that has not committed. It reads 0x00000001 after a core reset. No pin was added. Before a PHY
+retrain or a controlled shutdown the driver:
 
 1. writes CONTROL with run at 0,
 2. reads SEQ_STATE until it returns 0x00000001, for at most 1 us, after which it resets each port whose
    bit is still 1 and reads again,
 3. waits 100 ns, after which every burst has left the lanes with its trailer,
-4. resets the port, or the core together with all four ports.
+4. resets the port or the core. With release 1.2 the core reset needs no port reset with it, and with
+   releases 1.0 and 1.1 all four port resets are asserted with it.
 
 The testbench measured at most 52.0 ns from the quiet read to the last lane word (``test=seqstop``).
 
@@ -572,9 +580,10 @@ model's arcs, with its ``core_clk`` tree balanced to the block's insertion (sect
 Known weaknesses
 ================
 
-- A core reset alone sends one stale lane word with the marker high on each port whose FIFO pointers
-  are off row 0 (section Resets). The ECO leaves the partition as released, so the stop sequence
-  asserts the port resets with the core reset instead.
+- The reset's way from the FIFO read side's reset synchronizer to the lane register runs through the
+  synchronizer's clear arc, which sign-off's timing does not trace. The ECO's own report bounds it
+  (0.79 ns from the core reset pin at SS, within the reset pins' maximum delay of one ``core_clk``
+  period), and a later arrival would let one more word of a burst out at a reset.
 - The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
   at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
   again, and new views.

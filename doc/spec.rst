@@ -1372,6 +1372,10 @@ Every run checks that:
 - every AXI4-Lite ready is high only while its request is valid, for one cycle, never while a
   transaction waits for its response, with awready equal to wready, and never for a read and a write
   together.
+- from release 1.2, after every core reset alone each lane carries the words that the specification
+  allows (section Resets): at the first ``port_clk`` edge the burst's next word, at the second a word
+  whose bits are a subset of the next one, and from the third nothing but the header of a burst that
+  starts after the reset, with each cut burst counted as lost by the scoreboard.
 
 The RTL carries its own assertions, among them exactly one commit per slot command, ``busy`` lowered
 only by its own port's commit, no word read of a ring word that is still staged, no FIFO write during a
@@ -1426,6 +1430,32 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
        and in each cycle of a transfer between clocks, with an access in the first cycle after each
        reset ends. The core reset is asserted in each phase of ``cfg_clk`` during an AXI4-Lite write,
        and the register reset across schedule writes and counter reads.
+   * - ``test=coreidle``
+     - Release 1.2, after ``test=resets``: 33 trials of the driver's stop followed by a core reset alone
+       of minimum length, each with a burst length per port that leaves every port's FIFO read pointer at
+       each of the 32 rows across the trials, counted from the pins. No lane word from the assertion
+       until the next trial's header, and a stream beat and a register read in the first cycle after
+       the reset.
+   * - ``test=corecut``
+     - Release 1.2: 40 core resets alone of minimum length in traffic with 60-word slots, 24 stepped by
+       core cycles and quarter port cycles across the transfer of a header into the port clock domains
+       and 16 across payload words. Every cut burst is counted as lost, and traffic resumes after each
+       reset.
+   * - ``test=seqcases``
+     - Release 1.2, after ``test=portreset,seqstop``: the driver's poll with one port's clock stopped in a
+       burst (its pending bit stays 1 for the 1 us bound, the driver's port reset ends the poll, the
+       other ports finish whole, and the port sends again once its clock returns and its reset is
+       released), and a read lost to a register reset in four places: just after its address
+       handshake, at the falling edge after it, just before its response and during a schedule read.
+       No response comes for the lost read, and the next poll ends with the reset values.
+   * - ``test=seqscan``
+     - Release 1.2, first in its run from a random start state: 2,800 cycles of shift mode at 100 MHz
+       with random scan inputs and every reset released, then a core reset and a register reset, the
+       register reset released 20 core cycles after the core reset. Every register and SEQ_STATE read
+       their reset values, no lane word is sent during the resets, and a run then sends bursts on every
+       port. The RTL has no scan chains (they are stitched in the layout), so the state that a shift
+       leaves is stood in for by the random start; the shift simulations of the netlists flush the
+       chains themselves.
    * - ``test=guard``
      - GUARD written above an entry's slot length during traffic, and schedule, GUARD and WINDOW writes
        around slot starts.

@@ -14,6 +14,23 @@ bds_port,setup_slack_ns,0.053097
 bds_port,synth_cells,11989
 bds_port,timed_endpoints,19422
 bds_port,wire_length_um,73967.4
+bds_port_reset_idle,bench_line_gbps,190
+bds_port_reset_idle,bench_seq_drain_ns,52
+bds_port_reset_idle,bench_seq_fall_drain_ns,56.4
+bds_port_reset_idle,bench_slot_latency_cycles,6
+bds_port_reset_idle,cell_area_um2,2782.96
+bds_port_reset_idle,core_area_um2,4105.09
+bds_port_reset_idle,die_area_um2,4403.65
+bds_port_reset_idle,excepted_endpoints,1644
+bds_port_reset_idle,exceptions,10
+bds_port_reset_idle,hold_slack_ns,0.00437
+bds_port_reset_idle,max_delays_ns,10.8889
+bds_port_reset_idle,period_ns,0.8889
+bds_port_reset_idle,power_mw,4.92651
+bds_port_reset_idle,setup_slack_ns,0.053097
+bds_port_reset_idle,synth_cells,12021
+bds_port_reset_idle,timed_endpoints,19398
+bds_port_reset_idle,wire_length_um,73995.2
 kamakura_bds,bench_line_gbps,190
 kamakura_bds,bench_slot_latency_cycles,6
 kamakura_bds,cell_area_um2,8884.56
