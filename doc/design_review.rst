@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D22 were found in the design itself, by the testbench, the protocol models, the flow, the
+second. D1 to D23 were found in the design itself, by the testbench, the protocol models, the flow, the
 sign-off command's mutants and reasoning. E1 to E8 come from the review of the SEQ_STATE change of
 release 1.1, by one reviewer who had the requirements, the specification and the change only, and E9
 and E10 from that change's testbench. F1 to F20 come from the review of the reset idle change of
@@ -402,6 +402,19 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        the signed-off layout under its run's name.
      - fixed
      - signoff_top_5
+   * - D23
+     - Three 60-word entries, guard 8, slot starts 87 core cycles apart (the minimum for that slot
+       length). A port whose next burst begins with a packet remnant of 1 or 2 bytes reads that one-word
+       packet, then waits about 5 cycles while the next packet is prepared, so its read-ahead is not
+       complete at E3 and it skips a slot that came on time. The skip leaves the VOQ as it was, so the
+       same destination is skipped on every visit while a full burst precedes it (destinations 4 and 5
+       lost four visits each in ``test=registers`` with seed 9, on the sources of 1.0, 1.1 and 1.2).
+     - minor
+     - Not fixed in 1.2. The drain would prepare the second packet while the first one is read, so that
+       a remnant of 8 bytes or less no longer stalls the reads; that is a change of ``bds_drain`` in the
+       partition.
+     - open
+     - ``test=registers`` with seed 9 fails its drain (not in the run list, which uses seed 1)
    * - E1
      - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
        each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so

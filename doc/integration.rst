@@ -584,6 +584,10 @@ Known weaknesses
   synchronizer's clear arc, which sign-off's timing does not trace. The ECO's own report bounds it
   (0.79 ns from the core reset pin at SS, within the reset pins' maximum delay of one ``core_clk``
   period), and a later arrival would let one more word of a burst out at a reset.
+- With slot starts at the minimum spacing of slots of 60 to 72 line words, a port whose next burst
+  begins with a packet remnant of a few bytes can miss its read-ahead and skip a slot that came on
+  time, and then skip that destination's later visits as well (design review, row D23, open since 1.0).
+  No skip was seen at 76 words and more, or at the sustained workload's 200.
 - The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
   at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
   again, and new views.

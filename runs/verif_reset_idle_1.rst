@@ -1,5 +1,5 @@
 verif_reset_idle_1: tests, review and mutants of the reset idle change (release 1.2)
-===================================================================================
+====================================================================================
 
 The change was reviewed by one reviewer who had the requirements, the specification and the change
 only (design review, rows F1 to F20). Six faults came back, none serious, and fourteen cases that were
@@ -34,9 +34,33 @@ Tests added in the testbench patch (``eco/reset_idle/tb.patch``), in the twelve 
   read their reset values and every port sent bursts. The RTL has no scan chains, since they are
   stitched in the layout, so the random start stands in for the state a shift leaves.
 
-Runs of the twelve entries in Verilator, as sign-off builds them, took 15.1 s of CPU together before
-``seqcases`` and ``seqscan`` were added (14.3 s before the change), and every run passes on the
-patched RTL. Sign-off's bench on the patched sources passed 16 of 16 items with all four tests in.
+The twelve entries in Verilator, as sign-off builds them, took 14.3 s of CPU together before the
+change, 15.1 s with ``coreidle`` and ``corecut``, and 24.2 s with all four tests (on a loaded machine),
+and every run passes on the patched RTL. Sign-off's bench on the patched sources passed 16 of 16 items
+with all four tests in. The SEQ_STATE cases were also run in the four-state simulator with seeds 1 to 8,
+so that each port was the stopped one in some run.
+
+Mutants of the SEQ_STATE cases, each a one-line change in a scratch copy of the RTL and run with the
+whole bench:
+
+======  ==========================================================  ====================================
+case    mutant                                                      caught by
+======  ==========================================================  ====================================
+E2      pending masked by the raw port reset pin                    ``seqcases``: the bit fell 5.3 ns
+                                                                    after the reset with 121 reads due
+E2      the FIFO's write side reset by ``core_rst_n`` alone          ``seqcases`` and four other runs
+E6      the AXI4-Lite slave kept in its read state through the      ``seqcases``: rvalid rose; also
+        register reset                                              ``seqstop``, ``resets``
+E6      a schedule read kept waiting through the register reset     ``seqcases``
+E7      the busy counts behind ``pending`` without reset            ``seqscan``: SEQ_STATE read 0xF1
+E7      the FIFO's read side reset by the port reset alone          ``seqscan``: lanes not idle
+E7      CONTROL, GUARD and WINDOW without reset                     ``seqscan``: CONTROL read 0x91
+======  ==========================================================  ====================================
+
+Not simulated: the shift itself at RTL, where no chain exists (a probe of the random start showed
+CONTROL.run at 1, port enables 0x9, GUARD 101 and random busy counts and FIFO pointers, the state that
+the test must recover from); a port clock released from reset while still stopped, since the minimum
+reset length counts ``port_clk`` cycles; and a write in flight at a register reset.
 
 Mutants of the change planted in the patched sources, each run with the whole bench:
 
@@ -82,6 +106,11 @@ leaves free within its window, and lanes change only where a packet then falls i
 every burst still legal. Skips at short slots differ (at 72 words and less), but there the unmutated RTL
 skips too. No test sees the mutant at the pins, so it stays a survivor with this reason.
 
-Found on the way and left: the unmutated RTL skips slots on an incomplete read-ahead when slots are as
-short as 60 to 72 words, which the interface specification does not name, and ``test=registers`` with
-seed 9 fails its drain on every release's sources (the run list uses seed 1).
+Found on the way and left open: the RTL skips slots on an incomplete read-ahead when slot starts come
+at the minimum spacing of slots of 60 to 72 words, and ``test=registers`` with seed 9 fails its drain on
+every release's sources (the run list uses seed 1). Probes on the drain and the VOQ table showed the
+cause: a burst that begins with a packet remnant of 1 or 2 bytes reads that one-word packet and then
+waits about 5 cycles for the next packet's preparation, so its read-ahead is not complete at E3 and a
+slot that came on time is skipped, again on every visit while a full burst comes before it. Widening
+the slot spacing by one or two cycles made the run pass, which shows the margin but is no fix. It is
+design review row D23, a fault of the drain since 1.0.

@@ -7,24 +7,25 @@ it into one burst with a header and a CRC-32 trailer, and sends it on four sourc
 It is built in ASAP7 at a 1.125 GHz core clock as a top level, `kamakura_bds`, with 21 SRAM macros and
 four hardened copies of the port partition `bds_port`.
 
-This is release 1.1 of the block: release 1.0 with the read-only register SEQ_STATE (0x018), which
-tells the driver when the sequencer has stopped and no slot command is open, added as an ECO on the
-routed 1.0 top. The RTL and testbench of 1.0 stay as they were; the change is a pair of patches in
-`eco/` and a layout script on the 1.0 database (specification, section ECOs). The partition, the 1.0
-top and the ECO top each pass the installed sign-off command whole, SIGNOFF PASS in runs
-signoff_port_7, signoff_top_5 and signoff_eco_1, and a `make signoff` with the release bars, a
-`make handoff` and a `make handoff-check` from a clean checkout of commit dc4ea3b (run
-make_signoff_4) rebuilt 1.0 at both levels and then the ECO with the same figures. The hand-off views
-of 1.1 come from the ECO layout. Later commits change documents only; CI passed from a clean clone of
-commit dc4ea3b in 23 min 4 s. What stays open or weak is listed under Status.
+This is release 1.2 of the block: release 1.1 with the port partition changed by an ECO, so that a
+core reset alone no longer sends an old FIFO row with the burst marker high on the lanes (design
+review, row E1). The FIFO's read side now reads empty from the moment its reset asserts, and its copy
+of the published pointer has no clear of its own (specification, section ECOs). The RTL and testbench
+of 1.0 stay as they were: the changes of 1.1 and 1.2 are patches in `eco/`, and each ECO is a layout
+script on the released database. The partition ECO added one NAND2 to the routed 1.0 partition and
+moved none of its cells; the 1.2 top is the layout of 1.1 as it is, with the ECO partition's views and
+GDS. Each of the five configurations, the partition and the top of 1.0, the ECO top of 1.1, the ECO
+partition and the top of 1.2, passes the installed sign-off command whole; the runs and the commit of
+the release run are in the table below and under Status. What stays open or weak is listed there too.
 
-![routed ECO top level, run signoff_eco_1](doc/images/kamakura_bds_routed_signoff_eco_1.png)
+![routed top of release 1.2, run signoff_idle_top_1](doc/images/kamakura_bds_routed_reset_idle_1.png)
 
-The signed-off ECO top of run signoff_eco_1, drawn from its GDS by `make routed-picture-eco` (M2 to M6,
-M7 hatched), with the 93 cells that the ECO added marked as black squares: the pending trees beside the
-VOQ table at the east end, the repeaters of the five new nets along the middle, and the read mux gates
-beside the register file at the west end. Below them are the four partitions along the south edge and
-the crossbar band, above them the bank clusters, the descriptor cluster and the stream band.
+The signed-off top of release 1.2 (run signoff_idle_top_1), drawn from its GDS by `make
+routed-picture-idle`: the 21 memories outlined in blue (four 2 x 2 clusters of bank macros, the four
+descriptor macros between clusters 1 and 2, and the schedule macro at the west end), the four
+partitions in orange along the south edge with the channels between them, and the routing (M2 to M6,
+M7 hatched) faded beneath. The stream band runs along the north edge and the crossbar band between the
+memories and the partitions.
 
 ## Targets and results
 
@@ -36,10 +37,18 @@ the specification's memory estimates; all of these are estimates.
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_4 |
 | sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_4 |
 | sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_4 |
-| ECO: cells added | at most 1.5 times the estimate of 80 | 93 (56 gates, 37 repeaters) | signoff_eco_1 |
-| ECO: start cells moved or removed | none | none; pins, pin order, outline and clock tree unchanged | signoff_eco_1 |
-| ECO: lanes | no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF | 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry | eco_seq_state_1, make_signoff_4 |
-| ECO: timing | met at every corner | as 1.0 (the worst paths are lane outputs); the new paths +75.3 ps setup, +34.0 ps hold | signoff_eco_1, eco_seq_state_1 |
+| sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff_idle_port_1 |
+| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed | signoff_idle_top_1 |
+| 1.1 ECO: cells added | at most 1.5 times the estimate of 80 | 93 (56 gates, 37 repeaters) | signoff_eco_1 |
+| 1.1 ECO: start cells moved or removed | none | none; pins, pin order, outline and clock tree unchanged | signoff_eco_1 |
+| 1.1 ECO: lanes | no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF | 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry | eco_seq_state_1, make_signoff_4 |
+| 1.1 ECO: timing | met at every corner | as 1.0 (the worst paths are lane outputs); the new paths +75.3 ps setup, +34.0 ps hold | signoff_eco_1, eco_seq_state_1 |
+| 1.2 partition ECO: cells added | at most 1.5 times the estimate of 2 | 1 (a NAND2), 10 nets routed again | signoff_idle_port_1, eco_reset_idle_1 |
+| 1.2 partition ECO: start cells moved or removed | none | none; ports, pins, pin order, outline and clock tree unchanged | signoff_idle_port_1 |
+| 1.2 partition ECO: timing | met at every corner | as 1.0 (+53.1 ps setup at SS, +4.4 ps hold at FF); the new paths +599.5 ps setup, +102.0 ps hold | signoff_idle_port_1, eco_reset_idle_1 |
+| 1.2 top: its own layout | no cell added or moved, nothing of the top changed | netlist, placement, base layers, wires on M1 to M7, clock tree, pins, pin order, outline and ports equal to 1.1's | signoff_idle_top_1 |
+| 1.2 top: lanes | lane table within 0.5 ps of 1.1's at SS and FF | equal to 1.1's in every entry | signoff_idle_top_1, lane table |
+| core reset alone after a clean stop | no lane word | none on any port, with each port's FIFO read pointer at each of the 32 rows | `test=resets,coreidle,corecut` |
 | SEQ_STATE drain after the quiet read | 100 ns | 52.0 ns to the last lane word (56.4 ns from the pending bit's fall, against 71.7 ns) | `test=portreset,seqstop` |
 | setup, partition | met at 1.125 GHz | +53.1 ps func at SS (+310.4 at TT, +418.7 at FF), +496.3 ps shift at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF, +15.0 at TT, +32.2 at SS | signoff_port_7 |
@@ -64,10 +73,12 @@ the specification's memory estimates; all of these are estimates.
 | routing | | no violation in the router's own count at either level; global routing of the top 780 tracks over the adjusted capacity, of the partition none | route_top_4 |
 | DRC, LVS | no error beyond a stock block's | none at both levels | both runs |
 
-The top's rows give the 1.0 top. The ECO top of 1.1 has the same figures in every row (timing, lane
-window, clock trees, slew, IR drop, power to 0.01 mW, SLVT share, coverage, outline, routing, DRC and
-LVS) except the cell counts, and its mutant draws gave the same four survivors (signoff_eco_1, and the
-project's checks on its layout in eco_seq_state_1).
+The top's rows give the 1.0 top. The ECO top of 1.1 and the top of 1.2 have the same figures in every
+row (timing, lane window, clock trees, slew, IR drop, power to 0.01 mW, SLVT share, coverage, outline,
+routing, DRC and LVS) except the cell counts of 1.1 (signoff_eco_1 and signoff_idle_top_1, and the
+project's checks on their layouts in eco_seq_state_1 and make_signoff_5). The partition's rows give the
+1.0 partition; the ECO partition of 1.2 equals it in every row but one cell and its wire length
+(signoff_idle_port_1).
 
 Placed timing at SS with scan flops, 5% OCV and the specified uncertainty, ideal clocks (runs
 place_port_2 at commit 1523655 and place_top_6 at commit c742729, `make place-port place-top`); hold
@@ -85,67 +96,86 @@ yet; after the clock tree and routing they meet their window (run signoff_top_5)
 
 ## Status
 
-Signed off: the partition, the 1.0 top and the ECO top of 1.1 pass the sign-off command whole (runs
-signoff_port_7, signoff_top_5 and signoff_eco_1), and with the release bars from a clean checkout in
-run make_signoff_4. The RTL is frozen at commit defa5ec (specification, section Floorplan), with the
-outline; since then only assertions, which synthesis does not keep, were added to it, and release 1.1
-changes it only through the patches in `eco/`. `signoff/pending` is empty.
+Signed off: the partition and the top of 1.0, the ECO top of 1.1, the ECO partition and the top of
+1.2 pass the sign-off command whole (runs signoff_port_7, signoff_top_5, signoff_eco_1,
+signoff_idle_port_1 and signoff_idle_top_1). Release 1.1 passed with the release bars from a clean
+checkout in run make_signoff_4, and release 1.2 in run make_signoff_5. The
+RTL is frozen at commit defa5ec (specification, section Floorplan), with the outline; since then only
+assertions, which synthesis does not keep, were added to it, and releases 1.1 and 1.2 change it only
+through the patches in `eco/`. `signoff/pending` is empty.
 
 Closed: the specification, interface specification and design review (rows R1 to R13, S1 to S5, D1 to
-D22 and, for SEQ_STATE, E1 to E10); the Murphi models, run again for 1.1 (model_1); the reference model,
-RTL and testbench at full size; constraints of both modes at both levels; synthesis, floorplan, power
-grid, scan, placement, clock trees, routing, timing repair after routing, the lane trim, fill and GDS at
-both levels; the SEQ_STATE ECO on the routed 1.0 top, its own sign-off configuration with the 1.0
-database as its frozen start, and its tests (reset value, each field in sustained traffic, the driver's
-stop sequence, reads after each reset and against run writes, slot starts and commits, each reset
-during the poll) with four planted mutants caught; the partition's views, one corner a session; the
-hand-off views of the top from the ECO layout (the 1.0 views with `HANDOFF_VARIANT=base`), read back
-with the timer, the router and the layout viewer, with plain SDC for the netlist and for the model,
-AXI4-Lite timed on the model through `cfg_clk_out`, and the model's stream, AXI4-Lite and `slot_start`
-arcs compared with the netlist at SS, TT and FF (runs handoff_3 and make_signoff_4); the integration
-notes ([doc/integration.rst](doc/integration.rst)); the lane table at SS and FF from extracted
-parasitics; the slot latency measured at the port FIFOs; the scan shift simulations; the four-state
-check of the resets; CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on
-the patched ones. The project's own checks pass on both top layouts, each also seen to fail on a faulty
-input: lane table, clock figures, cell mix, flat timing of both levels (worst slack +4.1 ps setup and
-+3.2 ps hold at SS, +6.6 and +6.7 ps at FF, hold inside each partition equal to its own run), both
-shift simulations, the four-state check, the slot latency and the assertion checks, and on the ECO the
-comparison of its lanes with 1.0's.
+D22, D23 open, for SEQ_STATE E1 to E10 and for the reset idle change F1 to F20, E1 fixed in 1.2); the Murphi
+models, run again for 1.1 (model_1); the reference model, RTL and testbench at full size; constraints of
+both modes at both levels; synthesis, floorplan, power grid, scan, placement, clock trees, routing,
+timing repair after routing, the lane trim, fill and GDS at both levels; the SEQ_STATE ECO on the routed
+1.0 top and its tests; the reset idle ECO on the routed 1.0 partition, its own sign-off configuration
+with the 1.0 partition as its frozen start and three planted mutants caught (the 1.1 RTL among them),
+and the 1.2 top's configuration, which holds every kind of its own layout to the 1.1 top; the tests of
+1.2 (`test=coreidle`: a core reset alone after the driver's stop with every port's read pointer at each
+of the 32 rows, `test=corecut`: 40 core resets in traffic stepped across the pointer transfers, a check
+of the lane words after every core reset alone in every run, `test=seqcases`: a stopped port clock and
+a read lost to a register reset during the poll, `test=seqscan`: shift mode and the resets after it);
+the partitions' views, one corner a session; the hand-off views of the 1.2 top with the ECO partition's
+views (the 1.1 and 1.0 views with `HANDOFF_VARIANT=eco` and `base`), read back with the timer, the router
+and the layout viewer, with plain SDC for the netlist and for the model, and the model's stream,
+AXI4-Lite and `slot_start` arcs held to the 0.5 ps margin that the integration notes give the chip; the
+integration notes ([doc/integration.rst](doc/integration.rst)); the lane table at SS and FF from
+extracted parasitics; the slot latency at the port FIFOs; the scan shift simulations; the four-state
+check of the resets; CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on both
+patched copies. The project's own checks pass on the three top layouts, each also seen to fail on a
+faulty input: lane table, clock figures, cell mix, flat timing of both levels (the 1.2 top with the ECO
+partition's netlist and parasitics), the shift simulations through every chain, the four-state check,
+the slot latency and the assertion checks, and the comparison of each ECO top's lanes with the release
+before it.
 
-Open: nothing of the specification or of release 1.1.
+Open: one fault of the specification's slot protocol, found while this release was tested and present
+since 1.0 (design review, row D23). With slot starts at the minimum spacing of a 60-word slot, a port
+whose next burst begins with a packet remnant of at most 8 bytes cannot complete its read-ahead by the
+slot start, so it skips a slot that came on time, and, since a skip leaves the VOQ as it was, it skips
+that destination's later visits too until the burst before it shrinks. `test=registers` with seed 9
+shows it (destinations 4 and 5 lose four visits each); the run list uses seed 1, and the sustained
+workload of 200-word slots never meets it. It needs a change of the drain in the partition.
 
 Weaknesses, listed and left as they are:
 
-- A core reset alone sends one stale lane word with the marker high on each port whose FIFO pointers
-  are off row 0: the FIFO's published pointer is reset at once and its read side one `port_clk` edge
-  later (design review, row E1). The ECO leaves the partition as released, so the driver's stop
-  sequence holds the port resets over a core reset instead, and the testbench checks that no lane word
-  follows it; a trial with a core reset alone sent the stale word on all four ports (verif_seq_state_1).
-- The SEQ_STATE poll cannot end while a port's clock is stopped with its reset released; the driver
-  bounds it at 1 us and resets such a port (row E2). That case, a read lost in flight at a cfg reset and
-  the register after scan shift are not simulated.
+- The reset reaches the lane register through the clear arc of the read side's reset synchronizer,
+  which sign-off's timing does not trace. The ECO's report bounds it (0.79 ns from the core reset pin
+  at SS, within the reset pins' one-period bound; eco_reset_idle_1), and the word that a reset can
+  partly clear at the first edge was tested only with delay-free RTL and planted variants, not in a
+  gate-level simulation with delays (design review, rows F3 and F4).
+- The partitions of 1.0 and 1.1 keep the stale word at a core reset alone and the same race at a port
+  reset (rows E1 and F5); their views stay buildable for those releases only.
+- The write side's copy of the read pointer is still cleared at once by a reset, so for a moment the
+  write side of a full FIFO sees room, as in 1.0; the write side is in reset by then (row F9).
 - A mutant that raises SEQ_STATE.stopped one cycle late survives: the first read after a write of run
   is sampled 11 core edges later, so no read sees it, and it can only delay the quiet state.
 - Global routing of the top ends with 780 tracks over the adjusted capacity (from 1,591), all on the
-  horizontal layers of the crossbar band over partitions 1 and 2. Every port reads every bank group,
-  and the read data that crosses the die's centre (512 wires) has only that 16 um band below the
-  memories. Eight placements were compared (run route_top_4); detailed routing and the eco's routes
-  end with no violation. The SEQ_STATE ECO routed its five long nets above the band, at y = 105 um.
-- The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold
-  slack at SS in sign-off, so a change to the lane stage or its routes needs the lane trim and the
-  lane table again.
+  horizontal layers of the crossbar band over partitions 1 and 2 (run route_top_4); detailed routing and
+  both ECOs' routes end with no violation.
+- The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
+  at SS in sign-off, so a change to the lane stage or its routes needs the lane trim and the lane table
+  again.
 - The timing model in the hand-off cannot carry the lane window: it has no common clock path, so its
-  derated lane arcs are up to 11 ps wider than the layout on each side. The integration notes give
-  the rule (take the lane offsets from the lane table). Its AXI4-Lite arcs through `cfg_clk_out` are
-  22 to 43 ps pessimistic against the netlist.
+  derated lane arcs are up to 11 ps wider than the layout on each side (the integration notes give the
+  rule). Its AXI4-Lite arcs through `cfg_clk_out` are 22 to 43 ps pessimistic, and its stream,
+  AXI4-Lite and `slot_start` arcs up to 0.35 ps optimistic, within the 0.5 ps margin that the chip adds.
 - Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles for some
   compare points rather than a proof: 32 of 14,470 at the partition (the CRC's word register) and 5
-  of 36,653 at the top (the stream slave's beat byte count), the ECO top alike.
+  of 36,653 at the top (the stream slave's beat byte count), the ECO levels alike.
 - The lane multicycle exception (specification, section Lane timing exception) rests on the
   structural argument and the testbench's per-lane check, not on a formal proof.
-- The top's mutant of a bank group's round-robin pointer survives in sign-off: the RTL's assertion of
-  the round-robin order catches it in `test=samegroup`, but the sign-off mutant runs leave the RTL's
-  assertions out, and no pin shows it.
+- The top's mutant of a bank group's round-robin pointer survives in sign-off: the RTL's assertion
+  catches it in `test=samegroup`, but the sign-off mutant runs leave assertions out, and no pin shows it.
+  With the pointer of way 0 of bank group 1 held, a read waited at most 4 cycles at the head of its
+  queue instead of 3 (the bound is 5), credit pulses moved in time and order within their allowed
+  window, and lanes, words per port, `s_axis_tready` stalls and header latency from the pins were
+  unchanged (verif_reset_idle_1).
+- `test=coreidle` and `test=corecut` follow `test=resets` in its run, so only the first of the three
+  starts from the random state; each starts from all resets at minimum length.
+- With slots as short as their own slot length, the RTL skips slots on an incomplete read-ahead (2 to 3
+  per port over 40 slots of 60 words in the rotation, and below 76 words with four ports on one bank
+  group): the open fault above, row D23.
 
 Other mutant survivors, each with a written reason, change no output under legal inputs: at the
 partition a reset synchronizer's scan bypass and a register loaded in states that never read it; at
@@ -159,20 +189,21 @@ The test command, run by CI, is
     make ci
 
 It runs the sign-off command on the sources, the testbench, coverage and mutants at both levels and on
-the ECO's patched sources, the
-partition's flow to GDS with its checks, equivalence, shift simulation and timing views, the top's
+the patched sources of both ECOs (five configurations side by side), the partition's flow to GDS with
+its checks, equivalence, shift simulation and timing views, the top's
 placement with its twenty scan chains, the floorplan checks, the early constraint checks of both
 levels, the slot latency at the port FIFOs and the faults of the RTL's assertions, on the 1.0 sources
 and on the patched ones. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every level of 1.0 rebuilt to GDS and then the SEQ_STATE ECO, the sign-off command at the partition, the 1.0 top and the ECO top (`SIGNOFF_FLAGS=--release` for the release bars), then the project's own checks on both top layouts: lane table, clock figures, cell mix, flat timing, both shift simulations, the four-state check, the slot latency and the assertion faults, each with its seen failure, and the ECO's lanes against 1.0's (`make eco-checks`) |
+| `make signoff` | every level of 1.0 rebuilt to GDS, then the SEQ_STATE ECO on the top and the reset idle ECO on the partition, the sign-off command on the five configurations (`SIGNOFF_FLAGS=--release` for the release bars; the partitions beside the top's builds, the tops one at a time), and the project's own checks on the three top layouts: lane table, clock figures, cell mix, flat timing, the shift simulations, the four-state check, the slot latency and the assertion faults, each with its seen failure, and each ECO top's lanes against the release before it (`make eco-checks`, `make idle-checks`); it ends with the exit status of every step |
 | `make gds-port`, `make gds-top` | one level from synthesis to GDS |
 | `make gds-eco` | the patched sources, their synthesis, the SEQ_STATE ECO on the routed 1.0 top, and its fill, reports and GDS |
+| `make gds-idle` | the sources with both ECOs' patches, the patched partition's synthesis, the reset idle ECO on the routed 1.0 partition with its fill, reports, GDS and views, and the 1.2 top's GDS with the ECO partition merged in |
 | `make place-port`, `make place-top` | one level to detailed placement, with the placed checks in both modes |
-| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, plain constraints of both modes for the netlist and for the model, and the lane table (written by `make signoff`) in `build/handoff/<variant>`, from the layout of the flow variant `HANDOFF_VARIANT` (`eco` for release 1.1 unless set, `base` for 1.0) |
-| `make handoff-check` | every hand-off view read back with the timer, the router and KLayout, the constraints checked as plain SDC, the model's lanes compared with the lane table, and its stream, AXI4-Lite and `slot_start` ports timed against the netlist at SS, TT and FF; `make handoff-check-fault` shows it failing on a model without one lane bit's arcs and `cfg_clk_out`'s arc, `make handoff-check-sdc-fault` on constraints with a Tcl variable |
+| `make handoff` | the top's GDS, abstract, timing views at three corners with the partition's, netlist, parasitics, plain constraints of both modes for the netlist and for the model, and the lane table (written by `make signoff`) in `build/handoff/<variant>`, from the layout of the flow variant `HANDOFF_VARIANT` (`reset_idle` for release 1.2 unless set, `eco` for 1.1, `base` for 1.0), with the partition's abstract, netlist and parasitics of the same release |
+| `make handoff-check` | every hand-off view read back with the timer, the router and KLayout, the constraints checked as plain SDC, the model's lanes compared with the lane table, and its stream, AXI4-Lite and `slot_start` ports timed against the netlist at SS, TT and FF; `make handoff-check-fault` shows it failing on a model without one lane bit's arcs and `cfg_clk_out`'s arc, `make handoff-check-compare-fault` on a model 2 ps optimistic at one stream pin, over its 0.5 ps margin, `make handoff-check-sdc-fault` on constraints with a Tcl variable |
 | `make equiv-port` | equivalence of the placed partition with its RTL |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make shift-port`, `make shift-top` | shift simulation through every scan chain of a placed level |
@@ -181,7 +212,7 @@ and on the patched ones. Other targets:
 | `make assertion-faults` | the RTL's assertions seen to fail on copies with a held round-robin pointer and a request in reset |
 | `make sim` | every testbench run in the four-state simulator |
 | `make model` | the Murphi protocol models (outside CI, needs the Debian package rumur) |
-| `make picture`, `make routed-picture`, `make routed-picture-eco` | pictures of both placed levels, of the routed top from its GDS, and of the routed ECO top with its added cells marked |
+| `make picture`, `make routed-picture`, `make routed-picture-eco`, `make routed-picture-idle` | pictures of both placed levels, of the routed top from its GDS, of the routed 1.1 top with its added cells marked, and of the routed 1.2 top; the routed pictures outline every memory and partition |
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenSTA, OpenROAD, Verilator,
@@ -193,8 +224,8 @@ and the step each one runs are given in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1) |
-| `designs/` | design files of the partition and of the ECO's patched sources |
+| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1) and, in `eco/reset_idle/`, of the reset idle ECO (release 1.2) |
+| `designs/` | design files of the partition and of the ECOs' patched sources |
 | `tb/` | reference model, testbench, slot latency, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
