@@ -47,6 +47,24 @@ kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
 kamakura_bds,wire_length_um,596649
+kamakura_bds_reset_idle,bench_line_gbps,190
+kamakura_bds_reset_idle,bench_seq_drain_ns,52
+kamakura_bds_reset_idle,bench_seq_fall_drain_ns,56.4
+kamakura_bds_reset_idle,bench_slot_latency_cycles,6
+kamakura_bds_reset_idle,cell_area_um2,8892.76
+kamakura_bds_reset_idle,core_area_um2,62193.6
+kamakura_bds_reset_idle,die_area_um2,62752.2
+kamakura_bds_reset_idle,excepted_endpoints,22340
+kamakura_bds_reset_idle,exceptions,13
+kamakura_bds_reset_idle,hold_slack_ns,0.003181
+kamakura_bds_reset_idle,max_delays_ns,12.6667
+kamakura_bds_reset_idle,multicycles,-1
+kamakura_bds_reset_idle,period_ns,0.8889
+kamakura_bds_reset_idle,power_mw,125.971
+kamakura_bds_reset_idle,setup_slack_ns,0.004137
+kamakura_bds_reset_idle,synth_cells,42804
+kamakura_bds_reset_idle,timed_endpoints,50294
+kamakura_bds_reset_idle,wire_length_um,598653
 kamakura_bds_seq_state,bench_line_gbps,190
 kamakura_bds_seq_state,bench_seq_drain_ns,52
 kamakura_bds_seq_state,bench_seq_fall_drain_ns,56.4

@@ -38,7 +38,7 @@ the specification's memory estimates; all of these are estimates.
 | sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_4 |
 | sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_4 |
 | sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff_idle_port_1 |
-| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed | signoff_idle_top_1 |
+| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | signoff_idle_top_1 |
 | 1.1 ECO: cells added | at most 1.5 times the estimate of 80 | 93 (56 gates, 37 repeaters) | signoff_eco_1 |
 | 1.1 ECO: start cells moved or removed | none | none; pins, pin order, outline and clock tree unchanged | signoff_eco_1 |
 | 1.1 ECO: lanes | no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF | 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry | eco_seq_state_1, make_signoff_4 |
