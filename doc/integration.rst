@@ -13,7 +13,10 @@ longer sends an old FIFO row on the lanes (section Resets). The top's own layout
 added the register SEQ_STATE as an ECO on the routed 1.0 top (section SEQ_STATE and stopping the block).
 The views of 1.2 are made from the 1.1 top with the ECO partition's abstract, timing views and GDS in
 place of 1.0's. The figures below come from runs handoff_2 and handoff_3 on the 1.0 layout and from the
-release runs that read back the views of each release, as each table names.
+release runs that read back the views of each release, as each table names. In run make_signoff_5 the
+views of 1.2 were written and read back from a clean checkout. Every figure that the check prints
+equals that of the 1.1 views, the model's optimism included (at most 0.35 ps, within its 0.5 ps
+margin), but for the worst shift-mode setup slack on the model, +9432.7 ps against +9410.8 ps.
 
 Views
 =====

@@ -70,3 +70,4 @@ signoff_idle_port_1,2026-12-26,bds_port (ECO),func,GDS,53.1,0.0,4.4,none (1.0's 
 signoff_idle_port_1,2026-12-26,bds_port (ECO),shift,GDS,496.3,0.0,4.4,none (1.0's global route),0,2783,14437,68.3
 signoff_idle_top_1,2026-12-26,kamakura_bds (1.2),func,GDS,4.1,0.0,3.2,780 tracks (1.0's global route),0,8893,57692,63.5
 signoff_idle_top_1,2026-12-26,kamakura_bds (1.2),shift,GDS,5489.3,0.0,8.0,780 tracks (1.0's global route),0,8893,57692,63.5
+make_signoff_5,2026-12-26,all five,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a

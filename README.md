@@ -15,8 +15,11 @@ of 1.0 stay as they were: the changes of 1.1 and 1.2 are patches in `eco/`, and 
 script on the released database. The partition ECO added one NAND2 to the routed 1.0 partition and
 moved none of its cells; the 1.2 top is the layout of 1.1 as it is, with the ECO partition's views and
 GDS. Each of the five configurations, the partition and the top of 1.0, the ECO top of 1.1, the ECO
-partition and the top of 1.2, passes the installed sign-off command whole; the runs and the commit of
-the release run are in the table below and under Status. What stays open or weak is listed there too.
+partition and the top of 1.2, passes the installed sign-off command whole, and all five passed with
+the release bars in one `make signoff` from a clean checkout of commit 53f1dcc (run make_signoff_5),
+which also wrote and read back the 1.2 hand-off views. Later commits change documents and run records
+only. CI passed from a clean clone of commit 53f1dcc in 32 min 24 s. What stays open or weak is listed
+under Status.
 
 ![routed top of release 1.2, run signoff_idle_top_1](doc/images/kamakura_bds_routed_reset_idle_1.png)
 
@@ -34,11 +37,11 @@ the specification's memory estimates; all of these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_4 |
-| sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_4 |
-| sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_4 |
-| sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff_idle_port_1 |
-| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | signoff_idle_top_1 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_5 |
+| sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_5 |
+| sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_5 |
+| sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_idle_port_1, make_signoff_5 |
+| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_idle_top_1, make_signoff_5 |
 | 1.1 ECO: cells added | at most 1.5 times the estimate of 80 | 93 (56 gates, 37 repeaters) | signoff_eco_1 |
 | 1.1 ECO: start cells moved or removed | none | none; pins, pin order, outline and clock tree unchanged | signoff_eco_1 |
 | 1.1 ECO: lanes | no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF | 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry | eco_seq_state_1, make_signoff_4 |
@@ -47,7 +50,7 @@ the specification's memory estimates; all of these are estimates.
 | 1.2 partition ECO: start cells moved or removed | none | none; ports, pins, pin order, outline and clock tree unchanged | signoff_idle_port_1 |
 | 1.2 partition ECO: timing | met at every corner | as 1.0 (+53.1 ps setup at SS, +4.4 ps hold at FF); the new paths +599.5 ps setup, +102.0 ps hold | signoff_idle_port_1, eco_reset_idle_1 |
 | 1.2 top: its own layout | no cell added or moved, nothing of the top changed | netlist, placement, base layers, wires on M1 to M7, clock tree, pins, pin order, outline and ports equal to 1.1's | signoff_idle_top_1 |
-| 1.2 top: lanes | lane table within 0.5 ps of 1.1's at SS and FF | equal to 1.1's in every entry | signoff_idle_top_1, lane table |
+| 1.2 top: lanes | lane table within 0.5 ps of 1.1's at SS and FF | equal to 1.1's in every entry (largest change 0.0 ps) | signoff_idle_top_1, make_signoff_5 |
 | core reset alone after a clean stop | no lane word | none on any port, with each port's FIFO read pointer at each of the 32 rows | `test=resets,coreidle,corecut` |
 | SEQ_STATE drain after the quiet read | 100 ns | 52.0 ns to the last lane word (56.4 ns from the pending bit's fall, against 71.7 ns) | `test=portreset,seqstop` |
 | setup, partition | met at 1.125 GHz | +53.1 ps func at SS (+310.4 at TT, +418.7 at FF), +496.3 ps shift at SS | signoff_port_7 |
