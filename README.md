@@ -17,7 +17,8 @@ moved none of its cells; the 1.2 top is the layout of 1.1 as it is, with the ECO
 GDS. Each of the five configurations, the partition and the top of 1.0, the ECO top of 1.1, the ECO
 partition and the top of 1.2, passes the installed sign-off command whole, and all five passed with
 the release bars in one `make signoff` from a clean checkout of commit 53f1dcc (run make_signoff_5),
-which also wrote and read back the 1.2 hand-off views. Later commits change documents and run records
+which also wrote and read back the 1.2 hand-off views; it took 3 h 11 min with CI running beside it,
+over the three hours aimed at. Later commits change documents and run records
 only. CI passed from a clean clone of commit 53f1dcc in 32 min 24 s. What stays open or weak is listed
 under Status.
 
