@@ -1,0 +1,469 @@
+================================
+Kamakura-BDS releases and status
+================================
+
+Kamakura-BDS is released as the top level ``kamakura_bds`` with four hardened copies of the port
+partition ``bds_port``. Release 1.0 is built by the flow from the frozen RTL. Releases 1.1 and 1.2
+change the released block by ECOs. The RTL and testbench of 1.0 stay as they were, the changes of 1.1
+and 1.2 are patches in ``eco/``, and each ECO is a layout script on the released database
+(specification, section ECOs). The current release is 1.2.
+
+The three releases are held by the five sign-off configurations below, and each of them passes the
+installed sign-off command whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - release
+     - configuration
+     - built as
+     - sign-off run
+   * - 1.0
+     - partition
+     - the flow from the frozen RTL
+     - signoff_port_7
+   * - 1.0
+     - top
+     - the flow from the frozen RTL
+     - signoff_top_5
+   * - 1.1
+     - ECO top
+     - SEQ_STATE ECO on the routed 1.0 top
+     - signoff_eco_1
+   * - 1.2
+     - ECO partition
+     - reset idle ECO on the routed 1.0 partition
+     - signoff_idle_port_1
+   * - 1.2
+     - top
+     - the 1.1 top layout with the ECO partition's views and GDS
+     - signoff_idle_top_1
+
+All five configurations passed with the release bars in one ``make signoff`` from a clean checkout
+of commit 53f1dcc (run make_signoff_5), which also wrote and read back the 1.2 hand-off views. That
+run took 3 h 11 min with CI running beside it, over the three hours aimed at. CI passed from a clean
+clone of commit 53f1dcc in 32 min 24 s. Later commits change documents and run records only.
+
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is the partition and the top as the flow builds them (runs signoff_port_7 and
+signoff_top_5). The RTL is frozen at commit defa5ec, with the outline (specification, section
+Floorplan). Since then only assertions, which synthesis does not keep, were added to it, and releases
+1.1 and 1.2 change it only through the patches in ``eco/``. The targets and sign-off figures of the
+partition and the top are given in the README and, by corner, in section Sign-off figures.
+
+Placed timing was taken at SS with scan flops, 5% OCV, the specified uncertainty and ideal clocks, in
+runs place_port_2 at commit 1523655 and place_top_6 at commit c742729
+(``make place-port place-top``). Hold is repaired after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 22 20 10 10 20
+
+   * - level
+     - mode
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells placed
+     - utilization
+   * - partition
+     - func
+     - +58.2 ps
+     - 0.0 ps
+     - -12.8 ps
+     - 13,004
+     - 64.2%
+   * - partition
+     - shift
+     - +477.7 ps
+     - 0.0 ps
+     - -12.8 ps
+     - 13,004
+     - 64.2%
+   * - top
+     - func
+     - -62.3 ps on the lane outputs, +76.4 ps on every other path
+     - -16,822.2 ps, and 0.0 ps without the lane outputs
+     - -11.7 ps
+     - 54,737
+     - 27.1% of the rows beside the macros and partitions
+   * - top
+     - shift
+     - +5543.1 ps
+     - 0.0 ps
+     - -11.7 ps
+     - 54,737
+     - 27.1%
+
+At placement the 272 lane outputs are timed against forwarded clocks that have no insertion delay
+yet. After the clock tree and routing they meet their window (run signoff_top_5).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register SEQ_STATE to the released top by the SEQ_STATE ECO on the
+routed 1.0 top (specification, section SEQ_STATE (release 1.1)). Its partition is the 1.0 partition.
+The ECO top signs off in run signoff_eco_1, and the release passed with the release bars from a clean
+checkout in run make_signoff_4. Synthesis of the patched RTL gives 42,804 cells, and 57,692 cells are
+placed (signoff_eco_1). The Murphi models were run again for 1.1 (run model_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - cells added
+     - at most 1.5 times the estimate of 80
+     - 93 (56 gates, 37 repeaters)
+     - signoff_eco_1
+   * - start cells moved or removed
+     - none
+     - none, with pins, pin order, outline and clock tree unchanged
+     - signoff_eco_1
+   * - lanes
+     - no lane cell or wire changed, lane table within 0.5 ps of 1.0's at SS and FF
+     - 288 cells and 1,161 nets unchanged, lane table equal to 1.0's in every entry
+     - eco_seq_state_1, make_signoff_4
+   * - timing
+     - met at every corner
+     - as 1.0 (the worst paths are lane outputs), the new paths +75.3 ps setup and +34.0 ps hold
+     - signoff_eco_1, eco_seq_state_1
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the port partition changed by the reset idle ECO, so that a core
+reset alone no longer sends an old FIFO row with the burst marker high on the lanes (design review,
+row E1). The FIFO's read side now reads empty from the moment its reset asserts, and its copy of the
+published pointer has no clear of its own (specification, section ECOs). The ECO added one NAND2 to
+the routed 1.0 partition and moved none of its cells. The 1.2 top is the layout of 1.1 as it is, with
+the ECO partition's views and GDS. The ECO partition signs off in run signoff_idle_port_1 and the top
+in run signoff_idle_top_1. The release passed with the release bars in run make_signoff_5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - partition ECO: cells added
+     - at most 1.5 times the estimate of 2
+     - 1 (a NAND2), 10 nets routed again
+     - signoff_idle_port_1, eco_reset_idle_1
+   * - partition ECO: start cells moved or removed
+     - none
+     - none, with ports, pins, pin order, outline and clock tree unchanged
+     - signoff_idle_port_1
+   * - partition ECO: timing
+     - met at every corner
+     - as 1.0 (+53.1 ps setup at SS, +4.4 ps hold at FF), the new paths +599.5 ps setup and
+       +102.0 ps hold
+     - signoff_idle_port_1, eco_reset_idle_1
+   * - top: its own layout
+     - no cell added or moved, nothing of the top changed
+     - netlist, placement, base layers, wires on M1 to M7, clock tree, pins, pin order, outline and
+       ports equal to 1.1's
+     - signoff_idle_top_1
+   * - top: lanes
+     - lane table within 0.5 ps of 1.1's at SS and FF
+     - equal to 1.1's in every entry (largest change 0.0 ps)
+     - signoff_idle_top_1, make_signoff_5
+   * - core reset alone after a clean stop
+     - no lane word
+     - none on any port, with each port's FIFO read pointer at each of the 32 rows
+     - ``test=resets,coreidle,corecut``
+   * - SEQ_STATE drain after the quiet read
+     - 100 ns
+     - 52.0 ns to the last lane word (56.4 ns from the pending bit's fall, against 71.7 ns)
+     - ``test=portreset,seqstop``
+
+The tests added for 1.2 are these:
+
+- ``test=coreidle``: a core reset alone after the driver's stop, with every port's read pointer at
+  each of the 32 rows,
+- ``test=corecut``: 40 core resets in traffic, stepped across the pointer transfers,
+- a check of the lane words after every core reset alone, in every run,
+- ``test=seqcases``: a stopped port clock, and a read lost to a register reset during the poll,
+- ``test=seqscan``: shift mode and the resets after it.
+
+.. figure:: images/kamakura_bds_routed_reset_idle_1.png
+   :alt: routed top of release 1.2, run signoff_idle_top_1
+
+   The signed-off top of release 1.2 (run signoff_idle_top_1), drawn from its GDS by ``make
+   routed-picture-idle``. The 21 memories are outlined in blue: four 2 x 2 clusters of bank macros,
+   the four descriptor macros between clusters 1 and 2, and the schedule macro at the west end. The
+   four partitions are outlined in orange along the south edge, with the channels between them, and
+   the routing (M2 to M6, M7 hatched) is faded beneath. The stream band runs along the north edge and
+   the crossbar band between the memories and the partitions.
+
+Figures of releases 1.1 and 1.2
+-------------------------------
+
+The targets table of the README gives the partition and the top of 1.0. The ECO top of 1.1 and the
+top of 1.2 have the same figures in every row (timing, lane window, clock trees, slew, IR drop, power
+to 0.01 mW, SLVT share, coverage, outline, routing, DRC and LVS) except the cell counts of 1.1
+(signoff_eco_1 and signoff_idle_top_1, and the project's checks on their layouts in eco_seq_state_1
+and make_signoff_5). The ECO partition of 1.2 equals the 1.0 partition in every row but one cell and
+its wire length (signoff_idle_port_1).
+
+Sign-off figures
+================
+
+The figures below are those of the 1.0 partition (run signoff_port_7) and the 1.0 top (run
+signoff_top_5). Figures of paths that touch a memory rest on its typical-only timing view, and power
+and IR drop rest on the specification's memory estimates, so all of these are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - figure
+     - partition
+     - top
+   * - setup, func
+     - +53.1 ps at SS, +310.4 ps at TT, +418.7 ps at FF
+     - +4.1 ps at SS (a lane marker), +6.4 ps at TT, +6.6 ps at FF
+   * - setup, shift
+     - +496.3 ps at SS
+     - +5489.2 ps at SS
+   * - hold
+     - +32.2 ps at SS, +15.0 ps at TT, +4.4 ps at FF
+     - +3.2 ps at SS (a lane output), +10.2 ps at TT, +8.0 ps at FF
+   * - IR drop
+     - 0.25%
+     - 0.94%, with each partition's 4.93 mW at its pins
+   * - power
+     - 4.93 mW
+     - 126.0 mW: 30.9 mW of its own cells, 75.0 mW of memory estimates and 19.7 mW of partitions
+   * - coverage
+     - 100% of lines, 99.7% of branches
+     - 100% of lines, 99.7% of branches
+   * - cells
+     - 11,989 synthesized, 14,436 placed and routed
+     - 43,035 synthesized, 57,599 placed and routed
+   * - outline
+     - 4,403.6 um2 (66.36 x 66.36 um, 68.3% after routing)
+     - 62,752.2 um2 (325.51 x 192.78 um, 63.5%)
+   * - routing
+     - no violation in the router's own count, no global routing overflow
+     - no violation in the router's own count, global routing 780 tracks over the adjusted capacity
+       (run route_top_4)
+
+Every lane bit is within -26.8 to +0.9 ps of its lane clock at SS and within -16.3 to -1.6 ps at FF
+(lane table), and sign-off's lane checks with 35/10 ps uncertainty pass. The slot latency is 5 core
+cycles at every port, measured at the port FIFOs by ``make slot-latency``, and the testbench's bound
+from the pins reads 6.
+
+Status
+======
+
+Signed off
+----------
+
+The partition and the top of 1.0, the ECO top of 1.1, and the ECO partition and the top of 1.2 pass
+the sign-off command whole (runs signoff_port_7, signoff_top_5, signoff_eco_1, signoff_idle_port_1
+and signoff_idle_top_1). Release 1.1 passed with the release bars from a clean checkout in run
+make_signoff_4, and release 1.2 in run make_signoff_5 at commit 53f1dcc. ``signoff/pending`` is
+empty.
+
+Closed work
+-----------
+
+The following work is closed:
+
+- the specification, the interface specification and the design review (rows R1 to R13, S1 to S5
+  and D1 to D22 with D23 open, for SEQ_STATE E1 to E10, and for the reset idle change F1 to F20,
+  with E1 fixed in 1.2),
+- the Murphi models, run again for 1.1 (model_1),
+- the reference model, RTL and testbench at full size,
+- constraints of both modes at both levels,
+- synthesis, floorplan, power grid, scan, placement, clock trees, routing, timing repair after
+  routing, the lane trim, fill and GDS at both levels,
+- the SEQ_STATE ECO on the routed 1.0 top and its tests,
+- the reset idle ECO on the routed 1.0 partition and its own sign-off configuration, with the 1.0
+  partition as its frozen start and three planted mutants caught (the 1.1 RTL among them),
+- the 1.2 top's configuration, which holds every kind of its own layout to the 1.1 top,
+- the tests of 1.2 (section Release 1.2),
+- the partitions' views, one corner a session,
+- the hand-off views of the 1.2 top with the ECO partition's views (the 1.1 and 1.0 views with
+  ``HANDOFF_VARIANT=eco`` and ``base``), read back with the timer, the router and the layout viewer,
+  with plain SDC for the netlist and for the model, and with the model's stream, AXI4-Lite and
+  ``slot_start`` arcs held to the 0.5 ps margin that the integration notes give the chip,
+- the integration notes,
+- the lane table at SS and FF from extracted parasitics,
+- the slot latency at the port FIFOs,
+- the scan shift simulations,
+- the four-state check of the resets,
+- CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on both patched copies.
+
+The project's own checks pass on the three top layouts, and each was also seen to fail on a faulty
+input: the lane table, the clock figures, the cell mix, flat timing of both levels (the 1.2 top with
+the ECO partition's netlist and parasitics), the shift simulations through every chain, the
+four-state check, the slot latency, the assertion checks, and the comparison of each ECO top's lanes
+with the release before it.
+
+Open fault
+----------
+
+One fault of the specification's slot protocol is open (design review, row D23). It was found while
+release 1.2 was tested and has been present since 1.0. With slot starts at the minimum spacing of a
+60-word slot, a port whose next burst begins with a packet remnant of at most 8 bytes cannot complete
+its read-ahead by the slot start, so it skips a slot that came on time. A skip leaves the VOQ as it
+was, so the port also skips that destination's later visits until the burst before it shrinks.
+``test=registers`` with seed 9 shows it (destinations 4 and 5 lose four visits each). The run list
+uses seed 1, and the sustained workload of 200-word slots never meets it. The fix needs a change of
+the drain in the partition.
+
+Weaknesses
+----------
+
+The following weaknesses are known and left as they are:
+
+- The reset reaches the lane register through the clear arc of the read side's reset synchronizer,
+  which sign-off's timing does not trace. The ECO's report bounds it at 0.79 ns from the core reset
+  pin at SS, within the reset pins' one-period bound (eco_reset_idle_1). The word that a reset can
+  partly clear at the first edge was tested only with delay-free RTL and planted variants, not in a
+  gate-level simulation with delays (design review, rows F3 and F4).
+- The partitions of 1.0 and 1.1 keep the stale word at a core reset alone and the same race at a port
+  reset (rows E1 and F5). Their views stay buildable for those releases only.
+- The write side's copy of the read pointer is still cleared at once by a reset, so for a moment the
+  write side of a full FIFO sees room, as in 1.0. The write side is in reset by then (row F9).
+- A mutant that raises SEQ_STATE.stopped one cycle late survives. The first read after a write of run
+  is sampled 11 core edges later, so no read sees it, and it can only delay the quiet state.
+- Global routing of the top ends with 780 tracks over the adjusted capacity (from 1,591), all on the
+  horizontal layers of the crossbar band over partitions 1 and 2 (run route_top_4). Detailed routing
+  and the routes of both ECOs end with no violation.
+- The lanes pass with little to spare. The worst lane bit has 4.1 ps of setup and 3.2 ps of hold
+  slack at SS in sign-off, so a change to the lane stage or its routes needs the lane trim and the
+  lane table again.
+- The timing model in the hand-off cannot carry the lane window. It has no common clock path, so its
+  derated lane arcs are up to 11 ps wider than the layout on each side (the integration notes give
+  the rule). Its AXI4-Lite arcs through ``cfg_clk_out`` are 22 to 43 ps pessimistic, and its stream,
+  AXI4-Lite and ``slot_start`` arcs up to 0.35 ps optimistic, within the 0.5 ps margin that the chip
+  adds.
+- Sign-off's comparison of the final netlists with the RTL rests on 20,000 random cycles rather than
+  a proof for some compare points: 32 of 14,470 at the partition (the CRC's word register) and 5 of
+  36,653 at the top (the stream slave's beat byte count). The ECO levels are alike.
+- The lane multicycle exception (specification, section Lane timing exception) rests on the
+  structural argument and the testbench's per-lane check, not on a formal proof.
+- The top's mutant of a bank group's round-robin pointer survives in sign-off. The RTL's assertion
+  catches it in ``test=samegroup``, but the sign-off mutant runs leave assertions out, and no pin
+  shows it. With the pointer of way 0 of bank group 1 held, a read waited at most 4 cycles at the head
+  of its queue instead of 3 (the bound is 5), and credit pulses moved in time and order within their
+  allowed window. Lanes, words per port, ``s_axis_tready`` stalls and header latency from the pins
+  were unchanged (verif_reset_idle_1).
+- ``test=coreidle`` and ``test=corecut`` follow ``test=resets`` in its run, so only the first of the
+  three starts from the random state. Each starts from all resets at minimum length.
+- With slots as short as their own slot length, the RTL skips slots on an incomplete read-ahead, 2 to
+  3 per port over 40 slots of 60 words in the rotation, and below 76 words with four ports on one bank
+  group. This is the open fault of section Open fault (row D23).
+
+Surviving mutants
+-----------------
+
+Besides the two survivors listed under Weaknesses (SEQ_STATE.stopped raised one cycle late, and a
+bank group's round-robin pointer at the top), the surviving mutants each have a written reason and
+change no output under legal inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - level
+     - mutant
+   * - partition
+     - a reset synchronizer's scan bypass
+   * - partition
+     - a register loaded in states that never read it
+   * - top
+     - the lane word at the first edge of a port reset
+   * - top
+     - the CRC's done flag in its first cycle
+   * - top
+     - a command register loaded in the first cycle of a core reset
+
+Build targets
+=============
+
+``make ci`` is the test command that CI runs. It runs the sign-off command on the sources, the
+testbench, coverage and mutants at both levels and on the patched sources of both ECOs (five
+configurations side by side), the partition's flow to GDS with its checks, equivalence, shift
+simulation and timing views, the top's placement with its twenty scan chains, the floorplan checks,
+the early constraint checks of both levels, the slot latency at the port FIFOs and the faults of the
+RTL's assertions, on the 1.0 sources and on the patched ones. The other targets are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it does
+   * - ``make signoff``
+     - Every level of 1.0 is rebuilt to GDS, then the SEQ_STATE ECO is run on the top and the reset
+       idle ECO on the partition. The sign-off command runs on the five configurations
+       (``SIGNOFF_FLAGS=--release`` for the release bars), the partitions beside the top's builds and
+       the tops one at a time. The project's own checks run on the three top layouts: lane table,
+       clock figures, cell mix, flat timing, the shift simulations, the four-state check, the slot
+       latency and the assertion faults, each with its seen failure, and each ECO top's lanes against
+       the release before it (``make eco-checks``, ``make idle-checks``). The target ends with the
+       exit status of every step.
+   * - ``make gds-port``, ``make gds-top``
+     - one level from synthesis to GDS
+   * - ``make gds-eco``
+     - the patched sources, their synthesis, the SEQ_STATE ECO on the routed 1.0 top, and its fill,
+       reports and GDS
+   * - ``make gds-idle``
+     - the sources with both ECOs' patches, the patched partition's synthesis, the reset idle ECO on
+       the routed 1.0 partition with its fill, reports, GDS and views, and the 1.2 top's GDS with the
+       ECO partition merged in
+   * - ``make place-port``, ``make place-top``
+     - one level to detailed placement, with the placed checks in both modes
+   * - ``make handoff``
+     - The top's GDS, abstract, timing views at three corners with the partition's, netlist,
+       parasitics, plain constraints of both modes for the netlist and for the model, and the lane
+       table (written by ``make signoff``) in ``build/handoff/<variant>``. They are taken from the
+       layout of the flow variant ``HANDOFF_VARIANT`` (``reset_idle`` for release 1.2 unless set,
+       ``eco`` for 1.1, ``base`` for 1.0), with the partition's abstract, netlist and parasitics of
+       the same release.
+   * - ``make handoff-check``
+     - Every hand-off view is read back with the timer, the router and KLayout, the constraints are
+       checked as plain SDC, the model's lanes are compared with the lane table, and its stream,
+       AXI4-Lite and ``slot_start`` ports are timed against the netlist at SS, TT and FF.
+       ``make handoff-check-fault`` shows it failing on a model without one lane bit's arcs and
+       ``cfg_clk_out``'s arc, ``make handoff-check-compare-fault`` on a model 2 ps optimistic at one
+       stream pin, over its 0.5 ps margin, and ``make handoff-check-sdc-fault`` on constraints with a
+       Tcl variable.
+   * - ``make equiv-port``
+     - equivalence of the placed partition with its RTL
+   * - ``make check-floorplan``
+     - floorplan and scan targets of both placed levels
+   * - ``make shift-port``, ``make shift-top``
+     - shift simulation through every scan chain of a placed level
+   * - ``make xcheck``
+     - four-state simulation of the resets, every control output checked
+   * - ``make slot-latency``
+     - the sustained workload with a probe on each port FIFO. ``make slot-latency-fault`` shows it
+       failing on a delayed copy of the sequencer.
+   * - ``make assertion-faults``
+     - the RTL's assertions seen to fail on copies with a held round-robin pointer and a request in
+       reset
+   * - ``make sim``
+     - every testbench run in the four-state simulator
+   * - ``make model``
+     - the Murphi protocol models (outside CI, needs the Debian package rumur)
+   * - ``make picture``, ``make routed-picture``, ``make routed-picture-eco``,
+       ``make routed-picture-idle``
+     - pictures of both placed levels, of the routed top from its GDS, of the routed 1.1 top with its
+       added cells marked, and of the routed 1.2 top. The routed pictures outline every memory and
+       partition.
