@@ -4,13 +4,14 @@
 
 all: place-port place-top check-floorplan
 
-# release 1.2 hands off the 1.1 top with the partition of the reset idle ECO; HANDOFF_VARIANT=eco gives
-# the 1.1 views and HANDOFF_VARIANT=base the 1.0 views
-HANDOFF_VARIANT ?= reset_idle
+# release 1.3 hands off the 1.2 top with the partition laid out anew for the drain change;
+# HANDOFF_VARIANT=reset_idle gives the 1.2 views, eco the 1.1 views and base the 1.0 views
+HANDOFF_VARIANT ?= prepare_ahead
 
 include tools/flow.mk
 include tools/seq_state.mk
 include tools/reset_idle.mk
+include tools/prepare_ahead.mk
 
 # port partition
 synth-port: bds_port-synth
@@ -31,7 +32,7 @@ gds-top: kamakura_bds-gds
 # hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
 # netlist holds the partitions as cells, so the partition's timing views go with it
 HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
-HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)/lane_table.txt
+HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)$(if $(filter prepare_ahead,$(HANDOFF_VARIANT)),/prepare_ahead)/lane_table.txt
 HANDOFF_ABSTRACT ?= kamakura_bds-abstract
 HANDOFF_PORT_RESULTS ?= $(call results,bds_port)
 .PHONY: handoff
@@ -97,8 +98,8 @@ routed-picture-idle: kamakura_bds-reset_idle_top
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
   check-floorplan-cases
 
-# sign-off checks run in CI: sources and bench at both levels and on the ECOs' patched sources, and the early
-# of each level on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
+# sign-off checks run in CI: sources and bench at both levels and on every release's patched sources, and the
+# early of each level and of the 1.3 partition on its placed layout; a run that ends OPEN or PARTIAL exits 0, FAIL exits 1
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 PORT_PLACED_DEF = $(call results,bds_port)/3_place.def
@@ -109,12 +110,13 @@ ci: ci-signoff ci-flow ci-early ci-sim
 
 # the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each, on the frozen
 # sources and on both patched copies
-ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks
+ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks ahead-sources-checks
 
-# the five configurations side by side, three cores each; every run ends before the target fails
-CI_CONFIGS = bds_port kamakura_bds kamakura_bds_seq_state bds_port_reset_idle kamakura_bds_reset_idle
-CI_CORES ?= 3
-ci-signoff: macro-views eco-sources idle-sources
+# the seven configurations side by side, two cores each; every run ends before the target fails
+CI_CONFIGS = bds_port kamakura_bds kamakura_bds_seq_state bds_port_reset_idle kamakura_bds_reset_idle \
+  bds_port_prepare_ahead kamakura_bds_prepare_ahead
+CI_CORES ?= 2
+ci-signoff: macro-views eco-sources idle-sources ahead-sources
 	@mkdir -p $(CI_OUT)
 	@for config in $(CI_CONFIGS); do \
 	  ( signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config \
@@ -124,9 +126,10 @@ ci-signoff: macro-views eco-sources idle-sources
 	  cat $(CI_OUT)/$$config.log; [ "$$(cat $(CI_OUT)/$$config.status)" = 0 ] || status=1; \
 	done; exit $$status
 
-ci-early: def-bds_port def-kamakura_bds abstract-port
+ci-early: def-bds_port def-kamakura_bds abstract-port def-ahead-port
 	signoff run signoff/bds_port.toml --early $(PORT_PLACED_DEF) --out $(CI_OUT)/bds_port.early
 	signoff run signoff/kamakura_bds.toml --early $(TOP_PLACED_DEF) --out $(CI_OUT)/kamakura_bds.early
+	signoff run signoff/bds_port_prepare_ahead.toml --early $(AHEAD_RESULTS)/3_place.def --out $(CI_OUT)/bds_port_prepare_ahead.early
 
 include model/model.mk
 include tools/sim.mk
@@ -138,6 +141,7 @@ include scripts/handoff_check.mk
 include scripts/flat_timing.mk
 include scripts/eco_checks.mk
 include scripts/idle_checks.mk
+include scripts/ahead_checks.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views
@@ -147,8 +151,9 @@ macro-views:
 	@mkdir -p $(MACRO_VIEWS)
 	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
 
-# sign-off: every level rebuilt to GDS with both ECOs, the sign-off command on the 1.0 partition and top,
-# the 1.1 top, the ECO partition and the 1.2 top, and the project's own checks on the three top layouts.
+# sign-off: every level rebuilt to GDS with every release's changes, the sign-off command on the 1.0
+# partition and top, the 1.1 top, the partition and top of 1.2 and of 1.3, and the project's own checks on
+# the four top layouts.
 # Every step runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds the runs to
 # the release bars). The partitions' runs go side by side with the top's builds, and each group of the
 # project's checks goes beside the next top run; the top runs go one at a time for their memory, and every
@@ -159,14 +164,15 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES_PORT ?= 4
 SIGNOFF_CORES_TOP ?= 8
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-SIGNOFF_RUNS = bds_port bds_port_reset_idle kamakura_bds kamakura_bds_seq_state kamakura_bds_reset_idle
-SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle
+SIGNOFF_RUNS = bds_port bds_port_reset_idle bds_port_prepare_ahead kamakura_bds kamakura_bds_seq_state \
+  kamakura_bds_reset_idle kamakura_bds_prepare_ahead
+SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle scripts_prepare_ahead
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
   shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
 .PHONY: signoff signoff-steps signoff-builds-port signoff-builds
 
-signoff-builds-port: gds-port abstract-port gds-idle-port abstract-idle-port macro-views
-signoff-builds: signoff-builds-port gds-top gds-eco gds-idle
+signoff-builds-port: gds-port abstract-port gds-idle-port abstract-idle-port gds-ahead-port abstract-ahead-port macro-views
+signoff-builds: signoff-builds-port gds-top gds-eco gds-idle gds-ahead
 
 # one sign-off run or group of checks; its exit status goes to a file
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && { ( $(1) ); echo $$? > $(SIGNOFF_STATUS)/$(2); }
@@ -178,18 +184,25 @@ $(SIGNOFF_STATUS)/bds_port: signoff-builds-port
 	@$(call signoff_run,bds_port,$(SIGNOFF_CORES_PORT))
 $(SIGNOFF_STATUS)/bds_port_reset_idle: signoff-builds-port
 	@$(call signoff_run,bds_port_reset_idle,$(SIGNOFF_CORES_PORT))
-$(SIGNOFF_STATUS)/kamakura_bds: signoff-builds $(SIGNOFF_STATUS)/bds_port $(SIGNOFF_STATUS)/bds_port_reset_idle
+$(SIGNOFF_STATUS)/bds_port_prepare_ahead: signoff-builds-port
+	@$(call signoff_run,bds_port_prepare_ahead,$(SIGNOFF_CORES_PORT))
+$(SIGNOFF_STATUS)/kamakura_bds: signoff-builds $(SIGNOFF_STATUS)/bds_port $(SIGNOFF_STATUS)/bds_port_reset_idle \
+  $(SIGNOFF_STATUS)/bds_port_prepare_ahead
 	@$(call signoff_run,kamakura_bds,$(SIGNOFF_CORES_TOP))
 $(SIGNOFF_STATUS)/kamakura_bds_seq_state: $(SIGNOFF_STATUS)/kamakura_bds
 	@$(call signoff_run,kamakura_bds_seq_state,$(SIGNOFF_CORES_TOP))
 $(SIGNOFF_STATUS)/kamakura_bds_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_seq_state
 	@$(call signoff_run,kamakura_bds_reset_idle,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle
+	@$(call signoff_run,kamakura_bds_prepare_ahead,$(SIGNOFF_CORES_TOP))
 $(SIGNOFF_STATUS)/scripts_base: $(SIGNOFF_STATUS)/kamakura_bds
 	@$(call signoff_checks,$(SIGNOFF_SCRIPTS),scripts_base)
 $(SIGNOFF_STATUS)/scripts_seq_state: $(SIGNOFF_STATUS)/kamakura_bds_seq_state $(SIGNOFF_STATUS)/scripts_base
 	@$(call signoff_checks,eco-checks,scripts_seq_state)
 $(SIGNOFF_STATUS)/scripts_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle $(SIGNOFF_STATUS)/scripts_seq_state
 	@$(call signoff_checks,idle-checks,scripts_reset_idle)
+$(SIGNOFF_STATUS)/scripts_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead $(SIGNOFF_STATUS)/scripts_reset_idle
+	@$(call signoff_checks,ahead-checks,scripts_prepare_ahead)
 
 signoff-steps: $(foreach step,$(SIGNOFF_RUNS) $(SIGNOFF_GROUPS),$(SIGNOFF_STATUS)/$(step))
 signoff:

@@ -11,7 +11,11 @@ and E10 from that change's testbench. F1 to F20 come from the review of the rese
 release 1.2, again by one reviewer with the requirements, the specification and the change only, who
 worked a core reset at each phase of the FIFO's pointer crossing, overlapping port resets, scan mode,
 the first slot after the release, a full or empty FIFO and a stopped port clock; F7 to F20 are the
-cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
+cases that were worked and hold. G1 to G16 come from the review of the drain change of release 1.3, by
+one reviewer with the requirements, the specification and the change only, who worked the smallest
+slot at the minimum spacing, each remnant length, splits at the burst's last word, late answers,
+conflicts, resets and aborts with the preparation pipeline full, four ports on one bank group and
+register writes while the sequencer runs; G3 to G16 are the cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -408,13 +412,16 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        packet, then waits about 5 cycles while the next packet is prepared, so its read-ahead is not
        complete at E3 and it skips a slot that came on time. The skip leaves the VOQ as it was, so the
        same destination is skipped on every visit while a full burst precedes it (destinations 4 and 5
-       lost four visits each in ``test=registers`` with seed 9, on the sources of 1.0, 1.1 and 1.2).
-     - minor
-     - Not fixed in 1.2. The drain would prepare the second packet while the first one is read, so that
-       a remnant of 8 bytes or less no longer stalls the reads; that is a change of ``bds_drain`` in the
-       partition.
-     - open
-     - ``test=registers`` with seed 9 fails its drain (not in the run list, which uses seed 1)
+       lost four visits each in ``test=registers`` with seed 9, on the sources of 1.0, 1.1 and 1.2), and
+       a destination can starve.
+     - serious
+     - From release 1.3 the drain prepares packets in a four-stage pipeline that takes one packet per
+       cycle, so the reads do not pause after a short packet (specification, section Prefetch). The
+       spacing from which no slot is skipped for the read-ahead is derived in the specification,
+       section Latency, Slot spacing. The partition is laid out anew for the change.
+     - fixed in 1.3
+     - ``test=registers`` with seed 9, ``test=remnants``, ``test=remnantsizes``, ``test=spacing``, the
+       on-time check of every run
    * - E1
      - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
        each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so
@@ -648,3 +655,120 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - none needed
      - holds
      - ``test=coreidle``
+   * - G1
+     - Four ports on bank group 0 (destinations 0, 4, 8 and 12), one entry, GUARD 8, every VOQ filled
+       with packets of one length, slot starts at the first spacing rule of the change,
+       ``S - GUARD + 40`` cycles. A 60-word slot with 81-byte packets at 92 cycles skipped on port 3 (its
+       first packet a 5-byte remnant, the 16th read-ahead word packed one cycle late), and 68- to 73-word
+       slots with 73- to 82-byte packets skipped too. Each step of the chain took longer than the first
+       derivation assumed, and the worst chain was ``B + 41``.
+     - serious
+     - The chain is derived again from the measured steps and the rule is ``S - GUARD + 45``, with the
+       slot length alone enough from 82 words (specification, section Latency, Slot spacing; interface
+       specification, section Slot start).
+     - fixed
+     - ``test=spacing`` with packets of 73 to 82 bytes on one bank group, run verif_prepare_ahead_1
+   * - G2
+     - ``test=resets`` with seed 3: a header published just before a core reset leaves the lanes as a
+       one-word cut burst in the first ``port_clk`` period after the assertion, which the specification
+       allows, and the testbench counted it as a burst after the reset, so it expected BURST_COUNT one
+       above the counter that the reset cleared. A fault of the testbench.
+     - minor
+     - The testbench counts no cut header of that first period as a burst after the reset.
+     - fixed
+     - ``test=resets`` with seeds 1 to 8
+   * - G3
+     - Remnants of 1 to 8 bytes at the rule spacing: 5,368 bursts with a one-word first packet, reads
+       continuous after each.
+     - none
+     - none needed
+     - holds
+     - ``test=remnants``, ``test=remnantsizes``
+   * - G4
+     - The smallest sending slot (11 words, budget 3, capacity 8 bytes) at 64 cycles, packets of 64 to
+       1,536 bytes, on one bank group and spread: no skip, every burst as the reference model.
+     - none
+     - none needed
+     - holds
+     - ``test=remnantsizes``
+   * - G5
+     - A remnant exactly equal to the capacity ends the burst with no carry left.
+     - none
+     - none needed
+     - holds
+     - ``test=remnantsizes``
+   * - G6
+     - A first packet larger than the capacity: the whole capacity is sent, the carry grows by it and no
+       descriptor is freed.
+     - none
+     - none needed
+     - holds
+     - ``test=remnantsizes``, ``test=credits``
+   * - G7
+     - A split at the burst's last word and the carry of a carry, slots of 11 to 200 words.
+     - none
+     - none needed
+     - holds
+     - ``test=remnantsizes``
+   * - G8
+     - The capacity used up exactly by a packet: that packet is the last one and the carry stays 0.
+     - none
+     - none needed
+     - holds
+     - ``test=sizes``, ``test=remnantsizes``
+   * - G9
+     - The last descriptor below the latched tail, and packets completed around the VOQ answer.
+     - none
+     - none needed
+     - holds
+     - ``test=latetail``
+   * - G10
+     - The descriptor queue empty for a few cycles with the later stages full: the stages pass a bubble
+       and stay in order.
+     - none
+     - none needed
+     - holds
+     - ``test=remnants``
+   * - G11
+     - A late VOQ answer and a schedule conflict while the next packet is prepared.
+     - none
+     - none needed
+     - holds
+     - ``test=conflict``, ``test=latetail``
+   * - G12
+     - Port and core resets, replacements and restarts with stages of the pipeline full: the engine
+       reset clears every stage and the capacity is loaded again.
+     - none
+     - none needed
+     - holds
+     - ``test=portreset``, ``test=resets``, ``test=corecut``, ``test=coreidle``, ``test=random``
+   * - G13
+     - Descriptors taken by the first stages behind the burst's last packet (at most 2): they enter no
+       commit field, their refills are at most 2 within the 4 descriptor credits and are dropped at
+       the commit, and no empty credit pulse follows.
+     - none
+     - none needed
+     - holds
+     - every run (credit and commit checks)
+   * - G14
+     - Schedule and GUARD writes while the sequencer runs.
+     - none
+     - none needed
+     - holds
+     - ``test=guard``
+   * - G15
+     - Registers without reset in the pipeline are read only under their stage's valid bit: no unknown
+       value reached a handshake, a read or a commit in 16 runs from random and unknown starts.
+     - none
+     - none needed
+     - holds
+     - ``make xcheck`` on the patched sources, ``test=seqscan``
+   * - G16
+     - The put stage (an 11-bit add, a decrement and a subtract into the next-packet register) and the
+       path from the word buffer's credit through the read issue and the stage enables into the
+       descriptor pop are the new long paths; estimated at SS before layout with 100 and 235 ps to
+       spare.
+     - none
+     - none needed
+     - holds
+     - partition sign-off, signoff_ahead_port_1

@@ -18,12 +18,19 @@ views of 1.2 were written and read back from a clean checkout. Every figure that
 equals that of the 1.1 views, the model's optimism included (at most 0.35 ps, within its 0.5 ps
 margin), but for the worst shift-mode setup slack on the model, +9432.7 ps against +9410.8 ps.
 
+Release 1.3 is release 1.2 with a new port partition, whose drain prepares the next packet while the
+current one is read, so that a burst beginning with a short packet remnant no longer misses its
+read-ahead and skips a slot that came on time (section Slot starts). The partition keeps the outline,
+pins and pin order of 1.2 but is placed, clocked and routed anew, so its views are new. The top's own
+layout is that of 1.2, and its lane table was measured again on the 1.3 top.
+
 Views
 =====
 
 ``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
-the flow variant that ``HANDOFF_VARIANT`` names: ``reset_idle``, the top of release 1.2 with the ECO
-partition, unless it is set, ``eco`` for release 1.1 or ``base`` for release 1.0. The partition's views
+the flow variant that ``HANDOFF_VARIANT`` names: ``prepare_ahead``, the top of release 1.3 with its new
+partition, unless it is set, ``reset_idle`` for release 1.2, ``eco`` for release 1.1 or ``base`` for
+release 1.0. The partition's views
 come from the same release.
 ``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
 times the model against the netlist. The views of run handoff_3 were made from the layout of the build
@@ -335,9 +342,57 @@ retrain or a controlled shutdown the driver:
 The testbench measured at most 52.0 ns from the quiet read to the last lane word (``test=seqstop``).
 
 
-Lanes
-=====
+Slot starts
+===========
 
+The host drives ``slot_start`` as the interface specification, section Slot start, describes. A port
+skips no slot that comes on time for its own read-ahead when each pulse comes at least
+``max(64, ceil(S x 1.44), S - GUARD + 45)`` core cycles after the previous one, where ``S`` is the slot
+length of the entry that the previous pulse started. With GUARD at 8 that is more than the slot length
+for slots of 28 to 81 line words.
+
+.. list-table:: Least spacing of slot starts with GUARD at 8
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - slot length (line words)
+     - spacing (core cycles)
+     - spacing (ns)
+   * - 11 to 27
+     - 64
+     - 56.9
+   * - 40
+     - 77
+     - 68.4
+   * - 60
+     - 97
+     - 86.2
+   * - 81
+     - 118
+     - 104.9
+   * - 82 and more
+     - ``ceil(S x 1.44)`` (the slot length)
+     - ``S x 1.28``
+
+The rule rests on the worst chain measured in the testbench plus 4 cycles of margin, not on a proof
+(specification, section Latency, Slot spacing). Releases 1.0 to 1.2 could skip at this spacing when a
+burst began with a short remnant, and then skip that destination's later visits as well (design review,
+row D23). A pulse that comes earlier is still legal and may be skipped, as before.
+Release 1.2 is release 1.1 with the port partition changed by an ECO, so that a core reset alone no
+longer sends an old FIFO row on the lanes (section Resets). The top's own layout is that of 1.1, which
+added the register SEQ_STATE as an ECO on the routed 1.0 top (section SEQ_STATE and stopping the block).
+The views of 1.2 are made from the 1.1 top with the ECO partition's abstract, timing views and GDS in
+place of 1.0's. The figures below come from runs handoff_2 and handoff_3 on the 1.0 layout and from the
+release runs that read back the views of each release, as each table names. In run make_signoff_5 the
+views of 1.2 were written and read back from a clean checkout. Every figure that the check prints
+equals that of the 1.1 views, the model's optimism included (at most 0.35 ps, within its 0.5 ps
+margin), but for the worst shift-mode setup slack on the model, +9432.7 ps against +9410.8 ps.
+
+Release 1.3 is release 1.2 with a new port partition, whose drain prepares the next packet while the
+current one is read, so that a burst beginning with a short packet remnant no longer misses its
+read-ahead and skips a slot that came on time (section Slot starts). The partition keeps the outline,
+pins and pin order of 1.2 but is placed, clocked and routed anew, so its views are new. The top's own
+layout is that of 1.2, and its lane table was measured again on the 1.3 top.
 Each lane's data and marker change at the rising edge of its forwarded clock (edge-aligned). At the
 block's pins every bit lies within 40 ps of its lane clock, and the four lane clocks of a port lie
 within 120 ps of each other, at SS and FF. The constraints hold the window as output delays of -40 ps
@@ -584,13 +639,11 @@ Known weaknesses
 ================
 
 - The reset's way from the FIFO read side's reset synchronizer to the lane register runs through the
-  synchronizer's clear arc, which sign-off's timing does not trace. The ECO's own report bounds it
-  (0.79 ns from the core reset pin at SS, within the reset pins' maximum delay of one ``core_clk``
-  period), and a later arrival would let one more word of a burst out at a reset.
-- With slot starts at the minimum spacing of slots of 60 to 72 line words, a port whose next burst
-  begins with a packet remnant of a few bytes can miss its read-ahead and skip a slot that came on
-  time, and then skip that destination's later visits as well (design review, row D23, open since 1.0).
-  No skip was seen at 76 words and more, or at the sustained workload's 200.
+  synchronizer's clear arc, which sign-off's timing does not trace. The project's clear arc check times
+  it on each signed-off partition against the reset pins' maximum delay of one ``core_clk`` period
+  (763.3 ps from the core reset pin at SS on the 1.2 partition), and a later arrival would let one more
+  word of a burst out at a reset.
+- The slot spacing of section Slot starts is measured, with 4 cycles of margin, and not proved.
 - The lanes pass with little to spare: the worst lane bit has 4.1 ps of setup and 3.2 ps of hold slack
   at SS in sign-off. A change to the lane stage or its routes needs the lane trim and the lane table
   again, and new views.

@@ -272,6 +272,13 @@ specification, section Slot protocol, Special cases). A port whose read-ahead is
 a pulse skips that slot as well, so the marker never falls inside a burst. GUARD must be at least 8
 line words.
 
+A port skips no slot for its own read-ahead if each pulse comes at least
+``max(64, ceil(S x 1.44), S - GUARD + 45)`` core cycles after the previous one, where ``S`` is the
+slot length of the entry that the previous pulse started (the specification, section Latency, Slot
+spacing). With GUARD at 8 the third term decides from 28 to 81 words, so those slots must be spaced by
+more than their own length (87 cycles are not enough for a 60-word slot, 97 are). Up to release 1.2 a
+burst whose first packet was a short remnant could miss its read-ahead even at this spacing.
+
 
 Lanes
 =====

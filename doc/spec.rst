@@ -170,8 +170,8 @@ Port partition
    * - ``bds_desc_queue``
      - ``PREFETCH_DEPTH`` descriptors (offset and length), flushed with the context.
    * - ``bds_drain``
-     - Slot decision, the per-packet fit (budget subtract, compare and select in one cycle), payload
-       word reads under credits, header, FIFO publish and rewind, commit.
+     - Slot decision, packet preparation with the per-packet fit (budget subtract, compare and select
+       in one cycle), payload word reads under credits, header, FIFO publish and rewind, commit.
    * - ``bds_word_buffer``
      - ``WORD_CREDITS`` entries of returned payload words with their byte counts, one entry per
        outstanding or returned read. Each entry is written on its own gated clock.
@@ -471,6 +471,17 @@ answer (the latched tail), the carry and the sequence number. The partition then
 the head into its descriptor queue, never more than ``PREFETCH_DEPTH`` held or requested and none at
 or above the latched tail, and fits the packets to the burst's capacity one after another.
 
+From release 1.3 the packets are prepared in a pipeline of four stages, which takes one packet per
+cycle: the descriptor is taken from the queue, its remaining bytes, words and first ring word are
+computed, it is fitted to the capacity, and its word count and byte counts are put into the register
+of the next packet to read. The packet after a one-word packet is therefore ready in the cycle after
+that word is read, so the reads do not pause inside the read-ahead. The fit of the next packet waits
+while the put stage is full, so every fit sees the capacity that the packets before it left. A packet
+that ends the burst (the capacity is used up or its descriptor is the last below the latched tail)
+stops the pipeline. The descriptors that the first stages have already taken behind it are dropped
+with the queue at the commit. Up to release 1.2 each packet took six cycles of preparation, so a
+first packet of 1 to 5 words left the reads waiting for up to five cycles (design review, row D23).
+
 The partition reads ring words for the fitted packets and packs them into the FIFO behind the header,
 which it writes once the first descriptor has been read. Before the slot start it stops once the words
 read carry ``PREFETCH_WORDS`` x 8 payload bytes, unless the fit has already reached the burst's last
@@ -645,8 +656,9 @@ through one more ``core_clk`` flop, so ``cfg_clk`` stops low and starts again wi
 
 A core or port reset therefore reaches the FIFO's read side only through the read side's
 ``bds_reset_sync``, whose output asserts at once and can only stop the read. It reaches the lane
-register and the read pointer through the clear arc of that synchronizer, within one ``port_clk``
-period of the reset pin (run record eco_reset_idle_1). The read side's copy of the published pointer
+register and the read pointer through the clear arc of that synchronizer, within the reset pins'
+maximum delay of one ``core_clk`` period (section Crossings, and the clear arc check below).
+The read side's copy of the published pointer
 follows the write side, which resets its own pointer on the first ``core_clk`` edge. That jump changes
 several Gray bits at once, but it reaches the copy's second stage no earlier than the second
 ``port_clk`` edge after the assertion, by which edge the read side reads empty. The copy has settled to
@@ -854,6 +866,37 @@ enter the FIFO faster than the line takes them (section Data flow), so the lane 
 on its header and its marker never drops inside the burst.
 
 
+Slot spacing
+------------
+
+Between two slot starts a port must read the rest of its current burst and then the whole read-ahead
+of the next one, and that chain is set by the reads, not by the slot length. After ``slot_go`` the
+burst's live reads run at one word per core cycle, and a packet takes one read more than the line
+words it fills when its length is just above a multiple of 8 bytes (a 65-byte packet takes nine reads
+for 8.1 line words). The last read issues the commit. Measured on the worst cases (four ports reading
+one bank group while the host writes it), the next destination's VOQ answer comes 8 cycles after the
+commit, its first descriptor 11 to 13 cycles after the answer, the first read 5 cycles later, and the
+16 read-ahead words follow at one per cycle. The last of them is packed into the FIFO 13 to 15 cycles
+after its read (7 to 9 with the ports on different bank groups). The outcome is registered one cycle
+before ``slot_go``.
+
+With a budget of ``B = S - G`` words the worst chain measured took ``B + 41`` core cycles, with packets
+of 73 to 82 bytes and four ports on one bank group. A read-ahead is therefore complete at E3 when the
+slot start comes at least
+
+``max(64, ceil(S x 1.28 ns / 0.8889 ns), B + 45)`` core cycles
+
+after the previous one, with 4 cycles of margin on the worst measured case. For ``G = 8`` the third
+term decides from 28 to 81 words, so those slots need more time than their own length. From 82
+words up the slot length itself is enough, because the burst's live reads then wait for the FIFO,
+whose last 32 words leave at the line rate while the next read-ahead is being read. Below 28 words the
+minimum spacing of 64 cycles is enough. The interface specification, section Slot start, states the
+same rule, and the testbench holds the RTL to it at that spacing (section Testbench).
+
+The rule is measured, not proved. It was run at exactly that spacing with every packet length from 64
+to 136 bytes and longer ones up to 1,536, slot lengths from 11 to 255 words, the ports on one bank
+group and spread (run record verif_prepare_ahead_1).
+
 Clocks
 ======
 
@@ -987,9 +1030,13 @@ No register field reaches a port clock domain.
        release 1.2)
      - Asserts through the clear arc of the read side's ``bds_reset_sync`` and can only force the
        read side empty, so a late arrival lets one more word through and a partial one clears some of
-       its bits. The arrival is bounded by the reset pins' maximum delay when the clear arcs are
-       traced, which sign-off's timing does not do, so the ECO reports it (run record
-       eco_reset_idle_1).
+       its bits. Sign-off's timing does not trace clear arcs, so the project's clear arc check
+       (``make idle-clear-arc``, and ``make ahead-clear-arc`` for release 1.3, both run by ``make
+       signoff``) times the signed-off partition with them traced, from each reset pin to every lane
+       word and read pointer register, against the reset pins' maximum delay of one ``core_clk``
+       period (888.9 ps). It fails if a register misses the bound or is not reached. In release 1.2
+       the lane word is reached last, 763.3 ps after ``core_rst_n`` and 708.2 ps after ``port_rst_n`` at
+       SS (slack +99.4 and +154.5 ps), and 374.1 and 349.2 ps after them at FF.
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 
@@ -1376,6 +1423,12 @@ Every run checks that:
   allows (section Resets): at the first ``port_clk`` edge the burst's next word, at the second a word
   whose bits are a subset of the next one, and from the third nothing but the header of a burst that
   starts after the reset, with each cut burst counted as lost by the scoreboard.
+- from release 1.3, every slot start that comes on time (section Latency, Slot spacing, with the worst
+  slot length and GUARD that the sequencer may have used) gives a burst on every port whose
+  destination has data queued, unless the port is disabled, in reset or near a reset, its budget is
+  below 3 words, it lost a conflict, its VOQ is empty, or another port's burst of the same destination
+  or its own burst of an earlier early slot is still ending. Each run prints how many port slots were
+  checked so and how many were excused.
 
 The RTL carries its own assertions, among them exactly one commit per slot command, ``busy`` lowered
 only by its own port's commit, no word read of a ring word that is still staged, no FIFO write during a
@@ -1431,13 +1484,13 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
        reset ends. The core reset is asserted in each phase of ``cfg_clk`` during an AXI4-Lite write,
        and the register reset across schedule writes and counter reads.
    * - ``test=coreidle``
-     - Release 1.2, after ``test=resets``: 33 trials of the driver's stop followed by a core reset alone
+     - Release 1.2, from release 1.3 in a run of its own from a random start state: 33 trials of the driver's stop followed by a core reset alone
        of minimum length, each with a burst length per port that leaves every port's FIFO read pointer at
        each of the 32 rows across the trials, counted from the pins. No lane word from the assertion
        until the next trial's header, and a stream beat and a register read in the first cycle after
        the reset.
    * - ``test=corecut``
-     - Release 1.2: 40 core resets alone of minimum length in traffic with 60-word slots, 24 stepped by
+     - Release 1.2, from release 1.3 in a run of its own from a random start state: 40 core resets alone of minimum length in traffic with 60-word slots, 24 stepped by
        core cycles and quarter port cycles across the transfer of a header into the port clock domains
        and 16 across payload words. Every cut burst is counted as lost, and traffic resumes after each
        reset.
@@ -1477,6 +1530,20 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
        enables and run cleared during traffic.
    * - ``test=random``
      - Random schedules, packet sizes, slot lengths and port resets.
+   * - ``test=remnants``
+     - Release 1.3, at the on-time spacing: every burst begins with a packet remnant of 1 to 8 bytes,
+       with 65- to 72-byte packets and the four ports reading one bank group at 60 words while the
+       host writes that group, at 68 words on one group and spread over the groups, and a short
+       remnant followed by 1,536-byte packets at 40 and 72 words. SKIP_COUNT stays 0 on every port.
+   * - ``test=remnantsizes``
+     - Release 1.3: slots of 11, 26, 40 and 60 words, the four ports in one entry and on one bank
+       group, each remnant length from 1 to 8 bytes on every port, bursts that lie inside one packet
+       and split it again at their last word (the carry of a carry), remnants followed by 64-byte
+       packets, and runs of 64-byte packets in 11-word slots. SKIP_COUNT stays 0.
+   * - ``test=spacing``
+     - Release 1.3: a random window of 3 to 8 entries at the on-time spacing, GUARD 8 or 9 to 40, slot
+       lengths from GUARD + 3 to 255, packets of 64, 64 to 72, 65 to 72, 64 to 96, 64 to 200 or 64 to
+       1,536 bytes, destinations grouped by bank group or mixed. SKIP_COUNT stays 0.
 
 Protocol models
 ---------------
@@ -1585,11 +1652,14 @@ ECOs
 A change to the released block is made as an ECO on its routed database. The frozen RTL and layout
 scripts stay as they are, so ``make`` still rebuilds the released database. The RTL and testbench
 changes are patches in ``eco/``, which the build applies to a copy of the sources (``build/eco/src``
-for release 1.1, ``build/eco/src_reset_idle`` for release 1.2, which takes the 1.1 patches first). The
+for release 1.1, ``build/eco/src_reset_idle`` for release 1.2, which takes the 1.1 patches first, and
+``build/eco/src_prepare_ahead`` for release 1.3, which takes both). The
 ECO is a layout script that starts from the released level after routing and before fill. It adds and
 connects cells, places them in free sites, routes only the nets that it changed, and then the level
 is filled, reported and streamed as any layout is. Each ECO has a sign-off configuration of its own
-with the level's locked limits and a frozen start.
+with the level's locked limits and a frozen start. The partition of release 1.3 is the exception: its
+change could not be made in the released netlist's free sites, so it is laid out anew within the
+released boundary (section Packet preparation).
 
 .. list-table::
    :header-rows: 1
@@ -1607,6 +1677,9 @@ with the level's locked limits and a frozen start.
    * - 1.2
      - reset idle ECO on the 1.0 partition
      - the 1.1 top layout unchanged, with the 1.2 partition's views and GDS
+   * - 1.3
+     - laid out anew from the patched RTL, in the 1.2 outline and pins
+     - the 1.2 top layout unchanged, with the 1.3 partition's views and GDS
 
 SEQ_STATE (release 1.1)
 -----------------------
@@ -1701,3 +1774,32 @@ tree, and proves its netlist equal to the patched RTL synthesized again. The top
 1.1 top layout with the ECO partition's abstract, timing views and GDS: its own netlist, placement,
 wires and clock tree are those of 1.1, and sign-off holds them so. The figures are in the run record
 of the ECO.
+
+
+Packet preparation (release 1.3)
+--------------------------------
+
+Release 1.3 removes the skip of an on-time slot whose burst begins with a short packet remnant
+(section Slot protocol, Prefetch, and the design review, row D23). The patched RTL changes only
+``bds_drain``: the six-state preparation of one packet at a time becomes the four-stage pipeline of
+section Prefetch, and the registers of the old sum and last states (``end_byte``, ``last_word``,
+``last_bytes``, ``last_packet`` and the state) give way to the pipeline's valid bits and the fields
+that travel with each packet (``fit_addr``, ``fit_words``, ``fit_first``, ``fit_tail``, ``size_first``,
+``size_tail``, ``load_first``). The end of the fitted part and the next packet's byte counts are
+computed in the put stage from the fit stage's registers. The patched partition synthesizes to 12,125
+cells with 4,776 registers, against 12,021 and 4,777 for release 1.2; 26 registers are new and 27 are
+gone.
+
+The change is not an ECO on the routed partition. No tool here derives a functional patch of the
+released netlist, and the partition synthesized again differs from the released one in the fan-in
+cone of 3,646 of its 4,776 registers (7,136 gates), because the pop of the descriptor queue and the
+stop of the descriptor requests now come from the pipeline and synthesis maps the neighbouring logic
+anew. That is far more than the free sites near the drain hold. The partition of release 1.3 is
+therefore placed, clocked and routed again by the flow of release 1.0, in the die and rows of the
+released partition and with every pin where the released partition has it (the north pins from the
+released pin placement, the south pins on their lane slots). Its sign-off holds its ports, pin
+shapes, pin order and outline to the 1.2 partition. The top of release 1.3 is the 1.2 top layout with
+the new partition's abstract, timing views and GDS: its own netlist, placement, wires and clock tree
+are those of 1.2, and sign-off holds them so. The lane stage sits in the top, so the lane table is
+measured again on the 1.3 top and held to the window at SS and FF. The figures are in the run record
+of the change.
