@@ -93,6 +93,13 @@ routed-picture-idle: kamakura_bds-reset_idle_top
 	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed_reset_idle.png"
 
+# the routed top of release 1.3, with the new partitions merged in
+.PHONY: routed-picture-ahead
+routed-picture-ahead: kamakura_bds-prepare_ahead_top
+	PICTURE_GDS=$(AHEAD_TOP_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_prepare_ahead.png PICTURE_WIDTH=800 \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed_prepare_ahead.png"
+
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \

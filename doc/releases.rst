@@ -4,11 +4,12 @@ Kamakura-BDS releases and status
 
 Kamakura-BDS is released as the top level ``kamakura_bds`` with four hardened copies of the port
 partition ``bds_port``. Release 1.0 is built by the flow from the frozen RTL. Releases 1.1 and 1.2
-change the released block by ECOs. The RTL and testbench of 1.0 stay as they were, the changes of 1.1
-and 1.2 are patches in ``eco/``, and each ECO is a layout script on the released database
-(specification, section ECOs). The current release is 1.2.
+change the released block by ECOs, and release 1.3 lays out a changed partition anew within the
+released boundary. The RTL and testbench of 1.0 stay as they were, the changes of the later releases
+are patches in ``eco/``, and each ECO is a layout script on the released database (specification,
+section ECOs). The current release is 1.3.
 
-The three releases are held by the five sign-off configurations below, and each of them passes the
+The four releases are held by the seven sign-off configurations below, and each of them passes the
 installed sign-off command whole:
 
 .. list-table::
@@ -39,11 +40,20 @@ installed sign-off command whole:
      - top
      - the 1.1 top layout with the ECO partition's views and GDS
      - signoff_idle_top_1
+   * - 1.3
+     - partition
+     - the flow on the patched RTL, in the 1.2 outline and pins
+     - signoff_ahead_port_2
+   * - 1.3
+     - top
+     - the 1.2 top layout with the 1.3 partition's views and GDS
+     - signoff_ahead_top_1
 
 All five configurations passed with the release bars in one ``make signoff`` from a clean checkout
 of commit 53f1dcc (run make_signoff_5), which also wrote and read back the 1.2 hand-off views. That
 run took 3 h 11 min with CI running beside it, over the three hours aimed at. CI passed from a clean
-clone of commit 53f1dcc in 32 min 24 s. Later commits change documents and run records only.
+clone of commit 53f1dcc in 32 min 24 s. The 1.3 configurations were signed off one at a time at
+commit 324d1bb; the release run of all seven from a clean checkout has not been made for 1.3.
 
 Releases
 ========
@@ -207,6 +217,71 @@ The tests added for 1.2 are these:
    the routing (M2 to M6, M7 hatched) is faded beneath. The stream band runs along the north edge and
    the crossbar band between the memories and the partitions.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a new port partition. Its drain prepares packets in a pipeline of four
+stages at one packet per cycle, so that a burst whose first packet is a short remnant keeps reading and
+completes its read-ahead in time (design review, row D23, and specification, sections Prefetch and
+Packet preparation). The change reached the descriptor queue and the prefetch too, and synthesized
+again the partition's cones differ for 3,646 of its 4,776 registers, so it was not made as an ECO in
+the released netlist's free sites. The partition was laid out anew by the flow of 1.0 in the die, rows
+and pins of 1.2 (run prepare_ahead_1). The top is the 1.2 layout as it is, with the new partition's
+views and GDS. The slot spacing from which no on-time slot is skipped is derived in the
+specification, section Latency, Slot spacing, and stated in the interface specification, section Slot
+start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - no on-time slot skipped
+     - none at the spacing of the interface specification
+     - none in ``test=registers`` at seed 9, ``test=remnants``, ``test=remnantsizes`` and
+       ``test=spacing`` at seeds 1 to 24, and none in 2,480 runs of the sweep at that spacing
+     - verif_prepare_ahead_1
+   * - partition boundary
+     - ports, pins, pin order and outline of 1.2
+     - unchanged
+     - signoff_ahead_port_2
+   * - partition timing
+     - met at every corner
+     - +73.1 ps setup at SS (the put stage), +6.9 ps hold at FF
+     - signoff_ahead_port_2
+   * - top: its own layout
+     - no cell added or moved, nothing of the top changed
+     - netlist, placement, base layers, wires on M1 to M7, clock tree, pins, pin order, outline and
+       ports equal to 1.2's
+     - signoff_ahead_top_1
+   * - top: lanes
+     - inside the window at SS and FF
+     - equal to 1.2's in every entry (largest change 0.0 ps)
+     - signoff_ahead_top_1, prepare_ahead_1
+   * - burst contents, latency, line rate
+     - as 1.2 where 1.2 did not skip, at most 10 cycles, at least 189.9 Gb/s
+     - the same bench checks pass, 5 cycles, 190.0 Gb/s
+     - signoff_ahead_top_1
+
+The tests added for 1.3 are these:
+
+- a check in every run that each slot start at the on-time spacing gives a burst, unless a reason
+  that the specification allows holds,
+- ``test=remnants`` and ``test=remnantsizes``: every remnant length of 1 to 8 bytes at the head of a
+  burst on every port, the carry of a carry, runs of minimum-length packets in the smallest slots,
+- ``test=spacing``: random windows at the on-time spacing and the fixed packet lengths of design
+  review row G1,
+- ``test=registers`` at seed 9, and ``test=coreidle`` and ``test=corecut`` each from its own random
+  start.
+
+The reset's way through the clear arc of the FIFO read side's synchronizer, which sign-off's timing
+does not trace, is now a project check of ``make signoff`` on the 1.2 and 1.3 partitions (``make
+idle-clear-arc``, ``make ahead-clear-arc``), seen to fail with the arcs untraced and on a slowed
+netlist.
+
 Figures of releases 1.1 and 1.2
 -------------------------------
 
@@ -271,11 +346,12 @@ Status
 Signed off
 ----------
 
-The partition and the top of 1.0, the ECO top of 1.1, and the ECO partition and the top of 1.2 pass
-the sign-off command whole (runs signoff_port_7, signoff_top_5, signoff_eco_1, signoff_idle_port_1
-and signoff_idle_top_1). Release 1.1 passed with the release bars from a clean checkout in run
-make_signoff_4, and release 1.2 in run make_signoff_5 at commit 53f1dcc. ``signoff/pending`` is
-empty.
+The partition and the top of 1.0, the ECO top of 1.1, the ECO partition and the top of 1.2, and the
+partition and the top of 1.3 pass the sign-off command whole (runs signoff_port_7, signoff_top_5,
+signoff_eco_1, signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2 and signoff_ahead_top_1).
+Release 1.1 passed with the release bars from a clean checkout in run make_signoff_4, and release 1.2
+in run make_signoff_5 at commit 53f1dcc. Release 1.3 has not yet been through that run.
+``signoff/pending`` is empty.
 
 Closed work
 -----------
@@ -283,8 +359,8 @@ Closed work
 The following work is closed:
 
 - the specification, the interface specification and the design review (rows R1 to R13, S1 to S5
-  and D1 to D22 with D23 open, for SEQ_STATE E1 to E10, and for the reset idle change F1 to F20,
-  with E1 fixed in 1.2),
+  and D1 to D23, for SEQ_STATE E1 to E10, for the reset idle change F1 to F20, with E1 fixed in 1.2,
+  and for the drain change G1 to G16, with D23 fixed in 1.3),
 - the Murphi models, run again for 1.1 (model_1),
 - the reference model, RTL and testbench at full size,
 - constraints of both modes at both levels,
@@ -295,6 +371,9 @@ The following work is closed:
   partition as its frozen start and three planted mutants caught (the 1.1 RTL among them),
 - the 1.2 top's configuration, which holds every kind of its own layout to the 1.1 top,
 - the tests of 1.2 (section Release 1.2),
+- the drain change of 1.3, its partition laid out anew within the 1.2 boundary, its sign-off
+  configurations, its tests and its slot spacing rule (section Release 1.3),
+- the clear arc check of the reset's way to the lane register, on the 1.2 and 1.3 partitions,
 - the partitions' views, one corner a session,
 - the hand-off views of the 1.2 top with the ECO partition's views (the 1.1 and 1.0 views with
   ``HANDOFF_VARIANT=eco`` and ``base``), read back with the timer, the router and the layout viewer,
@@ -305,25 +384,29 @@ The following work is closed:
 - the slot latency at the port FIFOs,
 - the scan shift simulations,
 - the four-state check of the resets,
-- CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on both patched copies.
+- CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on the patched copies of
+  every release.
 
-The project's own checks pass on the three top layouts, and each was also seen to fail on a faulty
-input: the lane table, the clock figures, the cell mix, flat timing of both levels (the 1.2 top with
-the ECO partition's netlist and parasitics), the shift simulations through every chain, the
+The project's own checks pass on the four top layouts, and each was also seen to fail on a faulty
+input: the lane table, the clock figures, the cell mix, flat timing of both levels (the 1.2 and 1.3
+tops with their partitions' netlists and parasitics), the clear arc check, the shift simulations through every chain, the
 four-state check, the slot latency, the assertion checks, and the comparison of each ECO top's lanes
 with the release before it.
 
-Open fault
+Open items
 ----------
 
-One fault of the specification's slot protocol is open (design review, row D23). It was found while
-release 1.2 was tested and has been present since 1.0. With slot starts at the minimum spacing of a
-60-word slot, a port whose next burst begins with a packet remnant of at most 8 bytes cannot complete
-its read-ahead by the slot start, so it skips a slot that came on time. A skip leaves the VOQ as it
-was, so the port also skips that destination's later visits until the burst before it shrinks.
-``test=registers`` with seed 9 shows it (destinations 4 and 5 lose four visits each). The run list
-uses seed 1, and the sustained workload of 200-word slots never meets it. The fix needs a change of
-the drain in the partition.
+- Release 1.3 has not been through the release run: ``make signoff`` with the release bars for all
+  seven configurations, ``make handoff`` and ``make handoff-check`` from a clean checkout. Its views
+  were written and read back in the main build (run handoff_4).
+- The bench's twelve runs take 47 s at the partition and 56 s at the top in sign-off, over the 40 s
+  that keeps gate simulation and mutants quick (the partition's mutants took 20 min, the top's 45).
+
+Fault D23, open from 1.0 to 1.2 and fixed in 1.3, was found while release 1.2 was tested. With slot
+starts at the minimum spacing of a 60-word slot, a port whose next burst began with a packet remnant of
+at most 8 bytes could not complete its read-ahead by the slot start, so it skipped a slot that came on
+time, and then that destination's later visits too. ``test=registers`` with seed 9 showed it
+(destinations 4 and 5 lost four visits each).
 
 Weaknesses
 ----------
@@ -331,10 +414,11 @@ Weaknesses
 The following weaknesses are known and left as they are:
 
 - The reset reaches the lane register through the clear arc of the read side's reset synchronizer,
-  which sign-off's timing does not trace. The ECO's report bounds it at 0.79 ns from the core reset
-  pin at SS, within the reset pins' one-period bound (eco_reset_idle_1). The word that a reset can
-  partly clear at the first edge was tested only with delay-free RTL and planted variants, not in a
-  gate-level simulation with delays (design review, rows F3 and F4).
+  which sign-off's timing does not trace. The project's clear arc check times it on each signed-off
+  partition (763.3 ps from the core reset pin at SS on the 1.2 partition, 642.7 ps on the 1.3
+  partition, against 888.9 ps). The word that a reset can partly clear at the first edge was tested
+  only with delay-free RTL and planted variants, not in a gate-level simulation with delays (design
+  review, rows F3 and F4).
 - The partitions of 1.0 and 1.1 keep the stale word at a core reset alone and the same race at a port
   reset (rows E1 and F5). Their views stay buildable for those releases only.
 - The write side's copy of the read pointer is still cleared at once by a reset, so for a moment the
@@ -363,11 +447,13 @@ The following weaknesses are known and left as they are:
   of its queue instead of 3 (the bound is 5), and credit pulses moved in time and order within their
   allowed window. Lanes, words per port, ``s_axis_tready`` stalls and header latency from the pins
   were unchanged (verif_reset_idle_1).
-- ``test=coreidle`` and ``test=corecut`` follow ``test=resets`` in its run, so only the first of the
-  three starts from the random state. Each starts from all resets at minimum length.
-- With slots as short as their own slot length, the RTL skips slots on an incomplete read-ahead, 2 to
-  3 per port over 40 slots of 60 words in the rotation, and below 76 words with four ports on one bank
-  group. This is the open fault of section Open fault (row D23).
+- The slot spacing of 1.3 rests on measurement, with 4 cycles over the worst chain found, and not on
+  a proof. Slots of 28 to 81 words must be spaced by more than their own length.
+- At the 1.3 spacing the 1.2 drain passes ``test=remnants`` and ``test=remnantsizes``, so in the run
+  list only ``test=registers`` at seed 9 fails it, and ``test=spacing`` at some seeds. The no-skip
+  check excuses skips near another port's burst of the same destination and after early slots by time
+  windows (verif_prepare_ahead_1).
+- Releases 1.0 to 1.2 keep fault D23 and their views stay buildable for those releases only.
 
 Surviving mutants
 -----------------
@@ -384,7 +470,7 @@ change no output under legal inputs:
      - mutant
    * - partition
      - a reset synchronizer's scan bypass
-   * - partition
+   * - partition (1.0 to 1.2)
      - a register loaded in states that never read it
    * - top
      - the lane word at the first edge of a port reset
@@ -397,10 +483,10 @@ Build targets
 =============
 
 ``make ci`` is the test command that CI runs. It runs the sign-off command on the sources, the
-testbench, coverage and mutants at both levels and on the patched sources of both ECOs (five
+testbench, coverage and mutants at both levels and on the patched sources of every release (seven
 configurations side by side), the partition's flow to GDS with its checks, equivalence, shift
 simulation and timing views, the top's placement with its twenty scan chains, the floorplan checks,
-the early constraint checks of both levels, the slot latency at the port FIFOs and the faults of the
+the early constraint checks of both levels and of the 1.3 partition placed, the slot latency at the port FIFOs and the faults of the
 RTL's assertions, on the 1.0 sources and on the patched ones. The other targets are these:
 
 .. list-table::
@@ -410,13 +496,15 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
    * - target
      - what it does
    * - ``make signoff``
-     - Every level of 1.0 is rebuilt to GDS, then the SEQ_STATE ECO is run on the top and the reset
-       idle ECO on the partition. The sign-off command runs on the five configurations
+     - Every level of 1.0 is rebuilt to GDS, then the SEQ_STATE ECO is run on the top, the reset idle
+       ECO on the partition, and the 1.3 partition is laid out and merged into the 1.3 top. The
+       sign-off command runs on the seven configurations
        (``SIGNOFF_FLAGS=--release`` for the release bars), the partitions beside the top's builds and
-       the tops one at a time. The project's own checks run on the three top layouts: lane table,
+       the tops one at a time. The project's own checks run on the four top layouts: lane table,
        clock figures, cell mix, flat timing, the shift simulations, the four-state check, the slot
        latency and the assertion faults, each with its seen failure, and each ECO top's lanes against
-       the release before it (``make eco-checks``, ``make idle-checks``). The target ends with the
+       the release before it (``make eco-checks``, ``make idle-checks``, ``make ahead-checks``), and the
+       clear arc check on the 1.2 and 1.3 partitions. The target ends with the
        exit status of every step.
    * - ``make gds-port``, ``make gds-top``
      - one level from synthesis to GDS
@@ -427,14 +515,17 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
      - the sources with both ECOs' patches, the patched partition's synthesis, the reset idle ECO on
        the routed 1.0 partition with its fill, reports, GDS and views, and the 1.2 top's GDS with the
        ECO partition merged in
+   * - ``make gds-ahead``
+     - the sources with the patches of 1.1, 1.2 and 1.3, the 1.3 partition's synthesis, its layout
+       within the 1.2 outline and pins to GDS and views, and the 1.3 top's GDS with it merged in
    * - ``make place-port``, ``make place-top``
      - one level to detailed placement, with the placed checks in both modes
    * - ``make handoff``
      - The top's GDS, abstract, timing views at three corners with the partition's, netlist,
        parasitics, plain constraints of both modes for the netlist and for the model, and the lane
        table (written by ``make signoff``) in ``build/handoff/<variant>``. They are taken from the
-       layout of the flow variant ``HANDOFF_VARIANT`` (``reset_idle`` for release 1.2 unless set,
-       ``eco`` for 1.1, ``base`` for 1.0), with the partition's abstract, netlist and parasitics of
+       layout of the flow variant ``HANDOFF_VARIANT`` (``prepare_ahead`` for release 1.3 unless set,
+       ``reset_idle`` for 1.2, ``eco`` for 1.1, ``base`` for 1.0), with the partition's abstract, netlist and parasitics of
        the same release.
    * - ``make handoff-check``
      - Every hand-off view is read back with the timer, the router and KLayout, the constraints are

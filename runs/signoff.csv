@@ -14,6 +14,23 @@ bds_port,setup_slack_ns,0.053097
 bds_port,synth_cells,11989
 bds_port,timed_endpoints,19422
 bds_port,wire_length_um,73967.4
+bds_port_prepare_ahead,bench_line_gbps,190
+bds_port_prepare_ahead,bench_seq_drain_ns,52
+bds_port_prepare_ahead,bench_seq_fall_drain_ns,56.5
+bds_port_prepare_ahead,bench_slot_latency_cycles,6
+bds_port_prepare_ahead,cell_area_um2,2784.93
+bds_port_prepare_ahead,core_area_um2,4105.09
+bds_port_prepare_ahead,die_area_um2,4403.65
+bds_port_prepare_ahead,excepted_endpoints,1624
+bds_port_prepare_ahead,exceptions,10
+bds_port_prepare_ahead,hold_slack_ns,0.006859
+bds_port_prepare_ahead,max_delays_ns,10.8889
+bds_port_prepare_ahead,period_ns,0.8889
+bds_port_prepare_ahead,power_mw,4.93963
+bds_port_prepare_ahead,setup_slack_ns,0.073138
+bds_port_prepare_ahead,synth_cells,12125
+bds_port_prepare_ahead,timed_endpoints,19394
+bds_port_prepare_ahead,wire_length_um,74744.4
 bds_port_reset_idle,bench_line_gbps,190
 bds_port_reset_idle,bench_seq_drain_ns,52
 bds_port_reset_idle,bench_seq_fall_drain_ns,56.4
@@ -47,6 +64,24 @@ kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
 kamakura_bds,wire_length_um,596649
+kamakura_bds_prepare_ahead,bench_line_gbps,190
+kamakura_bds_prepare_ahead,bench_seq_drain_ns,52
+kamakura_bds_prepare_ahead,bench_seq_fall_drain_ns,56.5
+kamakura_bds_prepare_ahead,bench_slot_latency_cycles,6
+kamakura_bds_prepare_ahead,cell_area_um2,8892.76
+kamakura_bds_prepare_ahead,core_area_um2,62193.6
+kamakura_bds_prepare_ahead,die_area_um2,62752.2
+kamakura_bds_prepare_ahead,excepted_endpoints,22340
+kamakura_bds_prepare_ahead,exceptions,13
+kamakura_bds_prepare_ahead,hold_slack_ns,0.003181
+kamakura_bds_prepare_ahead,max_delays_ns,12.6667
+kamakura_bds_prepare_ahead,multicycles,-1
+kamakura_bds_prepare_ahead,period_ns,0.8889
+kamakura_bds_prepare_ahead,power_mw,126.042
+kamakura_bds_prepare_ahead,setup_slack_ns,0.004137
+kamakura_bds_prepare_ahead,synth_cells,42804
+kamakura_bds_prepare_ahead,timed_endpoints,50294
+kamakura_bds_prepare_ahead,wire_length_um,598653
 kamakura_bds_reset_idle,bench_line_gbps,190
 kamakura_bds_reset_idle,bench_seq_drain_ns,52
 kamakura_bds_reset_idle,bench_seq_fall_drain_ns,56.4

@@ -7,20 +7,22 @@ it into one burst with a header and a CRC-32 trailer, and sends it on four sourc
 It is built in ASAP7 at a 1.125 GHz core clock as a top level, `kamakura_bds`, with 21 SRAM macros and
 four hardened copies of the port partition `bds_port`.
 
-This is release 1.2 of the block: release 1.1 with the port partition changed by an ECO, so that a
-core reset alone no longer sends an old FIFO row with the burst marker high on the lanes (design
-review, row E1). Each of the five configurations, the partition and the top of 1.0, the ECO top of
-1.1, the ECO partition and the top of 1.2, passes the installed sign-off command whole, and all five
-passed with the release bars in one `make signoff` from a clean checkout of commit 53f1dcc (run
-make_signoff_5), which also wrote and read back the 1.2 hand-off views; it took 3 h 11 min with CI
-running beside it, over the three hours aimed at. Later commits change documents and run records
-only. CI passed from a clean clone of commit 53f1dcc in 32 min 24 s. What stays open or weak is listed
-under Status. What each release changed is given in [releases and status](doc/releases.rst), section
-Releases.
+This is release 1.3 of the block: release 1.2 with a new port partition, whose drain prepares the
+next packet while the current one is read, so that a burst beginning with a short packet remnant no
+longer misses its read-ahead and skips a slot that came on time (design review, row D23). The change
+reached too much of the released netlist for an ECO in its free sites, so the partition was laid out
+anew in the outline and with the pins of 1.2; the top is the 1.2 layout as it is, with the new
+partition's views and GDS. The slot spacing from which no on-time slot is skipped is stated in the
+interface specification, section Slot start. The 1.3 partition and top pass the installed sign-off
+command whole at commit 324d1bb (runs signoff_ahead_port_2 and signoff_ahead_top_1), and the project's
+own checks pass on the 1.3 top. The release run of all seven configurations from a clean checkout has
+not been made for 1.3: releases 1.0 to 1.2 passed it in run make_signoff_5 at commit 53f1dcc. What
+stays open or weak is listed under Status, and what each release changed in
+[releases and status](doc/releases.rst), section Releases.
 
-![routed top of release 1.2, run signoff_idle_top_1](doc/images/kamakura_bds_routed_reset_idle_1.png)
+![routed top of release 1.3, run signoff_ahead_top_1](doc/images/kamakura_bds_routed_prepare_ahead_1.png)
 
-The signed-off top of release 1.2 (run signoff_idle_top_1): memories in blue, the four partitions in
+The signed-off top of release 1.3 (run signoff_ahead_top_1): memories in blue, the four partitions in
 orange along the south edge.
 
 ## Targets and results
@@ -35,6 +37,9 @@ the specification's memory estimates; all of these are estimates.
 | sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_5 |
 | sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_idle_port_1, make_signoff_5 |
 | sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_idle_top_1, make_signoff_5 |
+| sign-off, partition (1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release bars not yet run) | signoff_ahead_port_2 |
+| sign-off, top (1.3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (release bars not yet run) | signoff_ahead_top_1 |
+| on-time slots skipped (1.3) | none at the spacing of the interface specification | none in `test=registers` seed 9, `test=remnants`, `test=remnantsizes`, `test=spacing` seeds 1 to 24 | verif_prepare_ahead_1 |
 | setup, partition | met at 1.125 GHz | +53.1 ps at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF | signoff_port_7 |
 | setup, top | met at 1.125 GHz | +4.1 ps at SS (a lane marker) | signoff_top_5 |
@@ -59,23 +64,31 @@ the specification's memory estimates; all of these are estimates.
 | DRC, LVS | no error beyond a stock block's | none at both levels | both runs |
 
 The rows give the partition and the top of 1.0. The later releases differ only in cell counts and in
-the wire length of the one cell that the 1.2 partition adds (releases and status, section Figures of
-releases 1.1 and 1.2). The ECOs' own targets are given in sections Release 1.1 and Release 1.2.
+the wire length of the one cell that the 1.2 partition adds, and the 1.3 partition in its own layout
+(+73.1 ps setup at SS, +6.9 ps hold at FF, 0.31% IR drop, 4.94 mW), while the 1.3 top keeps every
+figure of 1.2 (releases and status, sections Figures of releases 1.1 and 1.2, and Release 1.3). The
+releases' own targets are given in sections Release 1.1, Release 1.2 and Release 1.3.
 
 ## Status
 
-Signed off: the five configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
-signoff_idle_port_1 and signoff_idle_top_1. Release 1.1 passed with the release bars from a clean
-checkout in run make_signoff_4, and release 1.2 in run make_signoff_5 at commit 53f1dcc.
-`signoff/pending` is empty. The rest of the plan is closed, and the project's own checks pass on the
-three top layouts (releases and status, section Closed work).
+Signed off: the seven configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
+signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2 and signoff_ahead_top_1. Release 1.1
+passed with the release bars from a clean checkout in run make_signoff_4, and release 1.2 in run
+make_signoff_5 at commit 53f1dcc. `signoff/pending` is empty. The project's own checks pass on the
+four top layouts (releases and status, section Closed work).
 
-Open: the slot protocol's fault D23, by which a port can skip slots that came on time at the minimum
-slot spacing (releases and status, section Open fault).
+Open:
+
+- the release run of 1.3: `make signoff` with the release bars, `make handoff` and `make
+  handoff-check` from a clean checkout, for all seven configurations (the 1.3 views were written and
+  read back in the main build, run handoff_4),
+- the bench's twelve runs take 47 s at the partition and 56 s at the top in sign-off, over the 40 s
+  that keeps gate simulation and mutants quick.
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
-- a reset path to the lane register that sign-off's timing does not trace,
+- the slot spacing rule of 1.3, measured with 4 cycles of margin and not proved,
+- in the run list only `test=registers` at seed 9 fails the 1.2 drain at the 1.3 spacing,
 - the stale lane word of the 1.0 and 1.1 partitions at a core reset alone,
 - the FIFO write side's copy of the read pointer, still cleared at once,
 - 780 tracks over capacity in the top's global routing (route_top_4),
@@ -83,8 +96,7 @@ Weaknesses, left as they are (releases and status, sections Weaknesses and Survi
 - a hand-off timing model that cannot carry the lane window,
 - 37 compare points of equivalence checked by random cycles only,
 - no formal proof of the lane multicycle exception,
-- two surviving mutants (SEQ_STATE.stopped late, a held round-robin pointer),
-- `test=coreidle` and `test=corecut`, which do not start from the random state.
+- two surviving mutants (SEQ_STATE.stopped late, a held round-robin pointer).
 
 ## Use
 
@@ -92,9 +104,10 @@ The test command, run by CI, is
 
     make ci
 
-The main targets are `make signoff` (every level to GDS, both ECOs, the five configurations and the
-project's own checks), `make gds-port`, `make gds-top`, `make gds-eco`, `make gds-idle`,
-`make handoff` and `make handoff-check`. What these, `make ci` and the other targets run is given in
+The main targets are `make signoff` (every level to GDS, every release, the seven configurations and
+the project's own checks), `make gds-port`, `make gds-top`, `make gds-eco`, `make gds-idle`,
+`make gds-ahead`, `make handoff` (the 1.3 views unless `HANDOFF_VARIANT` names another release) and
+`make handoff-check`. What these, `make ci` and the other targets run is given in
 releases and status, section Build targets.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
@@ -107,8 +120,8 @@ and the step each one runs are given in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1) and, in `eco/reset_idle/`, of the reset idle ECO (release 1.2) |
-| `designs/` | design files of the partition and of the ECOs' patched sources |
+| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1), in `eco/reset_idle/` of the reset idle ECO (release 1.2) and in `eco/prepare_ahead/` of the drain change (release 1.3) |
+| `designs/` | design files of the partition and of each release's patched sources |
 | `tb/` | reference model, testbench, slot latency, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
 | `constraints/` | SDC by level, mode, clock and interface |
