@@ -22,7 +22,9 @@ Release 1.3 is release 1.2 with a new port partition, whose drain prepares the n
 current one is read, so that a burst beginning with a short packet remnant no longer misses its
 read-ahead and skips a slot that came on time (section Slot starts). The partition keeps the outline,
 pins and pin order of 1.2 but is placed, clocked and routed anew, so its views are new. The top's own
-layout is that of 1.2, and its lane table was measured again on the 1.3 top.
+layout is that of 1.2, and its lane table was measured again on the 1.3 top and equals 1.2's. The
+views of 1.3 were written and read back in run handoff_4, and every figure that the check prints
+equals that of the 1.2 views.
 
 Views
 =====

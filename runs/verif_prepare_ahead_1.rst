@@ -101,6 +101,14 @@ hold, among them the smallest slot at 64 cycles, a remnant equal to the capacity
 than the capacity, the carry of a carry, aborts with the pipeline full and the descriptors taken behind
 the last packet, which never enter a commit.
 
+Protocol models
+---------------
+
+The drain pipeline's Murphi model issues one word read per cycle across packet boundaries and holds
+no per-packet preparation, so it never had the stall that the change removes, and its read-ahead and
+skip rules are unchanged. The model was therefore not changed, and ``make model`` was not run again
+for 1.3.
+
 Not checked
 -----------
 
