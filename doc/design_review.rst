@@ -771,4 +771,4 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - none
      - none needed
      - holds
-     - partition sign-off, signoff_ahead_port_1
+     - partition sign-off, signoff_ahead_port_2 (+73.1 ps setup at SS, on the put stage)

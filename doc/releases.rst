@@ -375,8 +375,8 @@ The following work is closed:
   configurations, its tests and its slot spacing rule (section Release 1.3),
 - the clear arc check of the reset's way to the lane register, on the 1.2 and 1.3 partitions,
 - the partitions' views, one corner a session,
-- the hand-off views of the 1.2 top with the ECO partition's views (the 1.1 and 1.0 views with
-  ``HANDOFF_VARIANT=eco`` and ``base``), read back with the timer, the router and the layout viewer,
+- the hand-off views of the 1.3 top with the 1.3 partition's views (run handoff_4), and those of 1.2,
+  1.1 and 1.0 with ``HANDOFF_VARIANT=reset_idle``, ``eco`` and ``base``, read back with the timer, the router and the layout viewer,
   with plain SDC for the netlist and for the model, and with the model's stream, AXI4-Lite and
   ``slot_start`` arcs held to the 0.5 ps margin that the integration notes give the chip,
 - the integration notes,
