@@ -88,6 +88,7 @@ Open:
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
 - the slot spacing rule of 1.3, measured with 4 cycles of margin and not proved,
+- a reset path to the lane register that only the project's clear arc check times, not sign-off,
 - in the run list only `test=registers` at seed 9 fails the 1.2 drain at the 1.3 spacing,
 - the stale lane word of the 1.0 and 1.1 partitions at a core reset alone,
 - the FIFO write side's copy of the read pointer, still cleared at once,
