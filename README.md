@@ -16,7 +16,9 @@ partition's views and GDS. The slot spacing from which no on-time slot is skippe
 interface specification, section Slot start. The 1.3 partition and top pass the installed sign-off
 command whole at commit 324d1bb (runs signoff_ahead_port_2 and signoff_ahead_top_1), and the project's
 own checks pass on the 1.3 top. The release run of all seven configurations from a clean checkout has
-not been made for 1.3: releases 1.0 to 1.2 passed it in run make_signoff_5 at commit 53f1dcc. What
+not been made for 1.3: releases 1.0 to 1.2 passed it in run make_signoff_5 at commit 53f1dcc. CI,
+now with all seven configurations, passed from a clean clone of commit 72f8306 in 45 min 31 s, over
+the 20 minutes aimed at; later commits change documents and run records only. What
 stays open or weak is listed under Status, and what each release changed in
 [releases and status](doc/releases.rst), section Releases.
 
