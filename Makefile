@@ -164,12 +164,13 @@ macro-views:
 # Every step runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds the runs to
 # the release bars). The partitions' runs go side by side with the top's builds, and each group of the
 # project's checks goes beside the next top run; the top runs go one at a time for their memory, and every
-# step that calls make again waits for the builds, so that no two of them check a stage at once
+# step that calls make again waits for the builds, so that no two of them check a stage at once. A top run
+# takes ten cores and a group of checks at most four beside it, so the 15 cores are not oversubscribed
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES_PORT ?= 4
-SIGNOFF_CORES_TOP ?= 8
+SIGNOFF_CORES_TOP ?= 10
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_RUNS = bds_port bds_port_reset_idle bds_port_prepare_ahead kamakura_bds kamakura_bds_seq_state \
   kamakura_bds_reset_idle kamakura_bds_prepare_ahead
