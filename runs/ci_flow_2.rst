@@ -36,5 +36,9 @@ The mutant checks drew 30 mutants over all modules and 20 in control logic at ea
 of 30 and 17 of 20 were caught, and at the partition 27 of 30 and 19 of 20 (mutants proved to change no output were redrawn). Of the
 top's four survivors, three change no output under legal inputs and one, in a bank group's round-robin
 pointer, changes only credit timing within the specification's rules. The partition's four survivors
-(a reset synchronizer's scan bypass, a descriptor request and a pending null commit left by a core
-reset, the first word of a carried packet) are listed in the README.
+were a reset synchronizer's scan bypass, a descriptor request and a pending null commit left by a core
+reset, and the first word of a carried packet. This record first said that they were listed in the
+README; they never were. They belong to this run's draw on the sources and bench of that time. The
+survivors of the later draws, on the released sources, stand with their reasons in the reference
+document Kamakura-BDS releases and status, section Surviving mutants; the three survivors of this draw
+that do not stand there were not tried again on the released sources.
