@@ -49,11 +49,12 @@ installed sign-off command whole:
      - the 1.2 top layout with the 1.3 partition's views and GDS
      - signoff_ahead_top_1
 
-All five configurations passed with the release bars in one ``make signoff`` from a clean checkout
-of commit 53f1dcc (run make_signoff_5), which also wrote and read back the 1.2 hand-off views. That
-run took 3 h 11 min with CI running beside it, over the three hours aimed at. CI passed from a clean
-clone of commit 53f1dcc in 32 min 24 s. The 1.3 configurations were signed off one at a time at
-commit 324d1bb; the release run of all seven from a clean checkout has not been made for 1.3.
+All seven configurations passed with the release bars in one ``make signoff`` from a clean checkout
+of commit 6979d4e (run make_signoff_6), which also wrote and read back the 1.3 hand-off views. That
+run took 3 h 52 min with nothing else on the cores, inside the four hours aimed at; every figure that
+the runs above recorded came out the same. The five configurations of 1.0 to 1.2 had passed it
+before at commit 53f1dcc (run make_signoff_5, 3 h 11 min with CI beside it). CI passed from a clean
+clone of commit 72f8306 in 45 min 31 s.
 
 Releases
 ========
@@ -277,6 +278,10 @@ The tests added for 1.3 are these:
 - ``test=registers`` at seed 9, and ``test=coreidle`` and ``test=corecut`` each from its own random
   start.
 
+Release 1.3 passed the release run from a clean checkout with the six configurations before it (run
+make_signoff_6, with the before-and-after table of the change), and its hand-off views were written and
+read back there.
+
 The reset's way through the clear arc of the FIFO read side's synchronizer, which sign-off's timing
 does not trace, is now a project check of ``make signoff`` on the 1.2 and 1.3 partitions (``make
 idle-clear-arc``, ``make ahead-clear-arc``), seen to fail with the arcs untraced and on a slowed
@@ -349,8 +354,9 @@ Signed off
 The partition and the top of 1.0, the ECO top of 1.1, the ECO partition and the top of 1.2, and the
 partition and the top of 1.3 pass the sign-off command whole (runs signoff_port_7, signoff_top_5,
 signoff_eco_1, signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2 and signoff_ahead_top_1).
-Release 1.1 passed with the release bars from a clean checkout in run make_signoff_4, and release 1.2
-in run make_signoff_5 at commit 53f1dcc. Release 1.3 has not yet been through that run.
+Release 1.1 passed with the release bars from a clean checkout in run make_signoff_4, release 1.2
+in run make_signoff_5 at commit 53f1dcc, and release 1.3, with all seven configurations, in run
+make_signoff_6 at commit 6979d4e.
 ``signoff/pending`` is empty.
 
 Closed work
@@ -375,7 +381,7 @@ The following work is closed:
   configurations, its tests and its slot spacing rule (section Release 1.3),
 - the clear arc check of the reset's way to the lane register, on the 1.2 and 1.3 partitions,
 - the partitions' views, one corner a session,
-- the hand-off views of the 1.3 top with the 1.3 partition's views (run handoff_4), and those of 1.2,
+- the hand-off views of the 1.3 top with the 1.3 partition's views (runs handoff_4 and make_signoff_6), and those of 1.2,
   1.1 and 1.0 with ``HANDOFF_VARIANT=reset_idle``, ``eco`` and ``base``, read back with the timer, the router and the layout viewer,
   with plain SDC for the netlist and for the model, and with the model's stream, AXI4-Lite and
   ``slot_start`` arcs held to the 0.5 ps margin that the integration notes give the chip,
@@ -396,11 +402,12 @@ with the release before it.
 Open items
 ----------
 
-- Release 1.3 has not been through the release run: ``make signoff`` with the release bars for all
-  seven configurations, ``make handoff`` and ``make handoff-check`` from a clean checkout. Its views
-  were written and read back in the main build (run handoff_4).
-- The bench's twelve runs take 47 s at the partition and 56 s at the top in sign-off, over the 40 s
+- The bench's twelve runs take 59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
+  (make_signoff_6; 47 s and 56 s in signoff_ahead_port_2 and signoff_ahead_top_1), over the 40 s
   that keeps gate simulation and mutants quick (the partition's mutants took 20 min, the top's 45).
+- ``make signoff`` took 3 h 52 min in make_signoff_6, just inside the four hours aimed at. The
+  slowest partition run and the four top runs, one after another, set that time; at ten jobs a top
+  run used at most 26.1 GB of the 47 GB.
 
 Fault D23, open from 1.0 to 1.2 and fixed in 1.3, was found while release 1.2 was tested. With slot
 starts at the minimum spacing of a 60-word slot, a port whose next burst began with a packet remnant of

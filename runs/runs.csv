@@ -77,3 +77,4 @@ signoff_ahead_port_2,2026-12-27,bds_port (1.3),func,GDS,73.1,0.0,6.9,1 track,0,2
 signoff_ahead_port_2,2026-12-27,bds_port (1.3),shift,GDS,489.5,0.0,6.9,1 track,0,2785,14377,68.3
 signoff_ahead_top_1,2026-12-27,kamakura_bds (1.3),func,GDS,4.1,0.0,3.2,780 tracks (1.0's global route),0,8893,57692,63.5
 signoff_ahead_top_1,2026-12-27,kamakura_bds (1.3),shift,GDS,5489.2,0.0,8.0,780 tracks (1.0's global route),0,8893,57692,63.5
+make_signoff_6,2026-12-27,all seven,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a

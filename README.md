@@ -13,12 +13,14 @@ longer misses its read-ahead and skips a slot that came on time (design review, 
 reached too much of the released netlist for an ECO in its free sites, so the partition was laid out
 anew in the outline and with the pins of 1.2; the top is the 1.2 layout as it is, with the new
 partition's views and GDS. The slot spacing from which no on-time slot is skipped is stated in the
-interface specification, section Slot start. The 1.3 partition and top pass the installed sign-off
-command whole at commit 324d1bb (runs signoff_ahead_port_2 and signoff_ahead_top_1), and the project's
-own checks pass on the 1.3 top. The release run of all seven configurations from a clean checkout has
-not been made for 1.3: releases 1.0 to 1.2 passed it in run make_signoff_5 at commit 53f1dcc. CI,
-now with all seven configurations, passed from a clean clone of commit 72f8306 in 45 min 31 s, over
-the 20 minutes aimed at; later commits change documents and run records only. What
+interface specification, section Slot start. All seven configurations (the partition and top of
+1.0, the 1.1 top, the partitions and tops of 1.2 and 1.3) pass the installed sign-off command with the
+release bars in one `make signoff` from a clean checkout of commit 6979d4e (run make_signoff_6, 3 h
+52 min), with the project's own checks on the four top layouts; the same run wrote the 1.3 hand-off
+views and read them back. The figures below are those of the runs they name, and that run at commit
+6979d4e gave every recorded one of them again. CI, with all seven configurations, passed from a clean
+clone of commit 72f8306 in 45 min 31 s, over the 20 minutes aimed at; later commits change the
+sign-off runs' core count, documents and run records only. What
 stays open or weak is listed under Status, and what each release changed in
 [releases and status](doc/releases.rst), section Releases.
 
@@ -34,13 +36,13 @@ the specification's memory estimates; all of these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_5 |
-| sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_5 |
-| sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_5 |
-| sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_idle_port_1, make_signoff_5 |
-| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_idle_top_1, make_signoff_5 |
-| sign-off, partition (1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (release bars not yet run) | signoff_ahead_port_2 |
-| sign-off, top (1.3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (release bars not yet run) | signoff_ahead_top_1 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the release bars) | signoff_port_7, make_signoff_5, make_signoff_6 |
+| sign-off, top (1.0) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_top_5, make_signoff_5, make_signoff_6 |
+| sign-off, ECO top (1.1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_eco_1, make_signoff_5, make_signoff_6 |
+| sign-off, ECO partition (1.2) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_idle_port_1, make_signoff_5, make_signoff_6 |
+| sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_idle_top_1, make_signoff_5, make_signoff_6 |
+| sign-off, partition (1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_ahead_port_2, make_signoff_6 |
+| sign-off, top (1.3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_ahead_top_1, make_signoff_6 |
 | on-time slots skipped (1.3) | none at the spacing of the interface specification | none in `test=registers` seed 9, `test=remnants`, `test=remnantsizes`, `test=spacing` seeds 1 to 24 | verif_prepare_ahead_1 |
 | setup, partition | met at 1.125 GHz | +53.1 ps at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF | signoff_port_7 |
@@ -75,17 +77,17 @@ releases' own targets are given in sections Release 1.1, Release 1.2 and Release
 
 Signed off: the seven configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
 signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2 and signoff_ahead_top_1. Release 1.1
-passed with the release bars from a clean checkout in run make_signoff_4, and release 1.2 in run
-make_signoff_5 at commit 53f1dcc. `signoff/pending` is empty. The project's own checks pass on the
+passed with the release bars from a clean checkout in run make_signoff_4, release 1.2 in run
+make_signoff_5 at commit 53f1dcc, and release 1.3, with all seven configurations, in run
+make_signoff_6 at commit 6979d4e. `signoff/pending` is empty. The project's own checks pass on the
 four top layouts (releases and status, section Closed work).
 
 Open:
 
-- the release run of 1.3: `make signoff` with the release bars, `make handoff` and `make
-  handoff-check` from a clean checkout, for all seven configurations (the 1.3 views were written and
-  read back in the main build, run handoff_4),
-- the bench's twelve runs take 47 s at the partition and 56 s at the top in sign-off, over the 40 s
-  that keeps gate simulation and mutants quick.
+- the bench's twelve runs take 59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
+  (make_signoff_6), over the 40 s that keeps gate simulation and mutants quick,
+- `make signoff` took 3 h 52 min, just inside the four hours aimed at; the top runs set it, and
+  used at most 26.1 GB at ten jobs.
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
