@@ -407,7 +407,7 @@ Open items
   that keeps gate simulation and mutants quick (the partition's mutants took 20 min, the top's 45).
 - ``make signoff`` took 3 h 52 min in make_signoff_6, just inside the four hours aimed at. The
   slowest partition run and the four top runs, one after another, set that time; at ten jobs a top
-  run used at most 26.1 GB of the 47 GB.
+  run used at most 25.5 GiB of the 47 GiB.
 
 Fault D23, open from 1.0 to 1.2 and fixed in 1.3, was found while release 1.2 was tested. With slot
 starts at the minimum spacing of a 60-word slot, a port whose next burst began with a packet remnant of

@@ -33,7 +33,7 @@ kamakura_bds_prepare_ahead     06:21       07:07       46
 ahead-checks (last group)      07:07       07:33       26
 =============================  ==========  ==========  ========
 
-The most memory in use at any sample was 26.1 GB of 47 GB, during the 1.2 top's run. The chain that
+The most memory in use at any sample was 25.5 GiB of 47 GiB, during the 1.2 top's run. The chain that
 set the time is the slowest partition run followed by the four top runs and the last group of checks.
 
 The verdicts::

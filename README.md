@@ -87,7 +87,7 @@ Open:
 - the bench's twelve runs take 59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
   (make_signoff_6), over the 40 s that keeps gate simulation and mutants quick,
 - `make signoff` took 3 h 52 min, just inside the four hours aimed at; the top runs set it, and
-  used at most 26.1 GB at ten jobs.
+  used at most 25.5 GiB at ten jobs.
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
