@@ -47,11 +47,14 @@ The verdicts::
     SIGNOFF PASS kamakura_bds_prepare_ahead: 32 passed; not applicable: antenna, rebuilt
 
 Every report says ``"release": true`` with nothing open. The lock was compared with the locked limits,
-and the record check compared each configuration's figures with ``runs/signoff.csv``. Every figure
-that the earlier runs recorded came out the same: the slacks of both modes at SS, TT and FF, IR drop,
-power, cells, area, wire length, coverage and mutant scores of all seven configurations equal those
-of signoff_port_7, signoff_top_5, signoff_eco_1, signoff_idle_port_1, signoff_idle_top_1,
-signoff_ahead_port_2 and signoff_ahead_top_1.
+and the record check compared each configuration's figures with ``runs/signoff.csv``. Each figure
+that the earlier runs recorded there (15 to 18 a configuration: setup and hold slack, power, cells,
+cell, core and die area, wire length, the bench's line rate, latency and drain times, and the
+exception counts) came out equal to its recorded six significant digits, against the runs
+signoff_port_7, signoff_top_5, signoff_eco_1, signoff_idle_port_1, signoff_idle_top_1,
+signoff_ahead_port_2 and signoff_ahead_top_1. The slacks of both modes at SS, TT and FF, the IR drop
+and the power of the seven reports were also read against the tables of those runs' records and were
+the same.
 
 - The 1.3 partition's frozen check found ports, pins, pin order and outline equal to the 1.2
   partition's; its three planted mutants were caught, the 1.2 drain restored among them
