@@ -54,7 +54,7 @@ of commit 6979d4e (run make_signoff_6), which also wrote and read back the 1.3 h
 run took 3 h 52 min with nothing else on the cores, inside the four hours aimed at; every figure that
 the runs above recorded came out the same. The five configurations of 1.0 to 1.2 had passed it
 before at commit 53f1dcc (run make_signoff_5, 3 h 11 min with CI beside it). CI passed from a clean
-clone of commit 72f8306 in 45 min 31 s.
+clone of commit fe8cc6b in 41 min 47 s.
 
 Releases
 ========

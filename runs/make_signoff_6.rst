@@ -147,4 +147,6 @@ every view read back and matched``, with setup +4.0 ps and hold +3.2 ps at SS an
 reached.
 
 Not run here: the Murphi models (run model_1; the change does not touch a stall or table that they
-hold, verif_prepare_ahead_1), and CI, which runs from its own clean clone.
+hold, verif_prepare_ahead_1), and CI, which ran after this run from its own clean clone of commit fe8cc6b (the release commit with
+this record's first parts) with an empty home folder, and passed in 41 min 47 s (``.ci/run``, exit
+0).

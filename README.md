@@ -19,8 +19,8 @@ release bars in one `make signoff` from a clean checkout of commit 6979d4e (run 
 52 min), with the project's own checks on the four top layouts; the same run wrote the 1.3 hand-off
 views and read them back. The figures below are those of the runs they name, and that run at commit
 6979d4e gave every recorded one of them again. CI, with all seven configurations, passed from a clean
-clone of commit 72f8306 in 45 min 31 s, over the 20 minutes aimed at; later commits change the
-sign-off runs' core count, documents and run records only. What
+clone of commit fe8cc6b with an empty home folder in 41 min 47 s, over the 20 minutes aimed at;
+later commits change documents only. What
 stays open or weak is listed under Status, and what each release changed in
 [releases and status](doc/releases.rst), section Releases.
 
