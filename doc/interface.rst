@@ -189,10 +189,14 @@ Stream
 A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The host must keep
 these rules, which the block does not check:
 
-- ``s_axis_tkeep`` is contiguous from byte 0, and only the beat with ``s_axis_tlast`` may be partial,
+- ``s_axis_tkeep`` is contiguous from byte 0 and enables at least byte 0, and only the beat with
+  ``s_axis_tlast`` may be partial,
 - ``s_axis_tdest`` is the same on every beat of a packet,
-- bytes 0 and 1 of a packet hold its byte length, little endian,
+- the beats of one packet are not interleaved with those of another,
 - a packet is started only within the credits of its destination (section Credits).
+
+Bytes 0 and 1 of a packet hold its byte length, little endian, and a packet whose prefix differs is
+dropped (table Drop rules).
 
 The block writes a packet into the ring of its destination and sends it, in the bursts of the slots
 that the schedule gives that destination, split where a burst ends. ``s_axis_tready`` comes from a
@@ -246,10 +250,11 @@ destination. There is no handshake, so the host must take a credit in every cycl
      - ``ceil(L/8)`` summed over the packets that the burst completed, and their number, with no pulse
        when the burst completed no packet
      - after every read of the burst's ring words has been granted, and at the latest 16 core cycles
-       after the burst's trailer has left the lane pins
+       after the ``port_clk`` edge that takes the burst's trailer off the lane pins
    * - a packet is dropped
      - ``ceil(L/8)`` of its counted length, at most 192, and one descriptor
-     - within 16 core cycles after its last beat is accepted
+     - within 28 core cycles after its last beat is accepted, once that beat has entered its group's
+       write staging (section Concurrent requests)
 
 The credit of a sent packet comes back with the burst that sends its last byte, usually before that
 burst's trailer has left the pins. Each credit pulse carries one cause, and no pulse carries zero words
@@ -276,8 +281,10 @@ A port skips no slot for its own read-ahead if each pulse comes at least
 ``max(64, ceil(S x 1.44), S - GUARD + 45)`` core cycles after the previous one, where ``S`` is the
 slot length of the entry that the previous pulse started (the specification, section Latency, Slot
 spacing). With GUARD at 8 the third term decides from 28 to 81 words, so those slots must be spaced by
-more than their own length (87 cycles are not enough for a 60-word slot, 97 are). Up to release 1.2 a
-burst whose first packet was a short remnant could miss its read-ahead even at this spacing.
+more than their own length (87 cycles are not enough for a 60-word slot, 97 are). This holds also when
+another port drained the destination in the slot before, and for the first pulse after a start of the
+sequencer, given at least 64 core cycles after the start. Up to release 1.2 a burst whose first packet
+was a short remnant could miss its read-ahead even at this spacing.
 
 
 Lanes
@@ -469,7 +476,8 @@ SLOT_INDEX (0x014)
 ======= ======== ====== ====== ==================================================
 bits    field    access reset  function
 ======= ======== ====== ====== ==================================================
-[5:0]   index    RO     0      schedule index of the slot made current last
+[5:0]   index    RO     0      schedule index of the slot made current last, 0 from a
+                               start of the sequencer until its first slot
 ======= ======== ====== ====== ==================================================
 
 SEQ_STATE (0x018)
@@ -495,8 +503,8 @@ is 1, after which the sequencer starts on its own.
 ``pending`` bit p is 1 while any of port p's ``busy`` counts (the specification, section Slot protocol)
 is above 0, that is from the edge after the one that makes a command with enable 1 current (E3 in the
 specification, section Latency) until the VOQ table applies the port's commit for it. A command with enable 0 is never counted. A
-command that the port skips, or that finds its port disabled, in reset or with a short budget, commits
-null within 24 core cycles of its slot start (about 8 when no other commit waits), and its bit falls
+command that the port skips, or that finds its port disabled, in reset, with a short budget or an empty
+VOQ, commits null within 24 core cycles of its slot start (about 8 when no other commit waits), and its bit falls
 then.
 
 The field is read over the timed path from ``cfg_clk``. A read of SEQ_STATE returns the state of the
@@ -536,7 +544,9 @@ can be made current and none is open. While every port's clock runs, the poll ta
 length plus the drain of the last burst, about 0.4 us with 255-word slots. A port whose ``port_clk``
 has stopped with its reset released cannot drain its FIFO, so its last read is never issued and its
 bit stays 1. The driver therefore bounds the poll at 1 us, then asserts ``port_rst_n`` of every port
-whose bit is still 1 and polls again. The FIFO's write side in reset takes every remaining word, so
+whose bit is still 1 and polls again. While run is 1, such a port keeps that burst's destination busy,
+so every port that the schedule gives that destination skips all its slots until ``port_rst_n`` of the
+stopped port is asserted. The driver asserts ``port_rst_n`` of a port whose ``port_clk`` has stopped. The FIFO's write side in reset takes every remaining word, so
 the commit follows. A command that finds its port disabled or in reset commits null at once, while a
 burst that started before its port was disabled finishes and holds the bit until it commits.
 
@@ -563,9 +573,8 @@ offset         counter        event
 0x024          CONFLICT_COUNT a slot made current whose entry has a conflict
 0x028          SHORT_COUNT    a slot in which a port reports a budget below 3 words, counted
                               once per slot
-0x030 + 4p     SKIP_COUNT<p>  a slot of port p skipped because the port was in reset, its
-                              previous burst was still draining or in its FIFO, or its prefetch
-                              had not started or was not complete again after a port reset
+0x030 + 4p     SKIP_COUNT<p>  a slot of port p skipped (rows 3, 5 and 7 of the table Slot
+                              outcome at ``slot_go`` in the specification, section Slot protocol)
 0x040 + 4p     BURST_COUNT<p> a burst started on port p
 ============== ============== ==================================================================
 
@@ -607,7 +616,10 @@ Where requests can meet on one address or resource, the outcome is as follows.
        addresses a staged word, and the order above never changes data.
    * - three beats for one group
      - The staging holds a staged beat and a held beat. A third beat for that group waits in the skid
-       buffer until every word of the staged beat is written.
+       buffer until every word of the staged beat is written. A beat therefore enters the staging at
+       most 27 core cycles after its handshake: it can find the staged beat, the held beat and two more
+       beats of its group (in the beat register and the skid buffer) ahead of it, and it enters once the
+       first three of them are written, each within 9 cycles of becoming the staged beat.
 
 .. list-table:: Descriptor macro
    :header-rows: 1

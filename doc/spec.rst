@@ -608,7 +608,10 @@ Schedule, GUARD and WINDOW writes while the sequencer runs
    A value is used for the command issued at a slot start if its write response came before the
    edge that sampled that ``slot_start``. It is not used for that command if its address handshake
    came 4 or more core cycles after that edge. Between the two, either value can be used. The current
-   command never changes. An entry read by the sequencer and an AXI4-Lite access in the same core
+   command never changes. A CONTROL.port_enable value decides row 2 of the table Slot outcome at
+   ``slot_go`` for the slot that a ``slot_start`` makes current in the same way: it is used if its write
+   response came before the edge that sampled that ``slot_start``, and not if its address handshake came
+   4 or more core cycles after that edge, and between the two either value can be used. An entry read by the sequencer and an AXI4-Lite access in the same core
    cycle are ordered as the interface specification, section Concurrent requests, states.
 
 Budget below 3 words
@@ -699,8 +702,10 @@ pointer was off row 0 sent one old row with the marker high (design review, row 
    * - ``port_rst_n[p]``
      - The ``port_clk`` flops of port p (FIFO read side, ``lane_word``, the lane stage in the top) and
        both sides of its FIFO.
-     - The lanes of port p go idle while their clocks keep running. The core side skips the port's
-       slots until it sees the release. The other ports go on.
+     - The lanes of port p go idle while their clocks keep running. They are idle from the second
+       ``port_clk`` edge after the assertion, so they carry at most one more word, which can have any
+       of its bits at 0. The core side skips the port's slots until it sees the release. The other
+       ports go on.
 
 No port accepts a transfer while the logic behind it is in reset. A partition clears its ``core_clk``
 outputs at the first edge of a core reset and sends the top no request and no commit from the second
@@ -1154,7 +1159,7 @@ its own insertion.
      - ``port_clk``
      - 512 ps output delay
      - 733 ps from the read register to the pin
-   * - ``scan_in``, ``scan_en``, ``scan_out`` in ``shift``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 10 ns
      - 4 ns
      - 6 ns less uncertainty
@@ -1162,7 +1167,7 @@ its own insertion.
      - none
      - asynchronous
      - into ``bds_reset_sync``, bounded to one ``core_clk`` period (section Crossings)
-   * - ``port_id``, ``scan_mode``
+   * - ``port_id``, ``scan_mode``, and ``scan_en`` in ``shift``
      - none
      - constant
      -
