@@ -59,7 +59,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the resets are held st
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.pub_gray", "u_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, into two-stage synchronizers; the read side's synchronizer is cleared by port_rst_n alone, so a core reset reaches the port_clk domain only through the read side's reset synchronizer"
+reason = "Gray-coded FIFO pointers, one bit changing per step, into two-stage synchronizers. The write side's copy of the read pointer is cleared by core_rst_n & port_rst_n. The read side's copy of the published pointer has no reset and follows the write side, whose reset can change several pointer bits at once, and that change reaches the copy only while the read side's own reset synchronizer holds the FIFO empty (specification, section Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
