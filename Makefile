@@ -4,14 +4,15 @@
 
 all: place-port place-top check-floorplan
 
-# release 1.3 hands off the 1.2 top with the partition laid out anew for the drain change;
-# HANDOFF_VARIANT=reset_idle gives the 1.2 views, eco the 1.1 views and base the 1.0 views
-HANDOFF_VARIANT ?= prepare_ahead
+# release 1.4 hands off the handshake ECO top with the 1.3 partition; HANDOFF_VARIANT=prepare_ahead
+# gives the 1.3 views, reset_idle the 1.2 views, eco the 1.1 views and base the 1.0 views
+HANDOFF_VARIANT ?= handshake_reset
 
 include tools/flow.mk
 include tools/seq_state.mk
 include tools/reset_idle.mk
 include tools/prepare_ahead.mk
+include tools/handshake_reset.mk
 
 # port partition
 synth-port: bds_port-synth
@@ -32,7 +33,7 @@ gds-top: kamakura_bds-gds
 # hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
 # netlist holds the partitions as cells, so the partition's timing views go with it
 HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
-HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)$(if $(filter prepare_ahead,$(HANDOFF_VARIANT)),/prepare_ahead)/lane_table.txt
+HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)$(if $(filter prepare_ahead,$(HANDOFF_VARIANT)),/prepare_ahead)$(if $(filter handshake_reset,$(HANDOFF_VARIANT)),/handshake_reset)/lane_table.txt
 HANDOFF_ABSTRACT ?= kamakura_bds-abstract
 HANDOFF_PORT_RESULTS ?= $(call results,bds_port)
 .PHONY: handoff
@@ -100,6 +101,13 @@ routed-picture-ahead: kamakura_bds-prepare_ahead_top
 	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed_prepare_ahead.png"
 
+# the routed top of release 1.4, the handshake ECO with the 1.3 partitions merged in
+.PHONY: routed-picture-handshake
+routed-picture-handshake: kamakura_bds-handshake_reset_gds
+	PICTURE_GDS=$(HANDSHAKE_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_handshake_reset.png PICTURE_WIDTH=800 \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed_handshake_reset.png"
+
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
@@ -116,14 +124,15 @@ TOP_PLACED_DEF = $(call results,kamakura_bds)/3_place.def
 ci: ci-signoff ci-flow ci-early ci-sim
 
 # the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each, on the frozen
-# sources and on both patched copies
-ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks ahead-sources-checks
+# sources and on every patched copy
+ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks ahead-sources-checks \
+  handshake-sources-checks
 
-# the seven configurations side by side, two cores each; every run ends before the target fails
+# the eight configurations side by side, two cores each; every run ends before the target fails
 CI_CONFIGS = bds_port kamakura_bds kamakura_bds_seq_state bds_port_reset_idle kamakura_bds_reset_idle \
-  bds_port_prepare_ahead kamakura_bds_prepare_ahead
+  bds_port_prepare_ahead kamakura_bds_prepare_ahead kamakura_bds_handshake_reset
 CI_CORES ?= 2
-ci-signoff: macro-views eco-sources idle-sources ahead-sources
+ci-signoff: macro-views eco-sources idle-sources ahead-sources handshake-sources
 	@mkdir -p $(CI_OUT)
 	@for config in $(CI_CONFIGS); do \
 	  ( signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config \
@@ -149,6 +158,7 @@ include scripts/flat_timing.mk
 include scripts/eco_checks.mk
 include scripts/idle_checks.mk
 include scripts/ahead_checks.mk
+include scripts/handshake_checks.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views
@@ -159,8 +169,8 @@ macro-views:
 	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
 
 # sign-off: every level rebuilt to GDS with every release's changes, the sign-off command on the 1.0
-# partition and top, the 1.1 top, the partition and top of 1.2 and of 1.3, and the project's own checks on
-# the four top layouts.
+# partition and top, the 1.1 top, the partition and top of 1.2 and of 1.3 and the 1.4 top, and the
+# project's own checks on the five top layouts.
 # Every step runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds the runs to
 # the release bars). The partitions' runs go side by side with the top's builds, and each group of the
 # project's checks goes beside the next top run; the top runs go one at a time for their memory, and every
@@ -173,14 +183,14 @@ SIGNOFF_CORES_PORT ?= 4
 SIGNOFF_CORES_TOP ?= 10
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_RUNS = bds_port bds_port_reset_idle bds_port_prepare_ahead kamakura_bds kamakura_bds_seq_state \
-  kamakura_bds_reset_idle kamakura_bds_prepare_ahead
-SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle scripts_prepare_ahead
+  kamakura_bds_reset_idle kamakura_bds_prepare_ahead kamakura_bds_handshake_reset
+SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle scripts_prepare_ahead scripts_handshake_reset
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
   shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
 .PHONY: signoff signoff-steps signoff-builds-port signoff-builds
 
 signoff-builds-port: gds-port abstract-port gds-idle-port abstract-idle-port gds-ahead-port abstract-ahead-port macro-views
-signoff-builds: signoff-builds-port gds-top gds-eco gds-idle gds-ahead
+signoff-builds: signoff-builds-port gds-top gds-eco gds-idle gds-ahead gds-handshake
 
 # one sign-off run or group of checks; its exit status goes to a file
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && { ( $(1) ); echo $$? > $(SIGNOFF_STATUS)/$(2); }
@@ -188,29 +198,43 @@ signoff_run = $(call signoff_step,signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/$(1).log; exit $$status,$(1))
 signoff_checks = $(call signoff_step,status=0; for check in $(1); do $(MAKE) -j1 --no-print-directory $$check || status=1; done; exit $$status,$(2))
 
+# the steps among those named that a step waits for; SIGNOFF_RUNS and SIGNOFF_GROUPS can name a part of
+# the list, such as the configurations that a release changed, and the order stays the same
+signoff_after = $(addprefix $(SIGNOFF_STATUS)/,$(filter $(1),$(SIGNOFF_RUNS) $(SIGNOFF_GROUPS)))
+SIGNOFF_PORTS = bds_port bds_port_reset_idle bds_port_prepare_ahead
+
 $(SIGNOFF_STATUS)/bds_port: signoff-builds-port
 	@$(call signoff_run,bds_port,$(SIGNOFF_CORES_PORT))
 $(SIGNOFF_STATUS)/bds_port_reset_idle: signoff-builds-port
 	@$(call signoff_run,bds_port_reset_idle,$(SIGNOFF_CORES_PORT))
 $(SIGNOFF_STATUS)/bds_port_prepare_ahead: signoff-builds-port
 	@$(call signoff_run,bds_port_prepare_ahead,$(SIGNOFF_CORES_PORT))
-$(SIGNOFF_STATUS)/kamakura_bds: signoff-builds $(SIGNOFF_STATUS)/bds_port $(SIGNOFF_STATUS)/bds_port_reset_idle \
-  $(SIGNOFF_STATUS)/bds_port_prepare_ahead
+$(SIGNOFF_STATUS)/kamakura_bds: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS))
 	@$(call signoff_run,kamakura_bds,$(SIGNOFF_CORES_TOP))
-$(SIGNOFF_STATUS)/kamakura_bds_seq_state: $(SIGNOFF_STATUS)/kamakura_bds
+$(SIGNOFF_STATUS)/kamakura_bds_seq_state: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds)
 	@$(call signoff_run,kamakura_bds_seq_state,$(SIGNOFF_CORES_TOP))
-$(SIGNOFF_STATUS)/kamakura_bds_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_seq_state
+$(SIGNOFF_STATUS)/kamakura_bds_reset_idle: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds \
+  kamakura_bds_seq_state)
 	@$(call signoff_run,kamakura_bds_reset_idle,$(SIGNOFF_CORES_TOP))
-$(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle
+$(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds \
+  kamakura_bds_seq_state kamakura_bds_reset_idle)
 	@$(call signoff_run,kamakura_bds_prepare_ahead,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/kamakura_bds_handshake_reset: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds \
+  kamakura_bds_seq_state kamakura_bds_reset_idle kamakura_bds_prepare_ahead)
+	@$(call signoff_run,kamakura_bds_handshake_reset,$(SIGNOFF_CORES_TOP))
 $(SIGNOFF_STATUS)/scripts_base: $(SIGNOFF_STATUS)/kamakura_bds
 	@$(call signoff_checks,$(SIGNOFF_SCRIPTS),scripts_base)
-$(SIGNOFF_STATUS)/scripts_seq_state: $(SIGNOFF_STATUS)/kamakura_bds_seq_state $(SIGNOFF_STATUS)/scripts_base
+$(SIGNOFF_STATUS)/scripts_seq_state: $(SIGNOFF_STATUS)/kamakura_bds_seq_state $(call signoff_after,scripts_base)
 	@$(call signoff_checks,eco-checks,scripts_seq_state)
-$(SIGNOFF_STATUS)/scripts_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle $(SIGNOFF_STATUS)/scripts_seq_state
+$(SIGNOFF_STATUS)/scripts_reset_idle: $(SIGNOFF_STATUS)/kamakura_bds_reset_idle $(call signoff_after,scripts_base \
+  scripts_seq_state)
 	@$(call signoff_checks,idle-checks,scripts_reset_idle)
-$(SIGNOFF_STATUS)/scripts_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead $(SIGNOFF_STATUS)/scripts_reset_idle
+$(SIGNOFF_STATUS)/scripts_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead $(call signoff_after,scripts_base \
+  scripts_seq_state scripts_reset_idle)
 	@$(call signoff_checks,ahead-checks,scripts_prepare_ahead)
+$(SIGNOFF_STATUS)/scripts_handshake_reset: $(SIGNOFF_STATUS)/kamakura_bds_handshake_reset $(call signoff_after,scripts_base \
+  scripts_seq_state scripts_reset_idle scripts_prepare_ahead)
+	@$(call signoff_checks,handshake-checks,scripts_handshake_reset)
 
 signoff-steps: $(foreach step,$(SIGNOFF_RUNS) $(SIGNOFF_GROUPS),$(SIGNOFF_STATUS)/$(step))
 signoff:

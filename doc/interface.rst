@@ -200,8 +200,8 @@ dropped (table Drop rules).
 
 The block writes a packet into the ring of its destination and sends it, in the bursts of the slots
 that the schedule gives that destination, split where a burst ends. ``s_axis_tready`` comes from a
-register and never depends on the inputs in the same cycle. It is low during a core reset and when the
-skid buffer is full. The skid buffer fills while a beat waits for room in its bank group's write
+register gated by the synchronized core reset, and never depends on the stream inputs in the same
+cycle. It is low from the assertion of a core reset, and when the skid buffer is full. The skid buffer fills while a beat waits for room in its bank group's write
 staging, and while a beat would overrun its destination's ring or find no free descriptor, which happens
 only with a host that ignores its credits. While the host keeps to its
 credits, a packet never waits for a slot.
@@ -326,10 +326,12 @@ ignored. Every response is OKAY.
 The slave handles one transaction at a time. It accepts a write when ``s_axil_awvalid`` and
 ``s_axil_wvalid`` are both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one
 cycle. It accepts a read when ``s_axil_arvalid`` is high, raising ``s_axil_arready`` for one cycle.
-``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until their ready. The next transaction is accepted
-after the response handshake. While the core domain is out of reset, the response comes within 8
-``cfg_clk`` cycles of the acceptance. The ready signals are low while the register domain or the core
-domain is in reset.
+``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until their ready, or until a reset asserts. The next
+transaction is accepted after the response handshake. While the core domain is out of reset, the
+response comes within 8 ``cfg_clk`` cycles of the acceptance. The ready and valid signals are low from
+the assertion of a cfg or core reset until the reset has ended (specification, section Resets). A
+response withdrawn by a core reset is offered again after it, and one withdrawn by a cfg reset is
+dropped, as the master is reset with it.
 
 Writes to CONTROL, GUARD, WINDOW and STATUS honour ``s_axil_wstrb`` byte by byte. A schedule write
 needs ``s_axil_wstrb`` = 0xF and is ignored otherwise. Writes to read-only registers and to unmapped

@@ -709,9 +709,25 @@ pointer was off row 0 sent one old row with the marker high (design review, row 
 
 No port accepts a transfer while the logic behind it is in reset. A partition clears its ``core_clk``
 outputs at the first edge of a core reset and sends the top no request and no commit from the second
-edge on. ``s_axis_tready`` is low from the assertion of the core reset until at most 4 core cycles after
-``core_rst_n`` rises. The AXI4-Lite ready signals are low during the cfg reset and until at most 4
-``cfg_clk`` cycles after ``cfg_rst_n`` rises, and they stay low while the core domain is in reset.
+edge on. The top gates each handshake output with the synchronized resets of the logic behind it,
+which assert at once: ``s_axis_tready`` with the core reset, and ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` with both the cfg and the core reset. Each
+is therefore low from the assertion, before any clock edge (section Crossings). ``s_axis_tready`` stays low until at most 4 core cycles after ``core_rst_n``
+rises. The AXI4-Lite ready signals stay low until at most 4 ``cfg_clk`` cycles after ``cfg_rst_n``
+rises, and while the core domain is in reset, which also covers their power-up values while
+``cfg_clk`` is stopped. A response still pending when a cfg reset asserts is withdrawn at once.
+
+The divider makes one more ``cfg_clk`` edge after a core reset asserts. The outputs are already low
+there, so the AXI4-Lite slave holds its state at that edge, and an access in progress at a core reset
+completes after it with its response. The reset is asynchronous, so this holds for an assertion that
+reaches the outputs and the slave's registers in time for that edge. The master needs the outputs 890
+ps before its edge, which a reset asserted less than about 1 ns before it cannot give, and the slave
+samples the reset at ten registers: an assertion that reaches them inside their setup window can
+split the held state. Such an assertion can let the master take a handshake that the slave holds
+back, and repeat or lose it after the reset. Releases 1.0 to 1.3 clear these outputs only at the first edge
+of the reset, so there a beat or an address can be taken at that edge, a response can be seen in the
+first edge of a cfg reset, and the AXI4-Lite outputs keep their power-up values until ``cfg_clk``
+starts.
 
 Minimum lengths
 ---------------
@@ -1042,6 +1058,13 @@ No register field reaches a port clock domain.
        period (888.9 ps). It fails if a register misses the bound or is not reached. In release 1.2
        the lane word is reached last, 763.3 ps after ``core_rst_n`` and 708.2 ps after ``port_rst_n`` at
        SS (slack +99.4 and +154.5 ps), and 374.1 and 349.2 ps after them at FF.
+   * - the synchronized core reset into the AXI4-Lite handshake outputs (from release 1.4)
+     - Setup of two ``core_clk`` periods (one ``cfg_clk`` period) from ``core_clk`` to those outputs,
+       hold as usual. The synchronizer's output changes at a clock edge only when it releases, while
+       ``cfg_clk`` is stopped, and the divider raises ``cfg_clk`` no sooner than two core cycles later,
+       so the master samples the change a ``cfg_clk`` period after it (RTL assertion
+       ``core_release_before_cfg_clk``). The assertion of either reset reaches the handshake outputs
+       through the clear arc of its ``bds_reset_sync``, which sign-off's timing does not trace.
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 
@@ -1100,7 +1123,8 @@ Top I/O
 -------
 
 Every top input is captured by a top register before any partition pin, and every top output comes
-from a top register, so the top's I/O delays bound only the top's own paths. ``core_clk`` I/O delays are
+from a top register, so the top's I/O delays bound only the top's own paths. From release 1.4 the
+handshake outputs come from a register gated by the synchronized resets (section Resets). ``core_clk`` I/O delays are
 taken against the clock edge at the block's sinks, as the chip balances its tree to the block's
 insertion. AXI4-Lite delays are taken against ``cfg_clk_out``.
 
@@ -1657,8 +1681,9 @@ ECOs
 A change to the released block is made as an ECO on its routed database. The frozen RTL and layout
 scripts stay as they are, so ``make`` still rebuilds the released database. The RTL and testbench
 changes are patches in ``eco/``, which the build applies to a copy of the sources (``build/eco/src``
-for release 1.1, ``build/eco/src_reset_idle`` for release 1.2, which takes the 1.1 patches first, and
-``build/eco/src_prepare_ahead`` for release 1.3, which takes both). The
+for release 1.1, ``build/eco/src_reset_idle`` for release 1.2, which takes the 1.1 patches first,
+``build/eco/src_prepare_ahead`` for release 1.3, which takes both, and ``build/eco/src_handshake_reset``
+for release 1.4, which takes all three and patches the function mode's constraints too). The
 ECO is a layout script that starts from the released level after routing and before fill. It adds and
 connects cells, places them in free sites, routes only the nets that it changed, and then the level
 is filled, reported and streamed as any layout is. Each ECO has a sign-off configuration of its own
@@ -1685,6 +1710,9 @@ released boundary (section Packet preparation).
    * - 1.3
      - laid out anew from the patched RTL, in the 1.2 outline and pins
      - the 1.2 top layout unchanged, with the 1.3 partition's views and GDS
+   * - 1.4
+     - 1.3
+     - handshake ECO on the routed 1.1 top, which 1.2 and 1.3 keep, with the 1.3 partition's views
 
 SEQ_STATE (release 1.1)
 -----------------------
@@ -1808,3 +1836,43 @@ the new partition's abstract, timing views and GDS: its own netlist, placement, 
 are those of 1.2, and sign-off holds them so. The lane stage sits in the top, so the lane table is
 measured again on the 1.3 top and held to the window at SS and FF. The figures are in the run record
 of the change.
+
+Handshake outputs in reset (release 1.4)
+----------------------------------------
+
+Release 1.4 holds the stream's and the register file's handshake outputs low from the assertion of
+each reset behind them (section Resets). The patched RTL changes the top alone. Each of
+``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` becomes its register ANDed with the synchronized resets, and the register file's
+sequence (its state, the five handshake registers and the schedule request) keeps its value while the
+synchronized core reset is asserted. The partition is that of 1.3, and the RTL assertion of a commit for
+every slot command now ages an open command only in core cycles that see an edge of its port's clock,
+so it holds with a port clock stopped for any length. Neither assertion change adds a cell.
+
+The ECO starts from the routed top of release 1.1, which releases 1.2 and 1.3 keep as it is, before
+fill. In the netlist every output gets an AND2 between its driver and its output buffer, with the
+reset taken from the copy of the synchronized reset nearest to it, and each held register gets an
+AO22 in front of its D pin that selects its own output, through a new inverter, while the core reset
+is asserted and the cfg reset is not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells
+     - function
+   * - 6 AND2
+     - ``s_axis_tready`` = old & ``core_rst_sync_n``; each AXI4-Lite handshake output = old &
+       (``cfg_rst_sync_n`` & ``core_rst_sync_n``)
+   * - AND2, 2 inverters, AND2
+     - ``cfg_rst_sync_n`` & ``core_rst_sync_n``; hold = !``core_rst_sync_n`` & ``cfg_rst_sync_n`` and its
+       inverse
+   * - 10 inverters, 10 AO22
+     - D = hold ? Q : old D at ``u_regs.state[3:0]``, the five handshake registers and ``sched_req``
+
+No register is added and no placed cell moves. Only the nets of the 30 new cells are routed again, and
+the top is then filled, reported and streamed with the 1.3 partition's views and GDS. Sign-off holds
+the ports, pins, pin order, outline, placement and clock tree to the start. The function mode's
+constraints gain the setup exception of the synchronized core reset into the AXI4-Lite outputs
+(section Crossings). The figures are in the run record of the change.
+

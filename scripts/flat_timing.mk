@@ -38,8 +38,9 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) \
   $(CURDIR)/scripts/flat_timing.tcl $(wildcard $(CURDIR)/constraints/*.sdc) $(FLAT_MENDED_LIBS)
 
 # one session of a level; $(1) level, $(2) mode, $(3) corner
+FLAT_CONSTRAINTS_DIR ?= $(CURDIR)/constraints
 flat_session = env FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(FLAT_BUILD)/$(2)_$(3)/$(1) \
-  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_CONSTRAINTS=$(CURDIR)/constraints \
+  FLAT_LIBS="$(call flat_libs,$(3))" FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS_DIR) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
   FLAT_TOP_SPEF=$(subst CORNER,$(3),$(FLAT_TOP_SPEF)) FLAT_PORT_SPEF=$(subst CORNER,$(3),$(FLAT_PORT_SPEF)) \
   FLAT_PORT_HOLD=$(FLAT_BUILD)/$(2)_$(3)/bds_port/internal_hold.txt \
