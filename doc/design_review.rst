@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D23 were found in the design itself, by the testbench, the protocol models, the flow, the
+second. D1 to D25 were found in the design itself, by the testbench, the protocol models, the flow, the
 sign-off command's mutants and reasoning. E1 to E8 come from the review of the SEQ_STATE change of
 release 1.1, by one reviewer who had the requirements, the specification and the change only, and E9
 and E10 from that change's testbench. F1 to F20 come from the review of the reset idle change of
@@ -15,7 +15,12 @@ cases that were worked and hold. G1 to G16 come from the review of the drain cha
 one reviewer with the requirements, the specification and the change only, who worked the smallest
 slot at the minimum spacing, each remnant length, splits at the burst's last word, late answers,
 conflicts, resets and aborts with the preparation pipeline full, four ports on one bank group and
-register writes while the sequencer runs; G3 to G16 are the cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
+register writes while the sequencer runs; G3 to G16 are the cases that were worked and hold. H1 to
+H9 come from the review of the handshake change of release 1.4, by one reviewer with the requirements,
+the specification and the change only, who worked a core reset in each state of the AXI4-Lite slave
+at both ``cfg_clk`` phases, a cfg reset alone in each state, power-up from random states, both orders
+of release, the schedule access across a core reset, scan mode, the new exception's edges and a
+stopped or slow port clock; H4 to H9 are the cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -422,6 +427,33 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - fixed in 1.3
      - ``test=registers`` with seed 9, ``test=remnants``, ``test=remnantsizes``, ``test=spacing``, the
        on-time check of every run
+   * - D24
+     - A core reset asserted 727 ps before a ``core_clk`` edge with the stream idle: ``s_axis_tready``
+       is still 1 at that edge, so a beat offered there completes its handshake while the stream unit,
+       already in reset, discards it. Likewise the AXI4-Lite ready and valid flops keep their values
+       until the first ``cfg_clk`` edge of a reset: at power-up, with ``cfg_clk`` stopped through the
+       core reset, ``s_axil_bvalid`` and ``s_axil_rvalid`` were 1 in three of four random start states;
+       a write response pending when ``cfg_rst_n`` falls is still shown at the reset's first edge; and
+       at the divider's last ``cfg_clk`` edge after a core reset asserts, ``s_axil_arready`` is 1 and the
+       master hands a read over while the core domain is in reset. Gating the outputs alone lets the
+       slave leave its accept state at that edge and answer a read that was never handed over.
+     - serious
+     - From release 1.4 the top gates each handshake output with the synchronized resets behind it, and
+       the register file's sequence holds its state while the synchronized core reset is asserted, so
+       that it stays in step with the master at the divider's last edge (specification, section
+       Resets). An ECO on the routed top.
+     - fixed in 1.4
+     - ``test=handshakes``, ``test=powerup``; mutants ``tready_ungated``, ``handshakes_ignore_core_reset``,
+       ``handshakes_ignore_cfg_reset`` and ``sequence_runs_in_core_reset`` of the 1.4 configuration
+   * - D25
+     - A four-entry schedule at 200 to 255 words with run at 1; port p's ``port_clk`` stops in a burst of
+       more than 150 words and run stays 1 for 6,000 core cycles before the driver's stop. The RTL
+       assertion that every slot command commits within 4,095 core cycles fires, although a stopped
+       port clock is legal for any length and the commit follows the port reset.
+     - minor
+     - From release 1.4 an open command ages only in core cycles that see an edge of its port's clock.
+     - fixed in 1.4
+     - ``test=portstop``; mutant ``commit_age_in_core_cycles`` of the 1.4 configuration
    * - E1
      - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
        each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so
@@ -772,3 +804,83 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - none needed
      - holds
      - partition sign-off, signoff_ahead_port_2 (+73.1 ps setup at SS, on the put stage)
+   * - H1
+     - A core reset asserted while ``cfg_clk`` is low, less than about 1 ns before the divider's last
+       ``cfg_clk`` edge, with the slave in READ_RESPONSE and ``s_axil_rready`` high. The master needs the
+       outputs 890 ps before its edge, so it can still see ``s_axil_rvalid`` at 1 and take the response,
+       while the slave, which sees the reset over a short path, holds its state and offers the response
+       again after the reset. In an accept state the master can hand over an address that the slave
+       captures again from the bus after the reset. A simulation with the 890 ps output budget as a
+       pure delay found 74 such cases in 1,040 transactions with resets at 97 ps steps, and none with
+       an ideal master.
+     - serious
+     - Left as it is: an asynchronous assertion this close to the edge cannot reach the master in
+       time, and holding the outputs from the divider's own reset instead would let the handshake at
+       that edge complete while the core domain is in reset, which the specification rules out. The
+       limit is stated in the specification, section Resets.
+     - open, listed
+     - none
+   * - H2
+     - The same assertion reaching the ten held registers of the slave inside their setup window at
+       that edge: some hold and some advance, so a write in WRITE_ACCESS can end in IDLE without its
+       response, and the master waits for ever. Worked by timing reasoning, not simulated.
+     - serious
+     - Left as it is, for the reason of H1; the probability is set by the registers' setup window
+       against the ``cfg_clk`` period.
+     - open, listed
+     - none
+   * - H3
+     - The RTL check's port clock toggle had no start value, so in four-state simulation it stayed
+       unknown and ``command_commit_in_time`` could never fire: a slot command that never commits,
+       with every clock running, was not reported after 8,000 core cycles.
+     - serious
+     - The toggle starts at 0.
+     - fixed in 1.4
+     - ``test=portstop`` (the check stays quiet with a port clock stopped); no planted fault shows it
+       firing in the project's runs
+   * - H4
+     - A core reset in each of the nine states of the slave at both ``cfg_clk`` phases with an ideal
+       master: every transaction gets exactly one handshake and one response with the right data.
+     - none
+     - none needed
+     - holds
+     - ``test=handshakes``
+   * - H5
+     - The schedule access across a core reset: ``sched_req`` stays high and the sequencer serves the
+       access after the release; a repeated schedule or register write is harmless, and a read captures
+       its data again.
+     - none
+     - none needed
+     - holds
+     - ``test=handshakes``, ``test=resets``
+   * - H6
+     - Power-up from random states and both orders of release: both synchronized resets clear at once
+       and the outputs stay low while ``cfg_clk`` is stopped; the divider makes at most one rising edge
+       after the assertion.
+     - none
+     - none needed
+     - holds
+     - ``test=powerup``
+   * - H7
+     - The new exception: the release at core edge R, the divider's reset at R+1 and ``cfg_clk`` rising at
+       R+2, so two core cycles of setup with hold at the default edge are right, and the synchronizer is
+       the only ``core_clk`` source of those outputs in function mode.
+     - none
+     - none needed
+     - holds
+     - RTL assertion ``core_release_before_cfg_clk``, ``make assertion-faults`` on the 1.4 sources
+   * - H8
+     - Scan mode: the reset paths to the outputs become combinational and fall under the shift
+       constraints; ``s_axis_tready`` still depends on no stream input, and the stream unit's push uses
+       its own register, which differs from the pin only before the first edge of a reset.
+     - none
+     - none needed
+     - holds
+     - sign-off's timing in ``shift``, ``make handshake-shift``
+   * - H9
+     - A port clock stopped for 400,000 core cycles is not reported, a slow port clock counts every edge
+       once, a core reset clears the age and a port reset's commit needs no port clock edge.
+     - none
+     - none needed
+     - holds
+     - ``test=portstop``
