@@ -159,6 +159,7 @@ include scripts/eco_checks.mk
 include scripts/idle_checks.mk
 include scripts/ahead_checks.mk
 include scripts/handshake_checks.mk
+include scripts/handshake_clear_arc.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views

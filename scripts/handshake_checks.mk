@@ -1,5 +1,6 @@
 # the project's own checks on the top of release 1.4 (the handshake ECO with the 1.3 partition), its
-# lanes against 1.3's, and the patched sources
+# lanes against 1.3's, the resets' way to the handshake outputs through the clear arcs, and the patched
+# sources
 .PHONY: handshake-checks handshake-signoff-scripts handshake-lanes handshake-flat-timing handshake-shift
 .PHONY: handshake-sources-checks
 
@@ -11,8 +12,8 @@ handshake_layout_vars = TOP_NETLIST=$(HANDSHAKE_TOP_SIGNOFF)/layout/final.v \
   PORT_SPEF_FF=$(AHEAD_PORT_SIGNOFF)/parasitics/FF.spef PORT_VIEWS=$(AHEAD_RESULTS) TOP_SDC=$(HANDSHAKE_SDC)
 
 # every check runs before the target fails
-HANDSHAKE_CHECKS = handshake-signoff-scripts handshake-lanes handshake-flat-timing handshake-shift \
-  handshake-sources-checks
+HANDSHAKE_CHECKS = handshake-signoff-scripts handshake-lanes handshake-flat-timing handshake-clear-arc \
+  handshake-clear-arc-fault handshake-shift handshake-sources-checks
 handshake-checks:
 	@status=0; for check in $(HANDSHAKE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 

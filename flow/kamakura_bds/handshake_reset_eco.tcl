@@ -145,14 +145,15 @@ proc gate_output { port mask name } {
   $input connect [add_cell AND2x2_ASAP7_75t_R $name [list $old $mask] [$buffer getLocation]]
 }
 
-# the synchronized resets, each taken from the copy nearest to the cells that use it
+# the synchronized resets: for the register file the copies nearest to it, and for s_axis_tready the
+# synchronizer's own output, since the copies near the stream lie deep in the core reset's tree and the
+# assertion has only one core_clk period less the output delay to reach the pin
 set core_root [pin_net [find_inst u_core_reset.u_bypass.u_mux] Y]
 set cfg_root [pin_net [find_inst u_cfg_reset.u_bypass.u_mux] Y]
 set regs_point [[find_inst {u_regs.state\[0\]$_SDFF_PP0_}] getLocation]
 set core_regs [nearest_copy $core_root $regs_point]
 set cfg_regs [nearest_copy $cfg_root $regs_point]
-set stream_point [[find_inst {u_stream_in.s_axis_tready$_SDFF_PP0_}] getLocation]
-set core_stream [nearest_copy $core_root $stream_point]
+set core_stream $core_root
 utl::report "eco: core reset from [$core_regs getName] and [$core_stream getName], cfg reset from [$cfg_regs getName]"
 
 # outputs
