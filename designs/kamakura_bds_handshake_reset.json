@@ -88,8 +88,7 @@
     "seconds": 37,
     "plusargs": [
       "+test=workload",
-      "+test=credits",
-      "+test=sizes",
+      "+test=credits,sizes",
       "+test=samegroup",
       "+test=portreset,seqstop,seqcases",
       "+test=resets,guard,conflict +verilator+rand+reset+2",
