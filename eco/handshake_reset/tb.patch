@@ -13,7 +13,71 @@
 diff -ruN a/tb/kamakura_bds_tb.sv b/tb/kamakura_bds_tb.sv
 --- a/tb/kamakura_bds_tb.sv
 +++ b/tb/kamakura_bds_tb.sv
-@@ -5095,6 +5095,476 @@
+@@ -321,6 +321,7 @@
+   bit axil_accept_next;
+   bit axil_respond_next;
+   bit axil_ready_before;
++  bit axil_ready_next;
+ 
+   // host stream
+   bds_packet tx_queue [16][$];
+@@ -1492,38 +1493,43 @@
+     if (read_ready && write_ready) begin
+       fail("a read and a write accepted together");
+     end
+-    if (cfg_edges == axil_sample_edge) begin
+-      return;
+-    end
+-    axil_sample_edge = cfg_edges;
+     if (cfg_rst_n !== 1'b1) begin
++      axil_sample_edge = cfg_edges;
+       axil_open = 0;
+       axil_accept_next = 0;
+       axil_respond_next = 0;
+       axil_ready_before = 0;
++      axil_ready_next = 0;
+       return;
+     end
+ 
+-    // handshakes of the edge just passed
+-    if (axil_accept_next) begin
+-      axil_open = 1;
+-    end
+-    if (axil_respond_next) begin
+-      axil_open = 0;
++    // handshakes of the edge just passed, once per edge
++    if (cfg_edges != axil_sample_edge) begin
++      axil_sample_edge = cfg_edges;
++      if (axil_accept_next) begin
++        axil_open = 1;
++      end
++      if (axil_respond_next) begin
++        axil_open = 0;
++      end
++      axil_ready_before = axil_ready_next;
+     end
++
++    // what the next edge takes, sampled again at each core_clk edge of the low phase before it updates
++    // anything, since a reset changes the outputs there and cfg_clk_out stops during a core reset
+     if ((read_ready || write_ready) && axil_ready_before) begin
+       fail("AXI4-Lite ready high for more than one cycle");
+     end else if ((read_ready || write_ready) && axil_open) begin
+       fail("AXI4-Lite ready high while a transaction waits for its response");
+     end
+-    axil_ready_before = read_ready || write_ready;
++    axil_ready_next = read_ready || write_ready;
+     axil_accept_next = (read_ready && s_axil_arvalid === 1'b1)
+                        || (write_ready && s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1);
+     axil_respond_next = (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1)
+                         || (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1);
+   endfunction
+ 
+-  always @(negedge core_clk) begin
++  always @(negedge core_clk or posedge core_clk) begin
+     if (monitor_on && !finished && cfg_clk_out === 1'b0) begin
+       check_axil_handshake();
+     end
+@@ -5095,6 +5101,476 @@
      core_cycles(32);
    endtask
  
@@ -490,7 +554,7 @@ diff -ruN a/tb/kamakura_bds_tb.sv b/tb/kamakura_bds_tb.sv
    // runs in their own processes, one after the other
    function automatic int test_number(string name);
      if (name == "workload") return 0;
-@@ -5118,6 +5588,9 @@
+@@ -5118,6 +5594,9 @@
      if (name == "remnants") return 18;
      if (name == "spacing") return 19;
      if (name == "remnantsizes") return 20;
@@ -500,11 +564,10 @@ diff -ruN a/tb/kamakura_bds_tb.sv b/tb/kamakura_bds_tb.sv
      return -1;
    endfunction
  
-@@ -5288,6 +5761,30 @@
-       test_index = -1;
+@@ -5289,6 +5768,30 @@
      end
    end
-+
+ 
 +  initial begin : run_handshakes
 +    forever begin
 +      wait (test_index == 21);
@@ -528,6 +591,15 @@ diff -ruN a/tb/kamakura_bds_tb.sv b/tb/kamakura_bds_tb.sv
 +      test_index = -1;
 +    end
 +  end
- 
++
    // clocks and watchdog
    initial begin : core_clock
+     core_clk = 1'b0;
+@@ -5379,6 +5882,7 @@
+     axil_accept_next = 0;
+     axil_respond_next = 0;
+     axil_ready_before = 0;
++    axil_ready_next = 0;
+     cfg_edge_ns = 0.0;
+     axil_ready_delay = 0;
+     empty_credits = 0;
