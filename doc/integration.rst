@@ -26,13 +26,19 @@ layout is that of 1.2, and its lane table was measured again on the 1.3 top and 
 views of 1.3 were written and read back in run handoff_4, and every figure that the check prints
 equals that of the 1.2 views.
 
+Release 1.4 is release 1.3 with the top's handshake outputs held low from the assertion of every
+reset (section Resets). It is an ECO of 30 cells on the routed top that releases 1.1 to 1.3 share, with
+the 1.3 partition, so the top's abstract, pins and lane stage are those of 1.3, and its netlist,
+GDS, parasitics, timing views and function-mode constraints are new. The views of 1.4 were written
+and read back in the release run make_signoff_7.
+
 Views
 =====
 
 ``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
-the flow variant that ``HANDOFF_VARIANT`` names: ``prepare_ahead``, the top of release 1.3 with its new
-partition, unless it is set, ``reset_idle`` for release 1.2, ``eco`` for release 1.1 or ``base`` for
-release 1.0. The partition's views
+the flow variant that ``HANDOFF_VARIANT`` names: ``handshake_reset``, the top of release 1.4, unless it
+is set, ``prepare_ahead`` for release 1.3, ``reset_idle`` for release 1.2, ``eco`` for release 1.1 or
+``base`` for release 1.0. The partition's views
 come from the same release.
 ``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
 times the model against the netlist. The views of run handoff_3 were made from the layout of the build
@@ -317,6 +323,18 @@ block in every domain that it resets.
 ``cfg_clk`` stops during a core reset. When both resets are asserted, ``cfg_rst_n`` must therefore rise
 at least 20 core cycles after ``core_rst_n``. The lane clocks run during a port reset.
 
+From release 1.4 ``s_axis_tready`` and the AXI4-Lite ready and valid outputs are low from the assertion
+of the reset behind them, through the clear arcs of the reset synchronizers: within 488.9 ps of
+``core_rst_n`` at ``s_axis_tready`` and within 887.8 ps of either reset at the AXI4-Lite outputs, one
+period of the sampling clock less the output delay. The chip's timer needs preset and clear arcs
+enabled to see these paths. A core reset asserted later than that before the divider's last
+``cfg_clk_out`` edge can still be seen as a handshake by the AXI4-Lite master at that edge, which the
+slave does not take (specification, section Resets), so where a transfer must not be lost or repeated
+the chip keeps the AXI4-Lite master idle while it asserts ``core_rst_n``. The function-mode constraints of 1.4 carry one
+more exception, two core cycles of setup from ``core_clk`` to the AXI4-Lite handshake outputs, for the
+core reset's release (specification, section Crossings). Releases 1.0 to 1.3 clear these outputs only
+at the first clock edge of the reset.
+
 From release 1.2 a core reset alone stops every port's FIFO read at once. A port whose FIFO is drained
 and whose lanes are idle, as after the stop below, stays idle through the reset. A port in a burst ends
 it within two ``port_clk<p>`` cycles, without its trailer, and the last word can have any of its bits at
@@ -380,21 +398,7 @@ The rule rests on the worst chain measured in the testbench plus 4 cycles of mar
 (specification, section Latency, Slot spacing). Releases 1.0 to 1.2 could skip at this spacing when a
 burst began with a short remnant, and then skip that destination's later visits as well (design review,
 row D23). A pulse that comes earlier is still legal and may be skipped, as before.
-Release 1.2 is release 1.1 with the port partition changed by an ECO, so that a core reset alone no
-longer sends an old FIFO row on the lanes (section Resets). The top's own layout is that of 1.1, which
-added the register SEQ_STATE as an ECO on the routed 1.0 top (section SEQ_STATE and stopping the block).
-The views of 1.2 are made from the 1.1 top with the ECO partition's abstract, timing views and GDS in
-place of 1.0's. The figures below come from runs handoff_2 and handoff_3 on the 1.0 layout and from the
-release runs that read back the views of each release, as each table names. In run make_signoff_5 the
-views of 1.2 were written and read back from a clean checkout. Every figure that the check prints
-equals that of the 1.1 views, the model's optimism included (at most 0.35 ps, within its 0.5 ps
-margin), but for the worst shift-mode setup slack on the model, +9432.7 ps against +9410.8 ps.
 
-Release 1.3 is release 1.2 with a new port partition, whose drain prepares the next packet while the
-current one is read, so that a burst beginning with a short packet remnant no longer misses its
-read-ahead and skips a slot that came on time (section Slot starts). The partition keeps the outline,
-pins and pin order of 1.2 but is placed, clocked and routed anew, so its views are new. The top's own
-layout is that of 1.2, and its lane table was measured again on the 1.3 top.
 Each lane's data and marker change at the rising edge of its forwarded clock (edge-aligned). At the
 block's pins every bit lies within 40 ps of its lane clock, and the four lane clocks of a port lie
 within 120 ps of each other, at SS and FF. The constraints hold the window as output delays of -40 ps

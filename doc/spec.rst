@@ -1573,6 +1573,22 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
      - Release 1.3: a random window of 3 to 8 entries at the on-time spacing, GUARD 8 or 9 to 40, slot
        lengths from GUARD + 3 to 255, packets of 64, 64 to 72, 65 to 72, 64 to 96, 64 to 200 or 64 to
        1,536 bytes, destinations grouped by bank group or mixed. SKIP_COUNT stays 0.
+   * - ``test=powerup``
+     - Release 1.4, first in its run from a random start state: every reset asserted at once, the core
+       reset released after 20 core cycles and the register reset 20 core cycles later. The AXI4-Lite
+       ready and valid outputs are 0 at the assertion and at every edge of the register reset, and
+       ``s_axis_tready`` through the core reset; a read at once after the release.
+   * - ``test=handshakes``
+     - Release 1.4: a core reset at eight offsets before a ``core_clk`` edge with a beat offered there,
+       a register reset 400 ps after the edge that raises ``s_axil_bvalid`` and then
+       ``s_axil_rvalid``, and a core reset after the ``core_clk`` edge that follows the rise of a ready,
+       so that the divider's last edge falls in the reset, for a read and for a write. Every handshake
+       output is 0 at every edge of the reset behind it, the master sees exactly one address and data
+       handshake and one response for the access in progress, and an access follows each reset.
+   * - ``test=portstop``
+     - Release 1.4: four entries of 200 to 255 words, port p's clock stopped for 6,000 core cycles in a
+       burst with run at 1, then the driver's stop, the port reset and the restart, with the RTL
+       assertions on; every port sends again.
 
 Protocol models
 ---------------

@@ -64,6 +64,24 @@ kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
 kamakura_bds,wire_length_um,596649
+kamakura_bds_handshake_reset,bench_line_gbps,190
+kamakura_bds_handshake_reset,bench_seq_drain_ns,52
+kamakura_bds_handshake_reset,bench_seq_fall_drain_ns,58.8
+kamakura_bds_handshake_reset,bench_slot_latency_cycles,6
+kamakura_bds_handshake_reset,cell_area_um2,8895.32
+kamakura_bds_handshake_reset,core_area_um2,62193.6
+kamakura_bds_handshake_reset,die_area_um2,62752.2
+kamakura_bds_handshake_reset,excepted_endpoints,22392
+kamakura_bds_handshake_reset,exceptions,22
+kamakura_bds_handshake_reset,hold_slack_ns,0.003181
+kamakura_bds_handshake_reset,max_delays_ns,12.6667
+kamakura_bds_handshake_reset,multicycles,2
+kamakura_bds_handshake_reset,period_ns,0.8889
+kamakura_bds_handshake_reset,power_mw,126.043
+kamakura_bds_handshake_reset,setup_slack_ns,0.004137
+kamakura_bds_handshake_reset,synth_cells,43401
+kamakura_bds_handshake_reset,timed_endpoints,50294
+kamakura_bds_handshake_reset,wire_length_um,598834
 kamakura_bds_prepare_ahead,bench_line_gbps,190
 kamakura_bds_prepare_ahead,bench_seq_drain_ns,52
 kamakura_bds_prepare_ahead,bench_seq_fall_drain_ns,56.5
