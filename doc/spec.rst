@@ -1064,7 +1064,12 @@ No register field reaches a port clock domain.
        ``cfg_clk`` is stopped, and the divider raises ``cfg_clk`` no sooner than two core cycles later,
        so the master samples the change a ``cfg_clk`` period after it (RTL assertion
        ``core_release_before_cfg_clk``). The assertion of either reset reaches the handshake outputs
-       through the clear arc of its ``bds_reset_sync``, which sign-off's timing does not trace.
+       through the clear arc of its ``bds_reset_sync``, which sign-off's timing does not trace. The
+       project's clear arc check (``make handshake-clear-arc``, run by ``make signoff``) times it with
+       the arcs traced, against one period of the sampling clock less the output delay: 488.9 ps from
+       ``core_rst_n`` to ``s_axis_tready`` and 887.8 ps from either reset to the AXI4-Lite outputs. The
+       constraints give the latter from ``core_rst_n`` no exception of their own, since sign-off takes
+       an exception only where its timer finds a path.
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 

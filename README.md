@@ -7,27 +7,30 @@ it into one burst with a header and a CRC-32 trailer, and sends it on four sourc
 It is built in ASAP7 at a 1.125 GHz core clock as a top level, `kamakura_bds`, with 21 SRAM macros and
 four hardened copies of the port partition `bds_port`.
 
-This is release 1.3 of the block: release 1.2 with a new port partition, whose drain prepares the
-next packet while the current one is read, so that a burst beginning with a short packet remnant no
-longer misses its read-ahead and skips a slot that came on time (design review, row D23). The change
-reached too much of the released netlist for an ECO in its free sites, so the partition was laid out
-anew in the outline and with the pins of 1.2; the top is the 1.2 layout as it is, with the new
-partition's views and GDS. The slot spacing from which no on-time slot is skipped is stated in the
-interface specification, section Slot start. All seven configurations (the partition and top of
-1.0, the 1.1 top, the partitions and tops of 1.2 and 1.3) pass the installed sign-off command with the
-release bars in one `make signoff` from a clean checkout of commit 6979d4e (run make_signoff_6, 3 h
-52 min), with the project's own checks on the four top layouts; the same run wrote the 1.3 hand-off
-views and read them back. The figures below are those of the runs they name, and that run at commit
-6979d4e gave every recorded one of them again. CI, with all seven configurations, passed from a clean
-clone of commit fe8cc6b with an empty home folder in 41 min 47 s, over the 20 minutes aimed at;
-later commits change documents only. What
-stays open or weak is listed under Status, and what each release changed in
-[releases and status](doc/releases.rst), section Releases.
+This is release 1.4 of the block: release 1.3 with the stream's and the AXI4-Lite slave's handshake
+outputs held low from the assertion of every reset, before any clock edge, and an AXI4-Lite access in
+progress at a core reset completed after it (design review, row D24). It is an ECO on the routed top
+that releases 1.1 to 1.3 share, with the 1.3 partition unchanged. Release 1.4 also mends the RTL
+assertion that fired on a legal stopped port clock (row D25), and the written reason of the
+partitions' FIFO pointer crossing. The configurations that the release touched (the 1.4 top and the
+1.2 and 1.3 partitions, whose crossing reason changed) pass the installed sign-off command with the
+release bars from a clean checkout (run make_signoff_7: commit 0e7b589 for the builds and the partitions,
+brought forward to b8a93d1, which adds recorded figures and documents only, for the top), with the
+project's lane table, clock figures, cell mix and reset clear arc checks on the 1.4 top's extraction;
+its lane comparison with 1.3, flat timing, shift simulation and hand-off views were not run. The other five configurations were last signed off whole at commit 6979d4e (run
+make_signoff_6); their sources, scripts and constraints are unchanged since. CI, with all eight
+configurations, ran from a clean clone of commit 0e7b589 with an empty home folder in 1 h 3 min beside
+the release run and failed only at the four-state check's planted faults on the 1.4 sources. Commit
+4cf640b mends that, and those checks pass on a copy of the 1.4 sources; CI has not been run whole
+since. What stays open or weak is listed under Status, and what each release
+changed in [releases and status](doc/releases.rst), section Releases.
 
-![routed top of release 1.3, run signoff_ahead_top_1](doc/images/kamakura_bds_routed_prepare_ahead_1.png)
+![routed top of release 1.4, run signoff_handshake_top_1](doc/images/kamakura_bds_routed_handshake_reset_1.png)
 
-The signed-off top of release 1.3 (run signoff_ahead_top_1): memories in blue, the four partitions in
-orange along the south edge.
+The signed-off top of release 1.4 (run signoff_handshake_top_1, picture made by
+`make routed-picture-handshake`): memories in blue, the four partitions in orange along the south edge.
+The ECO's 30 cells sit beside the stream's and the register file's pins and do not show at this
+scale.
 
 ## Targets and results
 
@@ -43,6 +46,9 @@ the specification's memory estimates; all of these are estimates.
 | sign-off, top (1.2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_idle_top_1, make_signoff_5, make_signoff_6 |
 | sign-off, partition (1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_ahead_port_2, make_signoff_6 |
 | sign-off, top (1.3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_ahead_top_1, make_signoff_6 |
+| sign-off, ECO top (1.4) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed with the release bars | signoff_handshake_top_1, make_signoff_7 |
+| handshake outputs in reset (1.4) | low at every clock edge of the reset behind them | `test=handshakes`, `test=powerup` pass, and fail on the 1.3 sources | verif_handshake_reset_1 |
+| reset assertion to the handshake outputs (1.4) | one period of the sampling clock less the output delay | from `core_rst_n`: 376.0 ps to `s_axis_tready` (bound 488.9 ps) and 685.4 ps to the AXI4-Lite outputs, from `cfg_rst_n` 392.4 ps (bound 887.8 ps), at SS | `make handshake-clear-arc` on signoff_handshake_top_1 |
 | on-time slots skipped (1.3) | none at the spacing of the interface specification | none in `test=registers` seed 9, `test=remnants`, `test=remnantsizes`, `test=spacing` seeds 1 to 24 | verif_prepare_ahead_1 |
 | setup, partition | met at 1.125 GHz | +53.1 ps at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF | signoff_port_7 |
@@ -71,35 +77,44 @@ The rows give the partition and the top of 1.0. The later releases differ only i
 the wire length of the one cell that the 1.2 partition adds, and the 1.3 partition in its own layout
 (+73.1 ps setup at SS, +6.9 ps hold at FF, 0.31% IR drop, 4.94 mW), while the 1.3 top keeps every
 figure of 1.2 (releases and status, sections Figures of releases 1.1 and 1.2, and Release 1.3). The
-releases' own targets are given in sections Release 1.1, Release 1.2 and Release 1.3.
+1.4 top adds 30 cells to the layout of 1.1 and keeps its other figures (+4.1 / +3.2 ps setup and hold at SS on the lanes, 0.94% IR drop and 126.04 mW, run signoff_handshake_top_1). The releases' own
+targets are given in sections Release 1.1 to Release 1.4.
 
 ## Status
 
-Signed off: the seven configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
-signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2 and signoff_ahead_top_1. Release 1.1
-passed with the release bars from a clean checkout in run make_signoff_4, release 1.2 in run
-make_signoff_5 at commit 53f1dcc, and release 1.3, with all seven configurations, in run
-make_signoff_6 at commit 6979d4e. `signoff/pending` is empty. The project's own checks pass on the
-four top layouts (releases and status, section Closed work).
+Signed off: the eight configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
+signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2, signoff_ahead_top_1 and, for the 1.4
+top, make_signoff_7 (run signoff_handshake_top_1 recorded its figures). Release 1.1 passed with the release bars from a clean checkout in run
+make_signoff_4, release 1.2 in run make_signoff_5 at commit 53f1dcc, release 1.3, with all seven
+configurations then, in run make_signoff_6 at commit 6979d4e, and release 1.4, with the three
+configurations that it touched, in run make_signoff_7 at commits 0e7b589 and b8a93d1. `signoff/pending` is
+empty. The project's own checks pass on the four top layouts of 1.0 to 1.3, and on the 1.4 top those
+that ran (releases and status, sections Closed work and Weaknesses).
 
 Open:
 
-- the bench's twelve runs take 59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
-  (make_signoff_6), over the 40 s that keeps gate simulation and mutants quick,
-- `make signoff` took 3 h 52 min, just inside the four hours aimed at; the top runs set it, and
-  used at most 25.5 GiB at ten jobs.
+- `make signoff` with all eight configurations has not been run at a commit of 1.4; with a fifth top
+  run it would take about 4 h 40 min, over the four hours aimed at,
+- the bench's twelve runs take 94 s at the 1.4 top (signoff_handshake_top_1, beside other runs), over the 40 s
+  that keeps gate simulation and mutants quick.
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
+- a core reset asserted less than about 1 ns before the divider's last `cfg_clk` edge can let the
+  AXI4-Lite master take a handshake that the slave holds back, or split the slave's held state
+  (design review, rows H1 and H2),
+- the resets' assertion to the 1.4 handshake outputs and to the lane register, which only the
+  project's clear arc checks time, not sign-off,
+- no planted design fault that the commit check `command_commit_in_time` must report,
 - the slot spacing rule of 1.3, measured with 4 cycles of margin and not proved,
-- a reset path to the lane register that only the project's clear arc check times, not sign-off,
 - in the run list only `test=registers` at seed 9 fails the 1.2 drain at the 1.3 spacing,
-- the stale lane word of the 1.0 and 1.1 partitions at a core reset alone,
+- faults D24 and D25 in releases 1.0 to 1.3, D23 in 1.0 to 1.2, and the stale lane word of the 1.0
+  and 1.1 partitions at a core reset alone,
 - the FIFO write side's copy of the read pointer, still cleared at once,
 - 780 tracks over capacity in the top's global routing (route_top_4),
 - 4.1 ps of setup and 3.2 ps of hold slack on the lanes at SS,
 - a hand-off timing model that cannot carry the lane window,
-- 37 compare points of equivalence checked by random cycles only,
+- compare points of equivalence checked by random cycles only (37 at the top of 1.0),
 - no formal proof of the lane multicycle exception,
 - two surviving mutants (SEQ_STATE.stopped late, a held round-robin pointer).
 
@@ -109,10 +124,10 @@ The test command, run by CI, is
 
     make ci
 
-The main targets are `make signoff` (every level to GDS, every release, the seven configurations and
-the project's own checks), `make gds-port`, `make gds-top`, `make gds-eco`, `make gds-idle`,
-`make gds-ahead`, `make handoff` (the 1.3 views unless `HANDOFF_VARIANT` names another release) and
-`make handoff-check`. What these, `make ci` and the other targets run is given in
+The main targets are `make signoff` (every level to GDS, every release, the eight configurations and
+the project's own checks; `SIGNOFF_RUNS` and `SIGNOFF_GROUPS` can name a part of them), `make gds-port`,
+`make gds-top`, `make gds-eco`, `make gds-idle`, `make gds-ahead`, `make gds-handshake`, `make handoff`
+(the 1.4 views unless `HANDOFF_VARIANT` names another release) and `make handoff-check`. What these, `make ci` and the other targets run is given in
 releases and status, section Build targets.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
@@ -125,7 +140,7 @@ and the step each one runs are given in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1), in `eco/reset_idle/` of the reset idle ECO (release 1.2) and in `eco/prepare_ahead/` of the drain change (release 1.3) |
+| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1), in `eco/reset_idle/` of the reset idle ECO (release 1.2), in `eco/prepare_ahead/` of the drain change (release 1.3) and in `eco/handshake_reset/` of the handshake ECO (release 1.4, with its constraints) |
 | `designs/` | design files of the partition and of each release's patched sources |
 | `tb/` | reference model, testbench, slot latency, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
