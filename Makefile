@@ -4,15 +4,17 @@
 
 all: place-port place-top check-floorplan
 
-# release 1.4 hands off the handshake ECO top with the 1.3 partition; HANDOFF_VARIANT=prepare_ahead
-# gives the 1.3 views, reset_idle the 1.2 views, eco the 1.1 views and base the 1.0 views
-HANDOFF_VARIANT ?= handshake_reset
+# release 1.5 hands off the last-edge ECO top with the 1.3 partition; HANDOFF_VARIANT=handshake_reset
+# gives the 1.4 views, prepare_ahead the 1.3 views, reset_idle the 1.2 views, eco the 1.1 views and base
+# the 1.0 views
+HANDOFF_VARIANT ?= axil_last_edge
 
 include tools/flow.mk
 include tools/seq_state.mk
 include tools/reset_idle.mk
 include tools/prepare_ahead.mk
 include tools/handshake_reset.mk
+include tools/axil_last_edge.mk
 
 # port partition
 synth-port: bds_port-synth
@@ -33,7 +35,7 @@ gds-top: kamakura_bds-gds
 # hand-off views of the top for chip integration, from the layout in the results of HANDOFF_VARIANT; the
 # netlist holds the partitions as cells, so the partition's timing views go with it
 HANDOFF_DIR = build/handoff/$(HANDOFF_VARIANT)
-HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)$(if $(filter prepare_ahead,$(HANDOFF_VARIANT)),/prepare_ahead)$(if $(filter handshake_reset,$(HANDOFF_VARIANT)),/handshake_reset)/lane_table.txt
+HANDOFF_LANE_TABLE = $(SIGNOFF_REPORTS)$(if $(filter eco,$(HANDOFF_VARIANT)),/seq_state)$(if $(filter reset_idle,$(HANDOFF_VARIANT)),/reset_idle)$(if $(filter prepare_ahead,$(HANDOFF_VARIANT)),/prepare_ahead)$(if $(filter handshake_reset,$(HANDOFF_VARIANT)),/handshake_reset)$(if $(filter axil_last_edge,$(HANDOFF_VARIANT)),/axil_last_edge)/lane_table.txt
 HANDOFF_ABSTRACT ?= kamakura_bds-abstract
 HANDOFF_PORT_RESULTS ?= $(call results,bds_port)
 .PHONY: handoff
@@ -108,6 +110,13 @@ routed-picture-handshake: kamakura_bds-handshake_reset_gds
 	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
 	@echo "picture: build/kamakura_bds_routed_handshake_reset.png"
 
+# the routed top of release 1.5, the last-edge ECO on the 1.4 top
+.PHONY: routed-picture-last-edge
+routed-picture-last-edge: kamakura_bds-axil_last_edge_gds
+	PICTURE_GDS=$(LAST_EDGE_RESULTS)/6_final.gds PICTURE=build/kamakura_bds_routed_axil_last_edge.png PICTURE_WIDTH=800 \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/routed_picture.py
+	@echo "picture: build/kamakura_bds_routed_axil_last_edge.png"
+
 # continuous integration: the partition placed and checked, its equivalence, shift simulation and views,
 # the top synthesized, placed and checked, and the floorplan targets of both levels and the faulty layouts
 ci-flow: place-port equiv-port shift-port abstract-port synth-top place-top check-floorplan-port check-floorplan-top \
@@ -126,13 +135,13 @@ ci: ci-signoff ci-flow ci-early ci-sim
 # the slot latency at the port FIFOs and the faults of the RTL's assertions, seconds each, on the frozen
 # sources and on every patched copy
 ci-sim: slot-latency slot-latency-fault assertion-faults eco-sources-checks idle-sources-checks ahead-sources-checks \
-  handshake-sources-checks
+  handshake-sources-checks last-edge-sources-checks
 
-# the eight configurations side by side, two cores each; every run ends before the target fails
+# the nine configurations side by side, two cores each; every run ends before the target fails
 CI_CONFIGS = bds_port kamakura_bds kamakura_bds_seq_state bds_port_reset_idle kamakura_bds_reset_idle \
-  bds_port_prepare_ahead kamakura_bds_prepare_ahead kamakura_bds_handshake_reset
+  bds_port_prepare_ahead kamakura_bds_prepare_ahead kamakura_bds_handshake_reset kamakura_bds_axil_last_edge
 CI_CORES ?= 2
-ci-signoff: macro-views eco-sources idle-sources ahead-sources handshake-sources
+ci-signoff: macro-views eco-sources idle-sources ahead-sources handshake-sources last-edge-sources
 	@mkdir -p $(CI_OUT)
 	@for config in $(CI_CONFIGS); do \
 	  ( signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config \
@@ -160,6 +169,7 @@ include scripts/idle_checks.mk
 include scripts/ahead_checks.mk
 include scripts/handshake_checks.mk
 include scripts/handshake_clear_arc.mk
+include scripts/axil_last_edge_checks.mk
 
 # the memories' typical views without the kit's placeholder power, for the top's power analysis
 MACRO_VIEWS = build/macro_views
@@ -170,8 +180,8 @@ macro-views:
 	$(foreach ram,$(MACRO_VIEW_NAMES),tclsh scripts/macro_power_free.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib $(MACRO_VIEWS)/$(ram).lib &&) true
 
 # sign-off: every level rebuilt to GDS with every release's changes, the sign-off command on the 1.0
-# partition and top, the 1.1 top, the partition and top of 1.2 and of 1.3 and the 1.4 top, and the
-# project's own checks on the five top layouts.
+# partition and top, the 1.1 top, the partition and top of 1.2 and of 1.3, the 1.4 top and the 1.5 top,
+# and the project's own checks on the six top layouts.
 # Every step runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--release holds the runs to
 # the release bars). The partitions' runs go side by side with the top's builds, and each group of the
 # project's checks goes beside the next top run; the top runs go one at a time for their memory, and every
@@ -184,14 +194,15 @@ SIGNOFF_CORES_PORT ?= 4
 SIGNOFF_CORES_TOP ?= 10
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_RUNS = bds_port bds_port_reset_idle bds_port_prepare_ahead kamakura_bds kamakura_bds_seq_state \
-  kamakura_bds_reset_idle kamakura_bds_prepare_ahead kamakura_bds_handshake_reset
-SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle scripts_prepare_ahead scripts_handshake_reset
+  kamakura_bds_reset_idle kamakura_bds_prepare_ahead kamakura_bds_handshake_reset kamakura_bds_axil_last_edge
+SIGNOFF_GROUPS = scripts_base scripts_seq_state scripts_reset_idle scripts_prepare_ahead scripts_handshake_reset \
+  scripts_axil_last_edge
 SIGNOFF_SCRIPTS = lane-table clock-figures cell-mix signoff-scripts-faults flat-timing shift-port shift-top \
   shift-top-broken xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
 .PHONY: signoff signoff-steps signoff-builds-port signoff-builds
 
 signoff-builds-port: gds-port abstract-port gds-idle-port abstract-idle-port gds-ahead-port abstract-ahead-port macro-views
-signoff-builds: signoff-builds-port gds-top gds-eco gds-idle gds-ahead gds-handshake
+signoff-builds: signoff-builds-port gds-top gds-eco gds-idle gds-ahead gds-handshake gds-last-edge
 
 # one sign-off run or group of checks; its exit status goes to a file
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && { ( $(1) ); echo $$? > $(SIGNOFF_STATUS)/$(2); }
@@ -223,6 +234,9 @@ $(SIGNOFF_STATUS)/kamakura_bds_prepare_ahead: signoff-builds $(call signoff_afte
 $(SIGNOFF_STATUS)/kamakura_bds_handshake_reset: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds \
   kamakura_bds_seq_state kamakura_bds_reset_idle kamakura_bds_prepare_ahead)
 	@$(call signoff_run,kamakura_bds_handshake_reset,$(SIGNOFF_CORES_TOP))
+$(SIGNOFF_STATUS)/kamakura_bds_axil_last_edge: signoff-builds $(call signoff_after,$(SIGNOFF_PORTS) kamakura_bds \
+  kamakura_bds_seq_state kamakura_bds_reset_idle kamakura_bds_prepare_ahead kamakura_bds_handshake_reset)
+	@$(call signoff_run,kamakura_bds_axil_last_edge,$(SIGNOFF_CORES_TOP))
 $(SIGNOFF_STATUS)/scripts_base: $(SIGNOFF_STATUS)/kamakura_bds
 	@$(call signoff_checks,$(SIGNOFF_SCRIPTS),scripts_base)
 $(SIGNOFF_STATUS)/scripts_seq_state: $(SIGNOFF_STATUS)/kamakura_bds_seq_state $(call signoff_after,scripts_base)
@@ -236,6 +250,9 @@ $(SIGNOFF_STATUS)/scripts_prepare_ahead: $(SIGNOFF_STATUS)/kamakura_bds_prepare_
 $(SIGNOFF_STATUS)/scripts_handshake_reset: $(SIGNOFF_STATUS)/kamakura_bds_handshake_reset $(call signoff_after,scripts_base \
   scripts_seq_state scripts_reset_idle scripts_prepare_ahead)
 	@$(call signoff_checks,handshake-checks,scripts_handshake_reset)
+$(SIGNOFF_STATUS)/scripts_axil_last_edge: $(SIGNOFF_STATUS)/kamakura_bds_axil_last_edge $(call signoff_after,scripts_base \
+  scripts_seq_state scripts_reset_idle scripts_prepare_ahead scripts_handshake_reset)
+	@$(call signoff_checks,last-edge-checks,scripts_axil_last_edge)
 
 signoff-steps: $(foreach step,$(SIGNOFF_RUNS) $(SIGNOFF_GROUPS),$(SIGNOFF_STATUS)/$(step))
 signoff:

@@ -10,6 +10,7 @@ HANDSHAKE_ARC_PORT_LIB_SS ?= $(AHEAD_RESULTS)/bds_port_slow.lib
 HANDSHAKE_ARC_PORT_LIB_FF ?= $(AHEAD_RESULTS)/bds_port_fast.lib
 HANDSHAKE_ARC_CORNERS ?= SS FF
 HANDSHAKE_ARC_OUT ?= build/clear_arc_handshake_reset
+HANDSHAKE_ARC_AXIL_CORE ?= 1
 HANDSHAKE_ARC_INPUTS = $(HANDSHAKE_ARC_NETLIST) \
   $(foreach corner,$(HANDSHAKE_ARC_CORNERS),$(subst CORNER,$(corner),$(HANDSHAKE_ARC_SPEF)) $(HANDSHAKE_ARC_PORT_LIB_$(corner))) \
   $(HANDSHAKE_ARC_SDC) $(wildcard $(dir $(HANDSHAKE_ARC_SDC))kamakura_bds_*.sdc) scripts/handshake_clear_arc.tcl \
@@ -17,8 +18,10 @@ HANDSHAKE_ARC_INPUTS = $(HANDSHAKE_ARC_NETLIST) \
 
 # $(1) output folder, $(2) corners
 handshake_arc_env = env HANDSHAKE_ARC_OUT=$(1) HANDSHAKE_ARC_CORNERS="$(2)" HANDSHAKE_ARC_NETLIST=$(HANDSHAKE_ARC_NETLIST) \
-  HANDSHAKE_ARC_SPEF=$(HANDSHAKE_ARC_SPEF) HANDSHAKE_ARC_SDC=$(HANDSHAKE_ARC_SDC) \
+  HANDSHAKE_ARC_SPEF=$(HANDSHAKE_ARC_SPEF) HANDSHAKE_ARC_SDC=$(HANDSHAKE_ARC_SDC) HANDSHAKE_ARC_AXIL_CORE=$(HANDSHAKE_ARC_AXIL_CORE) \
   $(foreach corner,$(2),HANDSHAKE_ARC_LIBS_$(corner)="$(call flat_libs,$(corner)) $(HANDSHAKE_ARC_PORT_LIB_$(corner))")
+# outputs that the core reset's assertion must reach: six up to release 1.4, s_axis_tready alone from 1.5
+HANDSHAKE_ARC_CORE_OUTPUTS = $(if $(filter 0,$(HANDSHAKE_ARC_AXIL_CORE)),1,6)
 HANDSHAKE_ARC_RUN = sta -no_init -no_splash -threads 1 -exit scripts/handshake_clear_arc.tcl
 
 handshake-clear-arc: $(HANDSHAKE_ARC_INPUTS)
@@ -40,7 +43,7 @@ handshake-clear-arc-fault: SIGNOFF_FAULTS = $(HANDSHAKE_ARC_OUT)/faults
 handshake-clear-arc-fault: $(HANDSHAKE_ARC_INPUTS)
 	@mkdir -p $(SIGNOFF_FAULTS)
 	$(call expect_miss,handshake-clear-arc-untraced,$(call handshake_arc_env,$(SIGNOFF_FAULTS)/untraced,SS) \
-	  HANDSHAKE_ARC_TRACED=0 $(HANDSHAKE_ARC_RUN),^handshake clear arc: SS: core_rst_n reaches 0 of 6 outputs)
+	  HANDSHAKE_ARC_TRACED=0 $(HANDSHAKE_ARC_RUN),^handshake clear arc: SS: core_rst_n reaches 0 of $(HANDSHAKE_ARC_CORE_OUTPUTS) outputs)
 	$(call swap_cells,$(HANDSHAKE_ARC_NETLIST),$(SIGNOFF_FAULTS)/slow.v,$(HANDSHAKE_ARC_SLOW_SED),$(HANDSHAKE_ARC_SLOW_CELLS),$(words x $(HANDSHAKE_ARC_HOLDS)))
 	$(call expect_miss,handshake-clear-arc-slow,$(call handshake_arc_env,$(SIGNOFF_FAULTS)/slow,SS) \
 	  HANDSHAKE_ARC_NETLIST=$(SIGNOFF_FAULTS)/slow.v $(HANDSHAKE_ARC_RUN),^handshake clear arc: SS: s_axis_tready from core_rst_n misses the bound)

@@ -23,6 +23,19 @@ set constrained {
 }
 set tolerance 0.05
 
+# from release 1.5 the core reset's term of the AXI4-Lite outputs falls with the divider's reset, just
+# after the divider's last cfg_clk edge, which is a timed path. The assertion of core_rst_n then has no
+# bound at those outputs, and its paths there are listed only
+set axil_outputs { s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid }
+set unbounded {}
+if { [info exists ::env(HANDSHAKE_ARC_AXIL_CORE)] && !$::env(HANDSHAKE_ARC_AXIL_CORE) } {
+  foreach output $axil_outputs {
+    dict unset bounds $output core_rst_n
+    dict unset constrained $output core_rst_n
+    dict set unbounded $output core_rst_n
+  }
+}
+
 proc input { name } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     error "$name is not set"
@@ -158,6 +171,9 @@ foreach corner $corners {
           continue
         }
         dict set found $corner $pin $output [list $arrival $required $slack]
+        if { [dict exists $unbounded $output] && [dict get $unbounded $output] eq $pin } {
+          continue
+        }
         if { ![dict exists $bounds $output $pin] } {
           lappend misses "$corner: $pin reaches $output, which it does not gate"
           continue
@@ -214,6 +230,17 @@ foreach corner $corners {
       set result [expr { $slack >= 0 && abs($required - $given) <= $tolerance ? "pass" : "miss" }]
       puts $table [format "%-6s %-11s %-15s %9.1f %9.1f %9.1f %+8.1f  %s" \
         $corner $pin $output $arrival $required $expected $slack $result]
+    }
+    dict for { output unbounded_pin } $unbounded {
+      if { $unbounded_pin ne $pin } {
+        continue
+      }
+      if { [dict exists $found $corner $pin $output] } {
+        lassign [dict get $found $corner $pin $output] arrival required slack
+        puts $table [format "%-6s %-11s %-15s %9.1f %9.1f %9s %8s  %s" $corner $pin $output $arrival $required - - "not bounded"]
+      } else {
+        puts $table [format "%-6s %-11s %-15s %9s %9s %9s %8s  %s" $corner $pin $output - - - - "not bounded, no path"]
+      }
     }
     if { [llength $missing] } {
       set reached [expr { [llength $outputs] - [llength $missing] }]
