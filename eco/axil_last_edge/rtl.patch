@@ -105,7 +105,7 @@ diff -ruN a/rtl/kamakura_bds.sv b/rtl/kamakura_bds.sv
    assign s_axil_awready = regs_awready && handshake_up;
    assign s_axil_wready = regs_wready && handshake_up;
    assign s_axil_bvalid = regs_bvalid && handshake_up;
-@@ -812,11 +819,11 @@
+@@ -812,11 +819,15 @@
        else $error("port %0d sent a request or commit during a core reset", p);
    end
  
@@ -117,7 +117,11 @@ diff -ruN a/rtl/kamakura_bds.sv b/rtl/kamakura_bds.sv
 +  // the core reset's term of the AXI4-Lite handshake outputs changes neither at a cfg_clk rising edge
 +  // nor in the core cycle before one, which the timing exception of those outputs uses
 +  axil_core_up_apart_from_cfg_clk : assert property (@(posedge core_clk) disable iff (!checks_on || scan_mode)
-+    $changed(axil_core_up) |-> !$rose(cfg_clk) ##1 !$rose(cfg_clk))
++    $changed(axil_core_up) |-> !$rose(cfg_clk))
++    else $error("cfg_clk rose within two core cycles of a change of the core reset's term of the AXI4-Lite outputs");
++
++  axil_core_up_before_cfg_clk : assert property (@(posedge core_clk) disable iff (!checks_on || scan_mode)
++    $changed(axil_core_up) |=> !$rose(cfg_clk))
 +    else $error("cfg_clk rose within two core cycles of a change of the core reset's term of the AXI4-Lite outputs");
  
    // SEQ_STATE: a busy count rises only at the edge after a slot start that the sequencer reported
