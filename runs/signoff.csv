@@ -64,6 +64,24 @@ kamakura_bds,setup_slack_ns,0.004137
 kamakura_bds,synth_cells,43035
 kamakura_bds,timed_endpoints,50294
 kamakura_bds,wire_length_um,596649
+kamakura_bds_axil_last_edge,bench_line_gbps,190
+kamakura_bds_axil_last_edge,bench_seq_drain_ns,52
+kamakura_bds_axil_last_edge,bench_seq_fall_drain_ns,56.4
+kamakura_bds_axil_last_edge,bench_slot_latency_cycles,6
+kamakura_bds_axil_last_edge,cell_area_um2,8893.89
+kamakura_bds_axil_last_edge,core_area_um2,62193.6
+kamakura_bds_axil_last_edge,die_area_um2,62752.2
+kamakura_bds_axil_last_edge,excepted_endpoints,22362
+kamakura_bds_axil_last_edge,exceptions,22
+kamakura_bds_axil_last_edge,hold_slack_ns,0.003181
+kamakura_bds_axil_last_edge,max_delays_ns,12.6667
+kamakura_bds_axil_last_edge,multicycles,2
+kamakura_bds_axil_last_edge,period_ns,0.8889
+kamakura_bds_axil_last_edge,power_mw,126.042
+kamakura_bds_axil_last_edge,setup_slack_ns,0.004137
+kamakura_bds_axil_last_edge,synth_cells,43357
+kamakura_bds_axil_last_edge,timed_endpoints,50296
+kamakura_bds_axil_last_edge,wire_length_um,598825
 kamakura_bds_handshake_reset,bench_line_gbps,190
 kamakura_bds_handshake_reset,bench_seq_drain_ns,52
 kamakura_bds_handshake_reset,bench_seq_fall_drain_ns,58.8
