@@ -20,7 +20,12 @@ H9 come from the review of the handshake change of release 1.4, by one reviewer 
 the specification and the change only, who worked a core reset in each state of the AXI4-Lite slave
 at both ``cfg_clk`` phases, a cfg reset alone in each state, power-up from random states, both orders
 of release, the schedule access across a core reset, scan mode, the new exception's edges and a
-stopped or slow port clock; H4 to H9 are the cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
+stopped or slow port clock; H4 to H9 are the cases that were worked and hold. I1 to I12 come from
+the two reviews of the last-edge change of release 1.5, by one reviewer with the requirements, the
+specification and the change only, who worked a core reset at each offset in each state of the slave
+with masters that sample at their edge and 889 and 890 ps before it, a core reset asserted again soon
+after its release, the resets overlapping, power-up, scan mode and the exception's edges, and from that
+change's testbench; I6 to I12 are the cases that were worked and hold. The bench runs are listed in the specification, section Verification. The last column names
 the bench run, the timing or flow check that covers a row, or says that it is not built yet.
 
 .. list-table::
@@ -433,18 +438,18 @@ the bench run, the timing or flow check that covers a row, or says that it is no
        already in reset, discards it. Likewise the AXI4-Lite ready and valid flops keep their values
        until the first ``cfg_clk`` edge of a reset: at power-up, with ``cfg_clk`` stopped through the
        core reset, ``s_axil_bvalid`` and ``s_axil_rvalid`` were 1 in three of four random start states;
-       a write response pending when ``cfg_rst_n`` falls is still shown at the reset's first edge; and
-       at the divider's last ``cfg_clk`` edge after a core reset asserts, ``s_axil_arready`` is 1 and the
-       master hands a read over while the core domain is in reset. Gating the outputs alone lets the
-       slave leave its accept state at that edge and answer a read that was never handed over.
+       and a write response pending when ``cfg_rst_n`` falls is still shown at the reset's first edge.
+       The row also took a handshake at the divider's last ``cfg_clk`` edge after a core reset asserts
+       for a fault. It is none: that edge comes inside the master's 890 ps, and the register file, which
+       a core reset does not reset, completes the access after the reset (rows H1 and H2).
      - serious
-     - From release 1.4 the top gates each handshake output with the synchronized resets behind it, and
-       the register file's sequence holds its state while the synchronized core reset is asserted, so
-       that it stays in step with the master at the divider's last edge (specification, section
-       Resets). An ECO on the routed top.
+     - From release 1.4 the top gates each handshake output with the synchronized resets behind it. The
+       gating of the AXI4-Lite outputs by the core reset and the hold of the register file's sequence,
+       which 1.4 added for the last edge, are replaced in 1.5 (rows H1, H2, I1 and I2). ECOs on the
+       routed top.
      - fixed in 1.4
-     - ``test=handshakes``, ``test=powerup``; mutants ``tready_ungated``, ``handshakes_ignore_core_reset``,
-       ``handshakes_ignore_cfg_reset`` and ``sequence_runs_in_core_reset`` of the 1.4 configuration
+     - ``test=handshakes``, ``test=powerup``; mutants ``tready_ungated`` and ``handshakes_ignore_cfg_reset``
+       of the 1.4 and 1.5 configurations
    * - D25
      - A four-entry schedule at 200 to 255 words with run at 1; port p's ``port_clk`` stops in a burst of
        more than 150 words and run stays 1 for 6,000 core cycles before the driver's stop. The RTL
@@ -805,30 +810,32 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - holds
      - partition sign-off, signoff_ahead_port_2 (+73.1 ps setup at SS, on the put stage)
    * - H1
-     - A core reset asserted while ``cfg_clk`` is low, less than about 1 ns before the divider's last
-       ``cfg_clk`` edge, with the slave in READ_RESPONSE and ``s_axil_rready`` high. The master needs the
-       outputs 890 ps before its edge, so it can still see ``s_axil_rvalid`` at 1 and take the response,
-       while the slave, which sees the reset over a short path, holds its state and offers the response
-       again after the reset. In an accept state the master can hand over an address that the slave
-       captures again from the bus after the reset. A simulation with the 890 ps output budget as a
-       pure delay found 74 such cases in 1,040 transactions with resets at 97 ps steps, and none with
-       an ideal master.
+     - Release 1.4 takes the AXI4-Lite outputs low at the assertion of a core reset. The divider's last
+       ``cfg_clk`` edge comes less than one core cycle later, inside the master's 890 ps, so every core
+       reset that finds a ready or valid raised at the edge before is a case. A read response waiting
+       for ``s_axil_rready`` (core reset 366 ps after the core edge that follows the master's first sight
+       of it) is withdrawn at the last edge and offered again after the reset. A master that takes the
+       pins 889 ps before its edge hands over an address that the slave, holding its state, captures
+       again from the bus after the reset, and takes a response that is then offered a second time. A
+       simulation with the 890 ps output budget as a pure delay found 74 such cases in 1,040
+       transactions with resets at 97 ps steps, and none with an ideal master.
      - serious
-     - Left as it is: an asynchronous assertion this close to the edge cannot reach the master in
-       time, and holding the outputs from the divider's own reset instead would let the handshake at
-       that edge complete while the core domain is in reset, which the specification rules out. The
-       limit is stated in the specification, section Resets.
-     - open, listed
-     - none
+     - From release 1.5 the outputs are gated in a core reset by the divider's reset or its restart flop,
+       ``core_clk`` flops that change only at core edges at which ``cfg_clk`` does not rise. They stay up
+       to the last edge, where master and slave take the same handshake, and fall a core cycle later.
+       The register file's sequence runs at that edge as in 1.3. An ECO on the routed 1.4 top. The
+       review's sweep found no case in 1,040 transactions with masters at 0, 889 and 890 ps.
+     - fixed in 1.5
+     - ``test=lastedge``, ``test=earlymaster``, ``test=handshakes``; mutants ``core_term_from_sync_reset``
+       and ``sequence_held_in_core_reset`` of the 1.5 configuration
    * - H2
-     - The same assertion reaching the ten held registers of the slave inside their setup window at
+     - The same assertion reaching the ten held registers of the 1.4 slave inside their setup window at
        that edge: some hold and some advance, so a write in WRITE_ACCESS can end in IDLE without its
        response, and the master waits for ever. Worked by timing reasoning, not simulated.
      - serious
-     - Left as it is, for the reason of H1; the probability is set by the registers' setup window
-       against the ``cfg_clk`` period.
-     - open, listed
-     - none
+     - From release 1.5 no register of the slave samples the core reset, as in 1.3.
+     - fixed in 1.5
+     - by construction; zero-delay simulation cannot show the split
    * - H3
      - The RTL check's port clock toggle had no start value, so in four-state simulation it stayed
        unknown and ``command_commit_in_time`` could never fire: a slot command that never commits,
@@ -868,7 +875,8 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - none
      - none needed
      - holds
-     - RTL assertion ``core_release_before_cfg_clk``, ``make assertion-faults`` on the 1.4 sources
+     - RTL assertion ``core_release_before_cfg_clk``, ``make assertion-faults`` on the 1.4 sources (the
+       term of 1.5 in row I9)
    * - H8
      - Scan mode: the reset paths to the outputs become combinational and fall under the shift
        constraints; ``s_axis_tready`` still depends on no stream input, and the stream unit's push uses
@@ -884,3 +892,108 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - none needed
      - holds
      - ``test=portstop``
+   * - I1
+     - The first form of the 1.5 change gated the AXI4-Lite outputs with the synchronized core reset or
+       the divider's reset. A core reset released and asserted again within about 90 ps after the core
+       edge that follows the synchronizer's release: the divider's reset still rises at that edge, but
+       the new assertion reaches the pins through the synchronizer's clear arc about 100 ps sooner, so
+       the pins drop for about 60 ps some 400 ps after that edge, inside the 890 ps before the divider's
+       last edge. The slave takes a read address there that a master sampling 760 ps early never
+       hands over, and the bus hangs (540 of 20,736 cases at SS delays).
+     - minor
+     - The term is taken from ``core_clk`` flops alone, and the divider starts one core cycle after its
+       reset releases, so that the term still rises two core cycles before ``cfg_clk``.
+     - fixed in 1.5
+     - the review's sweep: 0 of 28,288 cases with ideal, SS and FF delays
+   * - I2
+     - The second form gated with the divider's reset alone, which falls in the time step of the
+       divider's last edge. In zero-delay simulation the outputs are then already low when
+       ``cfg_clk_out`` rises, so a master model that samples at its edge misses the handshake that the
+       slave takes there, although the layout meets hold by 81 ps at FF. The bench's run with
+       ``test=handshakes`` failed with 4 errors.
+     - serious
+     - The term is the divider's reset or its restart flop, which falls a core cycle after the last edge,
+       at an edge at which ``cfg_clk`` does not rise.
+     - fixed in 1.5
+     - RTL assertion ``axil_core_up_apart_from_cfg_clk``; mutant ``core_term_without_restart``
+   * - I3
+     - The 1.4 testbench's AXI4-Lite agent read the pins at the ``cfg_clk_out`` edge, so with outputs that
+       change in that time step its view depended on the simulator's order of evaluation; with it the
+       first form failed ``test=handshakes``, ``test=resets`` and ``test=seqstop``.
+     - minor
+     - The agent, the handshake counts and the checks take the pins as they stood before the edge, or
+       889 ps before it for the early master.
+     - fixed in 1.5
+     - every bench run
+   * - I4
+     - The 1.5 testbench still required the readies to be 0 at every ``cfg_clk_out`` edge of a core
+       reset, the last edge included, which contradicts the mended rule.
+     - serious
+     - The check allows the last edge and counts exactly one handshake there.
+     - fixed in 1.5
+     - ``test=handshakes``
+   * - I5
+     - The restart flop of 1.5 is off the scan chains, and it and the divider's run term are tested only
+       through the divider's function.
+     - minor
+     - Left as it is, as the divider's own register; stated in the specification, section Scan and modes.
+     - open, listed
+     - none
+   * - I6
+     - A single core reset at 97 ps steps through 25 ns of schedule and GUARD reads and writes, in all
+       nine states of the slave at both ``cfg_clk`` phases, with masters at their edge and 889 and 890 ps
+       early, ideal and with SS and FF delays: every access has one handshake of each kind and one
+       response with its own data, and no output changes in the 890 ps before a master edge.
+     - none
+     - none needed
+     - holds
+     - the review's sweep; ``test=earlymaster``
+   * - I7
+     - A core reset asserted again at every offset from 0 to 4.4 ns after the release: before the
+       divider's reset rises the term never rises; within its first cycle the term pulses for a core
+       cycle with no ``cfg_clk`` edge; later the last edge is an ordinary one.
+     - none
+     - none needed
+     - holds
+     - the review's sweep
+   * - I8
+     - An access accepted at the last edge that needs the core domain (a schedule read or write, a
+       counter or SEQ_STATE read) completes once after the reset with its own address and data.
+     - none
+     - none needed
+     - holds
+     - ``test=handshakes``, ``test=earlymaster``
+   * - I9
+     - The exception: the term changes only at core edges at which ``cfg_clk`` does not rise and that are
+       not followed by a rising edge, so two core cycles of setup are right and no hold check at a
+       ``cfg_clk`` edge is needed for it; the divider's clock makes no pulse shorter than a core period.
+     - none
+     - none needed
+     - holds
+     - RTL assertion ``axil_core_up_apart_from_cfg_clk``, ``make assertion-faults`` on the 1.5 sources
+   * - I10
+     - Power-up: before the first core edge the divider's flops are arbitrary and only the synchronized
+       cfg reset holds the outputs low, so ``cfg_rst_n`` must be asserted at power-up, as the
+       specification's sequence has it; ``cfg_clk`` makes at most one edge before it stops.
+     - none
+     - none needed
+     - holds
+     - ``test=powerup``
+   * - I11
+     - The later start of ``cfg_clk``: its first rising edge comes 5 core cycles after ``core_rst_n`` rises,
+       so a cfg reset released 20 core cycles after it spans 7.5 ``cfg_clk`` cycles, under the
+       minimum of 8, while 21 give 8.
+     - minor
+     - The rule for releasing both resets becomes 21 core cycles (specification, section Minimum
+       lengths), and the bench releases them so.
+     - fixed in 1.5
+     - ``test=powerup``, ``test=resets``
+   * - I12
+     - The cfg reset alone and overlapping a core reset in either order: no output is high while the
+       synchronized cfg reset is low, and the slave is idle in it. The output delay is given against the
+       mean arrival of ``cfg_clk`` at its registers. On the second form's layout the divider reset's hold
+       at FF was 123.0 ps against that reference and 78.3 ps against ``cfg_clk_out`` at the pin.
+     - none
+     - none needed
+     - holds
+     - ``test=handshakes``, ``test=powerup``

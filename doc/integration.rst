@@ -29,15 +29,23 @@ equals that of the 1.2 views.
 Release 1.4 is release 1.3 with the top's handshake outputs held low from the assertion of every
 reset (section Resets). It is an ECO of 30 cells on the routed top that releases 1.1 to 1.3 share, with
 the 1.3 partition, so the top's abstract, pins and lane stage are those of 1.3, and its netlist,
-GDS, parasitics, timing views and function-mode constraints are new. The views of 1.4 were written
-and read back in the release run make_signoff_7.
+GDS, parasitics, timing views and function-mode constraints are new. The views of 1.4 were not
+written and read back in a release run.
+
+Release 1.5 is release 1.4 with the AXI4-Lite handshake outputs kept up to the divider's last
+``cfg_clk_out`` edge after a core reset asserts, so that master and slave take the same handshakes
+there (section Resets). It is an ECO on the routed 1.4 top that adds one flop and three gates and
+removes 23 gates, with the
+1.3 partition, so the abstract, pins and lane stage are again those of 1.3, and the netlist, GDS,
+parasitics, timing views and function-mode constraints are new. The views of 1.5 were written and read
+back in the release run make_signoff_8.
 
 Views
 =====
 
 ``make handoff`` collects the views of the routed top in ``build/handoff/<variant>``, from the layout of
-the flow variant that ``HANDOFF_VARIANT`` names: ``handshake_reset``, the top of release 1.4, unless it
-is set, ``prepare_ahead`` for release 1.3, ``reset_idle`` for release 1.2, ``eco`` for release 1.1 or
+the flow variant that ``HANDOFF_VARIANT`` names: ``axil_last_edge``, the top of release 1.5, unless it
+is set, ``handshake_reset`` for release 1.4, ``prepare_ahead`` for release 1.3, ``reset_idle`` for release 1.2, ``eco`` for release 1.1 or
 ``base`` for release 1.0. The partition's views
 come from the same release.
 ``make handoff-check`` reads each of them back with the timer, the router and the layout viewer, and
@@ -321,19 +329,22 @@ block in every domain that it resets.
      - 8 ``cfg_clk`` cycles while ``cfg_clk`` runs
 
 ``cfg_clk`` stops during a core reset. When both resets are asserted, ``cfg_rst_n`` must therefore rise
-at least 20 core cycles after ``core_rst_n``. The lane clocks run during a port reset.
+at least 21 core cycles after ``core_rst_n`` (20 with releases 1.0 to 1.4, whose divider starts one core
+cycle earlier). The lane clocks run during a port reset.
 
-From release 1.4 ``s_axis_tready`` and the AXI4-Lite ready and valid outputs are low from the assertion
-of the reset behind them, through the clear arcs of the reset synchronizers: within 488.9 ps of
-``core_rst_n`` at ``s_axis_tready`` and within 887.8 ps of either reset at the AXI4-Lite outputs, one
-period of the sampling clock less the output delay. The chip's timer needs preset and clear arcs
-enabled to see these paths. A core reset asserted later than that before the divider's last
-``cfg_clk_out`` edge can still be seen as a handshake by the AXI4-Lite master at that edge, which the
-slave does not take (specification, section Resets), so where a transfer must not be lost or repeated
-the chip keeps the AXI4-Lite master idle while it asserts ``core_rst_n``. The function-mode constraints of 1.4 carry one
-more exception, two core cycles of setup from ``core_clk`` to the AXI4-Lite handshake outputs, for the
-core reset's release (specification, section Crossings). Releases 1.0 to 1.3 clear these outputs only
-at the first clock edge of the reset.
+From release 1.4 ``s_axis_tready`` is low from the assertion of the core reset and the AXI4-Lite ready
+and valid outputs from the assertion of the cfg reset, through the clear arcs of the reset
+synchronizers: within 488.9 ps of ``core_rst_n`` at ``s_axis_tready`` and within 887.8 ps of
+``cfg_rst_n`` at the AXI4-Lite outputs, one period of the sampling clock less the output delay. The
+chip's timer needs preset and clear arcs enabled to see these paths. From release 1.5 a core reset
+alone leaves the AXI4-Lite outputs as they are up to the divider's last ``cfg_clk_out`` edge, where the
+master may take a handshake, and takes them low a core cycle after it. The access then completes once after
+the reset, so the master needs no idle period around ``core_rst_n``. The function-mode constraints carry
+one more exception, two core cycles of setup from ``core_clk`` to the AXI4-Lite handshake outputs, for
+the core reset's term of their gating (specification, section Crossings). Release 1.4 takes the
+AXI4-Lite outputs low at the assertion of a core reset, so with it the chip keeps the AXI4-Lite master
+idle while it asserts ``core_rst_n`` wherever a transfer must not be lost or repeated. Releases 1.0 to
+1.3 clear these outputs only at the first clock edge of the reset.
 
 From release 1.2 a core reset alone stops every port's FIFO read at once. A port whose FIFO is drained
 and whose lanes are idle, as after the stop below, stays idle through the reset. A port in a burst ends

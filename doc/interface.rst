@@ -326,12 +326,14 @@ ignored. Every response is OKAY.
 The slave handles one transaction at a time. It accepts a write when ``s_axil_awvalid`` and
 ``s_axil_wvalid`` are both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one
 cycle. It accepts a read when ``s_axil_arvalid`` is high, raising ``s_axil_arready`` for one cycle.
-``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until their ready, or until a reset asserts. The next
-transaction is accepted after the response handshake. While the core domain is out of reset, the
+``s_axil_bvalid`` and ``s_axil_rvalid`` stay high until their ready, or until a cfg reset asserts. The
+next transaction is accepted after the response handshake. While the core domain is out of reset, the
 response comes within 8 ``cfg_clk`` cycles of the acceptance. The ready and valid signals are low from
-the assertion of a cfg or core reset until the reset has ended (specification, section Resets). A
-response withdrawn by a core reset is offered again after it, and one withdrawn by a cfg reset is
-dropped, as the master is reset with it.
+the assertion of a cfg reset until the reset has ended, and a response withdrawn by a cfg reset is
+dropped, as the master is reset with it. At a core reset alone they keep their values up to the
+divider's last ``cfg_clk`` edge, where master and slave both take a handshake that is offered, and they
+are low from a core cycle after that edge until the core reset has ended (specification, section Resets). An
+access in progress at a core reset completes once after it, with its own address, data and response.
 
 Writes to CONTROL, GUARD, WINDOW and STATUS honour ``s_axil_wstrb`` byte by byte. A schedule write
 needs ``s_axil_wstrb`` = 0xF and is ignored otherwise. Writes to read-only registers and to unmapped
@@ -560,7 +562,8 @@ poll. A cfg reset during the poll clears run, which the driver had already clear
 port enables to 0xF. It leaves SEQ_STATE unchanged but drops a read in flight, which gets no
 response, so the master is reset with it and starts the poll again. Scan shift leaves every register
 arbitrary, CONTROL.run included, so both a core reset and a cfg reset, with ``cfg_rst_n`` released at
-least 20 core cycles after ``core_rst_n``, are needed before SEQ_STATE means anything again.
+least 21 core cycles after ``core_rst_n`` (specification, section Minimum lengths), are needed before
+SEQ_STATE means anything again.
 
 Counters (0x020 to 0x04C)
 -------------------------

@@ -656,6 +656,9 @@ other flop has a synchronous reset or none. Each side of a port FIFO is reset by
 ``bds_reset_sync(core_rst_n & port_rst_n[p])`` in its own clock domain, and the read side reads empty
 while its synchronized reset is asserted. The divider's reset is the synchronized core reset taken
 through one more ``core_clk`` flop, so ``cfg_clk`` stops low and starts again without a runt pulse.
+From release 1.5 the divider starts one core cycle after that flop releases, so the first ``cfg_clk``
+edge after a core reset comes three core cycles after the synchronizer's release (two in releases 1.0
+to 1.4).
 
 A core or port reset therefore reaches the FIFO's read side only through the read side's
 ``bds_reset_sync``, whose output asserts at once and can only stop the read. It reaches the lane
@@ -709,25 +712,32 @@ pointer was off row 0 sent one old row with the marker high (design review, row 
 
 No port accepts a transfer while the logic behind it is in reset. A partition clears its ``core_clk``
 outputs at the first edge of a core reset and sends the top no request and no commit from the second
-edge on. The top gates each handshake output with the synchronized resets of the logic behind it,
-which assert at once: ``s_axis_tready`` with the core reset, and ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` with both the cfg and the core reset. Each
-is therefore low from the assertion, before any clock edge (section Crossings). ``s_axis_tready`` stays low until at most 4 core cycles after ``core_rst_n``
-rises. The AXI4-Lite ready signals stay low until at most 4 ``cfg_clk`` cycles after ``cfg_rst_n``
-rises, and while the core domain is in reset, which also covers their power-up values while
-``cfg_clk`` is stopped. A response still pending when a cfg reset asserts is withdrawn at once.
+edge on. The top gates each handshake output with the resets of the logic behind it. ``s_axis_tready``
+is gated by the synchronized core reset, which asserts at once, so it is low from the assertion, before
+any clock edge (section Crossings), until at most 4 core cycles after ``core_rst_n`` rises.
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are
+gated by the synchronized cfg reset in the same way. They are low from the assertion of a cfg reset
+until at most 4 ``cfg_clk`` cycles after ``cfg_rst_n`` rises, which also covers their power-up values
+while ``cfg_clk`` is stopped, and a response still pending when a cfg reset asserts is withdrawn at
+once, as the master is reset with the slave.
 
-The divider makes one more ``cfg_clk`` edge after a core reset asserts. The outputs are already low
-there, so the AXI4-Lite slave holds its state at that edge, and an access in progress at a core reset
-completes after it with its response. The reset is asynchronous, so this holds for an assertion that
-reaches the outputs and the slave's registers in time for that edge. The master needs the outputs 890
-ps before its edge, which a reset asserted less than about 1 ns before it cannot give, and the slave
-samples the reset at ten registers: an assertion that reaches them inside their setup window can
-split the held state. Such an assertion can let the master take a handshake that the slave holds
-back, and repeat or lose it after the reset. Releases 1.0 to 1.3 clear these outputs only at the first edge
-of the reset, so there a beat or an address can be taken at that edge, a response can be seen in the
-first edge of a cfg reset, and the AXI4-Lite outputs keep their power-up values until ``cfg_clk``
-starts.
+A core reset alone resets neither the register file nor the AXI4-Lite slave. The divider makes one more
+``cfg_clk`` edge after the assertion, and that edge can come less than one core cycle after it, inside
+the 890 ps in which the master may already have taken the pins. The top therefore gates these outputs
+in a core reset with the divider's reset or its restart flop, both ``core_clk`` flops, and not with the
+synchronized core reset, which asserts at once. A ready or valid raised before the assertion stays up
+to the divider's last edge, and the AXI4-Lite outputs do not change in the 890 ps before it. Master and
+slave both take a handshake offered there. One core cycle after that edge the outputs go low, and they
+come back one core cycle after the synchronized release, when the divider's reset releases, two core
+cycles before ``cfg_clk`` rises again. The register file holds an access in progress through the
+reset, so the access completes exactly once after it, with its own address, data and response, and a
+response that the master has not taken is offered until it is. Releases 1.0 to 1.3 clear the handshake
+outputs only at the first clock edge of a reset, so there a beat can be taken at that edge, a response
+can be seen at the first edge of a cfg reset, and the AXI4-Lite outputs keep their power-up values
+until ``cfg_clk`` starts. Release 1.4 keeps a fault at a core reset alone. It takes the AXI4-Lite
+outputs low at the assertion and holds the slave's sequence at the divider's last edge, so a waiting
+response is withdrawn before its handshake, and a master that uses its 890 ps can take a handshake that
+the slave then repeats or loses after the reset (design review, rows H1 and H2).
 
 Minimum lengths
 ---------------
@@ -764,9 +774,10 @@ lengths below round that need up with margin.
 
 A core reset of 16 cycles contains at least 11 edges of every port clock, so it clears each FIFO read
 side as fully as a port reset of minimum length. The divider is stopped during a core reset, so
-``cfg_clk`` cycles count only after it restarts. The first ``cfg_clk`` rising edge comes at most 4
+``cfg_clk`` cycles count only after it restarts. The first ``cfg_clk`` rising edge comes at most 5
 core cycles after ``core_rst_n`` rises. When both resets are asserted, ``cfg_rst_n`` must therefore
-rise at least 20 core cycles after ``core_rst_n``.
+rise at least 21 core cycles after ``core_rst_n``. In releases 1.0 to 1.4 the divider starts one core
+cycle earlier, and 4 and 20 core cycles hold there.
 
 
 Latency
@@ -1058,18 +1069,25 @@ No register field reaches a port clock domain.
        period (888.9 ps). It fails if a register misses the bound or is not reached. In release 1.2
        the lane word is reached last, 763.3 ps after ``core_rst_n`` and 708.2 ps after ``port_rst_n`` at
        SS (slack +99.4 and +154.5 ps), and 374.1 and 349.2 ps after them at FF.
-   * - the synchronized core reset into the AXI4-Lite handshake outputs (from release 1.4)
+   * - the core reset's term of the AXI4-Lite handshake outputs (from release 1.4)
      - Setup of two ``core_clk`` periods (one ``cfg_clk`` period) from ``core_clk`` to those outputs,
-       hold as usual. The synchronizer's output changes at a clock edge only when it releases, while
-       ``cfg_clk`` is stopped, and the divider raises ``cfg_clk`` no sooner than two core cycles later,
-       so the master samples the change a ``cfg_clk`` period after it (RTL assertion
-       ``core_release_before_cfg_clk``). The assertion of either reset reaches the handshake outputs
-       through the clear arc of its ``bds_reset_sync``, which sign-off's timing does not trace. The
-       project's clear arc check (``make handshake-clear-arc``, run by ``make signoff``) times it with
-       the arcs traced, against one period of the sampling clock less the output delay: 488.9 ps from
-       ``core_rst_n`` to ``s_axis_tready`` and 887.8 ps from either reset to the AXI4-Lite outputs. The
-       constraints give the latter from ``core_rst_n`` no exception of their own, since sign-off takes
-       an exception only where its timer finds a path.
+       hold as usual. From release 1.5 the term is the divider's reset or its restart flop, which
+       follows it by one core cycle. It changes only at core edges at which ``cfg_clk`` does not rise:
+       it falls a core cycle after the divider's last ``cfg_clk`` edge, and it rises two core cycles
+       before ``cfg_clk`` rises again, since the divider starts one core cycle after its reset releases
+       (RTL assertion ``axil_core_up_apart_from_cfg_clk``).
+       In release 1.4 the term is the synchronized core reset, whose output changes at a clock edge only
+       when it releases, two core cycles before ``cfg_clk`` rises (RTL assertion
+       ``core_release_before_cfg_clk``).
+       The assertion of ``core_rst_n`` reaches ``s_axis_tready``, and that of ``cfg_rst_n`` the
+       AXI4-Lite outputs, through the clear arc of its ``bds_reset_sync``, which sign-off's timing does
+       not trace. The project's clear arc check (``make handshake-clear-arc``, and ``make
+       last-edge-clear-arc`` for release 1.5, both run by ``make signoff``) times them with the arcs
+       traced, against one period of the sampling clock less the output delay: 488.9 ps from
+       ``core_rst_n`` to ``s_axis_tready`` and 887.8 ps from ``cfg_rst_n`` to the AXI4-Lite outputs. In
+       release 1.4 it also bounds ``core_rst_n`` at the AXI4-Lite outputs by 887.8 ps. From release 1.5
+       the assertion of ``core_rst_n`` has no path to those outputs but through the divider's reset
+       flop, and the check finds none.
    * - ``scan_mode``, ``port_id``
      - Constant in each mode.
 
@@ -1419,7 +1437,9 @@ A partition has four chains and the top has 20. Synchronizers and reset synchron
 chains, so no chain ends on a synchronizer's first stage. So does the divider's register, which drives
 ``cfg_clk`` and is bypassed in ``shift``. It is clocked from the root of the ``core_clk`` tree, and as a
 scan flop its output would reach the next flop's scan input about 140 ps before that flop's clock.
-Every other flop has a synchronous reset so that it can become a scan flop. The flow swaps and stitches
+From release 1.5 the divider's restart flop, added by an ECO on the routed top, stays off the chains
+too, and it and the run term in front of the divider's register are tested only through the function of
+the divider. Every other flop has a synchronous reset so that it can become a scan flop. The flow swaps and stitches
 the chains by location, and ``scan_out`` is tied low in the RTL. The partition's chains hold 1,556,
 1,555, 1,555 and 77 flops. The top's chains 16 to 19 hold 2,779 to 2,780 flops each, and chain 4p+3 continues
 through port p's 68 lane registers. Each chain ends in a buffer beside its ``scan_out`` pin. A shift
@@ -1895,5 +1915,45 @@ No register is added and no placed cell moves. Only the nets of the 30 new cells
 the top is then filled, reported and streamed with the 1.3 partition's views and GDS. Sign-off holds
 the ports, pins, pin order, outline, placement and clock tree to the start. The function mode's
 constraints gain the setup exception of the synchronized core reset into the AXI4-Lite outputs
-(section Crossings). The figures are in the run record of the change.
+(section Crossings). The figures are in the run record of the change. Release 1.5 removes the hold of
+the sequence and takes the AXI4-Lite outputs' core reset term from the divider (section AXI4-Lite
+outputs at the divider's last edge).
 
+
+
+AXI4-Lite outputs at the divider's last edge (release 1.5)
+----------------------------------------------------------
+
+Release 1.5 keeps the AXI4-Lite handshake outputs up to the divider's last ``cfg_clk`` edge after a
+core reset asserts (section Resets). The patched RTL changes the top alone. The divider gets a restart
+flop, which follows the divider's reset by one core cycle, and the divider and its phase copy leave
+reset only when both are high, so ``cfg_clk`` starts one core cycle later than before. The core reset's
+term of the AXI4-Lite gating is the divider's reset or the restart flop, in place of the synchronized
+core reset. The register file's sequence no longer holds in a core reset. ``s_axis_tready`` and the
+cfg reset's term are unchanged.
+
+The ECO starts from the routed top of release 1.4 before fill. The divider's reset flop has only QN, so
+its true value comes from a new inverter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells
+     - function
+   * - restart flop (DFFHQNx1), inverter
+     - ``restart`` <= ``divider_rst_n``, off the scan chains like the divider's register
+   * - NOR2
+     - ``divider_rst_n`` & ``restart``, into the AND2 in front of ``divided`` and of ``phase`` in place of
+       ``divider_rst_n``
+   * - NAND2
+     - ``divider_rst_n`` | ``restart``, into the AND2 of 1.4 that gates the five AXI4-Lite outputs
+   * - 23 cells removed
+     - the ten AO22 and ten inverters that held the sequence, the two gates of the hold term and the
+       inverter of the synchronized core reset
+
+No other cell moves or goes. Only the nets whose pins changed are routed again, and the top is then
+filled, reported and streamed with the 1.3 partition's views and GDS. Sign-off holds the ports, pins,
+pin order, outline, placement and clock tree to the start, with the removed cells and the new flop
+named. The setup exception of the core reset's term into the AXI4-Lite outputs is kept, with the new
+term behind it (section Crossings). The figures are in the run record of the change.
