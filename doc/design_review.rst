@@ -4,7 +4,7 @@ Kamakura-BDS design review
 
 The plan was reviewed twice and changed for every fault found there. Each fault was shown with a
 concrete failing case. R1 to R13 come from the first design review of the plan and S1 to S5 from the
-second. D1 to D25 were found in the design itself, by the testbench, the protocol models, the flow, the
+second. D1 to D26 were found in the design itself, by the testbench, the protocol models, the flow, the
 sign-off command's mutants and reasoning. E1 to E8 come from the review of the SEQ_STATE change of
 release 1.1, by one reviewer who had the requirements, the specification and the change only, and E9
 and E10 from that change's testbench. F1 to F20 come from the review of the reset idle change of
@@ -459,6 +459,19 @@ the bench run, the timing or flow check that covers a row, or says that it is no
      - From release 1.4 an open command ages only in core cycles that see an edge of its port's clock.
      - fixed in 1.4
      - ``test=portstop``; mutant ``commit_age_in_core_cycles`` of the 1.4 configuration
+   * - D26
+     - The hand-off views of 1.4 and 1.5 read back with ``make handoff-check``: the timing model is up to
+       46.4 ps optimistic at SS at the AXI4-Lite handshake outputs with the shipped constraints, and up
+       to 973.3 ps with the ports timed from ``core_clk``. The release of the synchronized cfg reset,
+       which gates those outputs from 1.4 on, reaches ``s_axil_awready`` 650.7 ps after ``core_clk`` at
+       SS, later than any register, and neither the flow's model writer nor the timer's writes an arc
+       for that path. The multicycle of the core reset's term, which the model's constraints keep,
+       relaxes every arc of the model to those outputs.
+     - minor
+     - None yet. The integration notes tell the chip to time those outputs against the 890 ps budget,
+       which the block's sign-off meets, or to add 47 ps to the model's arcs there.
+     - open, listed
+     - ``make handoff-check-compare``; ``signoff/pending``
    * - E1
      - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
        each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so

@@ -38,7 +38,8 @@ there (section Resets). It is an ECO on the routed 1.4 top that adds one flop an
 removes 23 gates, with the
 1.3 partition, so the abstract, pins and lane stage are again those of 1.3, and the netlist, GDS,
 parasitics, timing views and function-mode constraints are new. The views of 1.5 were written and read
-back in the release run make_signoff_8.
+back in the release run make_signoff_8. Every view read back as it should but the timing model, which
+is optimistic at the AXI4-Lite handshake outputs (section Timing model limits).
 
 Views
 =====
@@ -592,6 +593,16 @@ every path through a stream, AXI4-Lite or ``slot_start`` pin of the model, input
 SS, TT and FF (for example as clock uncertainty on those paths). ``make handoff-check`` fails when the
 model is more optimistic than this margin at any of these pins, from ``core_clk`` or against
 ``cfg_clk_out``.
+
+The models of releases 1.4 and 1.5 fail it at the five AXI4-Lite handshake outputs. From release 1.4
+the synchronized cfg reset gates those outputs, and its release reaches them later than any register
+does (650.7 ps from ``core_clk`` at SS to ``s_axil_awready`` on the 1.5 netlist), but the model has no
+arc for that path, so with the shipped constraints it is up to 46.4 ps optimistic at SS there (16.3 ps
+at TT and 19.5 ps at FF). The constraints' multicycle of the core reset's term into those outputs also
+reaches every arc of the model to them, so from ``core_clk`` the model is up to 973.3 ps optimistic. With
+these views the chip must time the five outputs against the 890 ps budget of the constraints, which the
+block's sign-off meets, or add 47 ps to the model's arcs there.
+
 
 .. list-table:: Most optimistic port, model minus netlist from ``core_clk``, in ps, release 1.1 views
    :header-rows: 1

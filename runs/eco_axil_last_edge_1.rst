@@ -55,3 +55,30 @@ sequence registers' D, hold, FF                        +26.4 ps     +26.4 ps
 
 The layout's worst slack was +3.96 ps setup and +3.23 ps hold before and after the ECO (the lanes, as
 in 1.1 to 1.4).
+
+Sign-off of the ECO configuration
+---------------------------------
+
+Run signoff_last_edge_top_1 (``signoff/kamakura_bds_axil_last_edge.toml`` with ``--record``, in the
+main build beside other work) ran in two parts. The first, with the logic, timing, layout, decks and
+project groups at ten jobs, passed 21 checks and failed four: frozen, on two ``frozen.except`` patterns
+with ``?`` that match no name (the removed cells were then listed with ``*``), and power, IR drop and
+the planted faults, because the RTL did not elaborate in the sign-off simulator. The first form of the
+new assertion, ``$changed(axil_core_up) |-> !$rose(cfg_clk) ##1 !$rose(cfg_clk)``, stopped it with
+"Unexpected 'not' in sequence expression context"; it became two plain implications. The second part,
+with the function group, frozen, power, IR drop, goals and faults at eight jobs, passed all of them
+but goals, whose die area comes from the first part. The release run make_signoff_8 then ran the
+configuration whole from a clean checkout.
+
+- frozen: ports, pins, pin order, outline, placement and clock tree held to the start, 4 cells added,
+  the 23 named cells removed, none resized or moved;
+- equiv: the final netlist proved equal to the patched RTL synthesized again;
+- exceptions: 22 exceptions, each with a written reason and real paths, the two multicycles of the
+  core reset's term among them;
+- bench: twelve runs, 94 s beside the other runs (the note over 40 s stands); coverage 100% of lines
+  and 99.8% of branches; the command's mutants 29 of 30 and 17 of 20; all 18 faults caught, the five
+  planted for this change among them;
+- timing: +4.1 ps setup and +3.2 ps hold at SS in function mode (the lanes, as before), +6.6 / +8.0 ps
+  at FF, and +5,489.4 ps setup in shift at SS;
+- power and IR drop: 126.04 mW and 0.94%, as in 1.4;
+- layout: 57,703 cells placed, 598,825 um of wire, no router or DRC violation.
