@@ -1,6 +1,10 @@
 include = "signoff/kamakura_bds.limits.toml"
 design = "designs/kamakura_bds_axil_last_edge.json"
 
+# the function mode's timing audit at SS took 55 minutes of its 60 at the default patience in the main
+# build, and ran out beside CI
+patience = 5
+
 [[mode]]
 name = "func"
 sdc = ["build/eco/src_axil_last_edge/constraints/kamakura_bds_func.sdc"]
