@@ -5,11 +5,11 @@ Kamakura-BDS releases and status
 Kamakura-BDS is released as the top level ``kamakura_bds`` with four hardened copies of the port
 partition ``bds_port``. Release 1.0 is built by the flow from the frozen RTL. Releases 1.1 and 1.2
 change the released block by ECOs, release 1.3 lays out a changed partition anew within the
-released boundary, and release 1.4 changes the top by an ECO again. The RTL and testbench of 1.0 stay
-as they were, the changes of the later releases are patches in ``eco/``, and each ECO is a layout
-script on the released database (specification, section ECOs). The current release is 1.4.
+released boundary, and releases 1.4 and 1.5 change the top by ECOs again. The RTL and testbench of 1.0
+stay as they were, the changes of the later releases are patches in ``eco/``, and each ECO is a layout
+script on the released database (specification, section ECOs). The current release is 1.5.
 
-The five releases are held by the eight sign-off configurations below, and each of them passes the
+The six releases are held by the nine sign-off configurations below, and each of them passes the
 installed sign-off command whole:
 
 .. list-table::
@@ -52,22 +52,29 @@ installed sign-off command whole:
      - top
      - handshake ECO on the routed 1.1 top, with the 1.3 partition's views and GDS
      - make_signoff_7 (figures recorded by signoff_handshake_top_1)
+   * - 1.5
+     - top
+     - last-edge ECO on the routed 1.4 top, with the 1.3 partition's views and GDS
+     - make_signoff_8 (figures recorded by signoff_last_edge_top_1)
 
-Release 1.4 passed with the release bars from a clean checkout (run make_signoff_7, commit 0e7b589
-for the builds and the partitions, brought forward to b8a93d1, which adds recorded figures and
-documents only, for the top): the 1.4 top and the 1.2 and 1.3 partitions, whose crossing reason changed, with the
-project's checks of the 1.4 top's lane table, clock figures, cell mix and reset clear arcs (run in the
-main build on the extraction of signoff_handshake_top_1). The 1.4 lane comparison with 1.3, flat
-timing, the 1.4 shift simulation and the 1.4 hand-off views were not run. All
-seven earlier configurations passed with the release bars in one ``make signoff`` from a clean checkout
-of commit 6979d4e (run make_signoff_6), which also wrote and read back the 1.3 hand-off views. That
-run took 3 h 52 min with nothing else on the cores, inside the four hours aimed at; every figure that
-the runs above recorded came out the same. The five configurations of 1.0 to 1.2 had passed it
-before at commit 53f1dcc (run make_signoff_5, 3 h 11 min with CI beside it). CI from a clean clone of commit 0e7b589 ran
-every configuration's checks, the flow, the early checks and the simulations, and failed only at the
-four-state check's planted faults on the 1.4 sources (the planted register reset released with the
-core reset is no fault from 1.4); commit 4cf640b mends that, and the sources checks pass on a copy of
-the 1.4 sources, but CI has not been run whole since.
+Release 1.5 passed with the release bars from a clean checkout in run make_signoff_8 (commit 48484c1
+for the builds and the 1.3 partition, brought forward to 90e7286, which rebuilt only the 1.5 top's
+patched sources and ECO, for the top): the 1.5 top, SIGNOFF PASS with 32 checks and its 20 recorded
+figures equal to those of signoff_last_edge_top_1, and the 1.3 partition, SIGNOFF PASS with 30 checks.
+The project's checks of the 1.5 top ran in the main build on the extraction of signoff_last_edge_top_1
+(section Release 1.5), and all passed but the hand-off model's compare.
+The 1.3 partition ran in it because the 1.5 top reads its sign-off report. Release 1.4 passed
+in run make_signoff_7 (commit 0e7b589 for the builds and the partitions, brought forward to b8a93d1,
+which adds recorded figures and documents only, for the top): the 1.4 top and the 1.2 and 1.3
+partitions, with the project's checks of the 1.4 top's lane table, clock figures, cell mix and reset
+clear arcs; the 1.4 lane comparison with 1.3, flat timing, the 1.4 shift simulation and the 1.4
+hand-off views were not run. All seven earlier configurations passed with the release bars in one
+``make signoff`` from a clean checkout of commit 6979d4e (run make_signoff_6), which also wrote and read
+back the 1.3 hand-off views. That run took 3 h 52 min with nothing else on the cores; every figure that
+the runs above recorded came out the same. CI from a clean clone of commit ec45285 ran every
+configuration's checks, the flow, the early checks and the simulations of all nine configurations and
+passed in 1 h 18 min beside the release run; the later commits change documents, run records and the
+1.5 configuration's sign-off patience only.
 
 Releases
 ========
@@ -359,7 +366,80 @@ one run in the 1.4 run list.
 
 Releases 1.0 to 1.3 keep faults D24 and D25: their handshake outputs keep their values until the first
 clock edge of a reset, and their RTL assertion of a commit in time fires on a port clock stopped for
-4,095 core cycles with run at 1.
+4,095 core cycles with run at 1. Release 1.4 keeps faults H1 and H2, which release 1.5 mends: at a core
+reset alone it withdraws a waiting AXI4-Lite response before its handshake, and a master that uses its
+890 ps can take a handshake that the slave then repeats or loses after the reset.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the AXI4-Lite handshake outputs kept up to the divider's last
+``cfg_clk`` edge after a core reset asserts (design review, rows H1, H2, I1 and I2, and specification,
+sections Resets and AXI4-Lite outputs at the divider's last edge). In a core reset the five outputs are
+gated by the divider's reset or a new restart flop that follows it, and the divider starts one core
+cycle after its reset releases, so the gating changes only at core edges at which ``cfg_clk`` does not
+rise. The register file's sequence runs at every ``cfg_clk`` edge again. Master and slave therefore
+take the same handshake at the last edge, the outputs go low a core cycle later, and an access in
+progress completes once after the reset. ``s_axis_tready`` and the gating by the cfg reset are those of
+1.4. The change is an ECO on the routed 1.4 top, with the 1.3 partition, which is unchanged (run
+eco_axil_last_edge_1). The later start of ``cfg_clk`` makes the rule for releasing both resets 21 core
+cycles instead of 20 (specification, section Minimum lengths).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - AXI4-Lite outputs at the divider's last edge
+     - as the edge before raised them and unchanged in the 890 ps before it, the handshake there taken
+       by master and slave, low from then until the core reset ends, the access completed once after it
+     - ``test=lastedge``, ``test=earlymaster`` and ``test=handshakes`` pass; all three fail on the 1.4
+       sources. The outputs go low a core cycle after the last edge, at a core edge at which
+       ``cfg_clk`` does not rise
+     - verif_axil_last_edge_1
+   * - cells added and removed
+     - at most 6 added and the 23 gates that held the sequence removed
+     - a flop and 3 gates added, no repeater, 23 removed
+     - eco_axil_last_edge_1
+   * - start cells moved
+     - none
+     - none, with pins, pin order, outline and clock tree unchanged but the new flop
+     - signoff_last_edge_top_1
+   * - reset assertion to the outputs
+     - one period of the sampling clock less the output delay
+     - at SS 376.0 ps from ``core_rst_n`` to ``s_axis_tready`` (bound 488.9 ps) and 390.9 ps from
+       ``cfg_rst_n`` to the AXI4-Lite outputs (bound 887.8 ps); ``core_rst_n`` has no path to the
+       AXI4-Lite outputs
+     - ``make last-edge-clear-arc`` on the extraction of signoff_last_edge_top_1
+   * - lanes
+     - no lane cell or wire changed, lane table within 0.5 ps of 1.4's at SS and FF
+     - 288 cells and 1,161 nets unchanged, largest change 0.0 ps (``LANES UNCHANGED``)
+     - ``make last-edge-lanes``
+   * - flat timing
+     - met with the partition's netlist and parasitics under its four instances
+     - +4.1 / +3.2 ps setup and hold at SS, +6.6 / +6.9 ps at FF, as in 1.3 and 1.4
+     - ``make last-edge-flat-timing``
+   * - hand-off views
+     - written and read back, the model within 0.5 ps of the netlist at the stream, AXI4-Lite and
+       ``slot_start`` pins
+     - written; constraints, netlist, abstract and layout read back; the model up to 46.4 ps optimistic
+       at the AXI4-Lite handshake outputs at SS (design review, row D26), not met
+     - ``make last-edge-handoff``
+
+The tests added for 1.5 are ``test=lastedge`` (a read and a write response waiting at the divider's last
+edge, with a master that takes the pins at its edge, taken there and after the reset) and
+``test=earlymaster`` (a master that takes the pins 889 ps before its edge and drives other values on
+the lines after each handshake, for a read address, a write address and data, and a read and a write
+response, with the core reset at 18 offsets from 30 to 1,730 ps before the handshake edge), and
+``test=handshakes`` follows the mended rule at the last edge. They join the run of ``test=powerup``,
+``test=handshakes`` and ``test=portstop``. The testbench's AXI4-Lite agent and checks now take the pins
+as they stood before each edge, every run checks that no ready or valid output changes in the 890 ps
+before a ``cfg_clk_out`` edge, that a response shown and not taken is still shown at the next edge, and
+that the outputs are low from a core cycle after the divider's last edge until the core reset ends, and
+the bench releases the cfg reset 21 core cycles after the core reset (verif_axil_last_edge_1).
 
 Figures of releases 1.1 and 1.2
 -------------------------------
@@ -426,15 +506,16 @@ Signed off
 ----------
 
 The partition and the top of 1.0, the ECO top of 1.1, the ECO partition and the top of 1.2, the
-partition and the top of 1.3, and the ECO top of 1.4 pass the sign-off command whole (runs
+partition and the top of 1.3, and the ECO tops of 1.4 and 1.5 pass the sign-off command whole (runs
 signoff_port_7, signoff_top_5, signoff_eco_1, signoff_idle_port_1, signoff_idle_top_1,
-signoff_ahead_port_2, signoff_ahead_top_1 and, for the 1.4 top, make_signoff_7, after run
-signoff_handshake_top_1 recorded its figures). Release 1.1 passed with the
-release bars from a clean checkout in run make_signoff_4, release 1.2 in run make_signoff_5 at commit
-53f1dcc, release 1.3, with all seven configurations, in run make_signoff_6 at commit 6979d4e, and
-release 1.4, with the three configurations that it touched, in run make_signoff_7 at commits 0e7b589
-and b8a93d1.
-``signoff/pending`` is empty.
+signoff_ahead_port_2, signoff_ahead_top_1 and, for the 1.4 and 1.5 tops, make_signoff_7 and
+make_signoff_8, after runs signoff_handshake_top_1 and signoff_last_edge_top_1 recorded their figures).
+Release 1.1 passed with the release bars from a clean checkout in run make_signoff_4, release 1.2 in run
+make_signoff_5 at commit 53f1dcc, release 1.3, with all seven configurations, in run make_signoff_6 at
+commit 6979d4e, release 1.4, with the three configurations that it touched, in run make_signoff_7 at
+commits 0e7b589 and b8a93d1, and release 1.5, with its top and the 1.3 partition, in run make_signoff_8
+at commits 48484c1 and 90e7286.
+``signoff/pending`` holds one row of the project's own, the 1.5 timing model under Open items.
 
 Closed work
 -----------
@@ -443,7 +524,8 @@ The following work is closed:
 
 - the specification, the interface specification and the design review (rows R1 to R13, S1 to S5
   and D1 to D23, for SEQ_STATE E1 to E10, for the reset idle change F1 to F20, with E1 fixed in 1.2,
-  and for the drain change G1 to G16, with D23 fixed in 1.3),
+  for the drain change G1 to G16, with D23 fixed in 1.3, for the handshake change H1 to H9, with H1
+  and H2 fixed in 1.5, and for the last-edge change I1 to I12),
 - the Murphi models, run again for 1.1 (model_1),
 - the reference model, RTL and testbench at full size,
 - constraints of both modes at both levels,
@@ -460,9 +542,13 @@ The following work is closed:
 - the handshake ECO of 1.4 on the routed 1.1 top, its sign-off configuration with five planted
   mutants, its tests (section Release 1.4) and the clear arc check of the resets' assertion to its
   handshake outputs,
+- the last-edge ECO of 1.5 on the routed 1.4 top, its sign-off configuration with five planted
+  mutants of the change, its tests (section Release 1.5), and the project's checks of the 1.5 top:
+  lane table and comparison with 1.4, clock figures, cell mix, flat timing, the clear arc check, the
+  shift simulation and the patched sources' checks,
 - the partitions' views, one corner a session,
-- the hand-off views of the 1.3 top (runs handoff_4 and make_signoff_6), made from this release's
-  targets with ``HANDOFF_VARIANT=prepare_ahead``, and those of 1.2,
+- the hand-off views of the 1.3 top (runs handoff_4 and make_signoff_6), made with
+  ``HANDOFF_VARIANT=prepare_ahead``, and those of 1.2,
   1.1 and 1.0 with ``HANDOFF_VARIANT=reset_idle``, ``eco`` and ``base``, read back with the timer, the router and the layout viewer,
   with plain SDC for the netlist and for the model, and with the model's stream, AXI4-Lite and
   ``slot_start`` arcs held to the 0.5 ps margin that the integration notes give the chip,
@@ -474,21 +560,32 @@ The following work is closed:
 - CI with coverage, mutants and the RTL's assertions, on the 1.0 sources and on the patched copies of
   every release.
 
-The project's own checks pass on the four top layouts of 1.0 to 1.3, and on the 1.4 top the lane
-table, clock figures, cell mix and the reset clear arc check ran and passed. Each check was also seen
+The project's own checks pass on the four top layouts of 1.0 to 1.3 and on the 1.5 top, and on the 1.4
+top the lane table, clock figures, cell mix and the reset clear arc check ran and passed. Each check was also seen
 to fail on a faulty input: the lane table, the clock figures, the cell mix, flat timing of both levels (the 1.2, 1.3 and
-1.4 tops with their partitions' netlists and parasitics), the clear arc checks, the shift simulations
+1.4 and 1.5 tops with their partitions' netlists and parasitics), the clear arc checks, the shift simulations
 through every chain, the four-state check, the slot latency, the assertion checks, and the comparison
 of each ECO top's lanes with the release before it.
 
 Open items
 ----------
 
-- ``make signoff`` with all eight configurations has not been run at a commit of 1.4. The release run
-  of 1.4 (make_signoff_7) signed off the three configurations that 1.4 touched; the other five are
-  unchanged since make_signoff_6. With a fifth top run of about 46 minutes in the chain, the whole
-  target would take about 4 h 40 min, over the four hours aimed at.
-- The bench's twelve runs take 59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
+- The timing model of the 1.5 hand-off views, and of the 1.4 views, is optimistic at the five
+  AXI4-Lite handshake outputs: at SS up to 46.4 ps with the shipped constraints and 973.3 ps from
+  ``core_clk``, against the 0.5 ps margin, so ``make handoff-check`` fails on them and the hand-off of
+  1.5 is not signed off (design review, row D26, and ``signoff/pending``). The model has no arc for the
+  synchronized cfg reset's release into those outputs, and the core reset term's multicycle relaxes its
+  other arcs there. Every other view of 1.5 reads back as it should. The integration notes give the
+  chip's workaround. While the compare misses, its planted faults cannot show their single miss either.
+- ``make signoff`` with all nine configurations has not been run at a commit of 1.4 or 1.5. The
+  release runs of 1.4 and 1.5 (make_signoff_7 and make_signoff_8) signed off the configurations that
+  each touched; the others are unchanged since make_signoff_6. With six top runs of about 46 minutes
+  in the chain, the whole target would take over five hours, over the four hours aimed at.
+- The project's checks of the 1.4 top that release 1.4 left unrun (its lane comparison with 1.3, flat
+  timing, shift simulation and hand-off views) were not run for 1.4; release 1.5 replaces that top,
+  and all of them ran on the 1.5 top.
+- The bench's twelve runs take 94 s at the 1.5 top (signoff_last_edge_top_1, beside other runs) and
+  59 s at the 1.3 partition and 52 s at the 1.3 top in the release run
   (make_signoff_6; 47 s and 56 s in signoff_ahead_port_2 and signoff_ahead_top_1), over the 40 s
   that keeps gate simulation and mutants quick (the partition's mutants took 20 min, the top's 45).
 - ``make signoff`` took 3 h 52 min in make_signoff_6, just inside the four hours aimed at. The
@@ -548,21 +645,22 @@ The following weaknesses are known and left as they are:
   windows (verif_prepare_ahead_1).
 - Releases 1.0 to 1.2 keep fault D23 and their views stay buildable for those releases only.
 - Releases 1.0 to 1.3 keep faults D24 and D25.
-- A core reset asserted less than about 1 ns before the divider's last ``cfg_clk`` edge reaches the
-  AXI4-Lite master too late for its 890 ps input budget, so the master can take a handshake at that
-  edge that the slave holds back, and the same assertion can reach the slave's ten held registers
-  inside their setup window and split its state (design review, rows H1 and H2). Only an earlier
-  assertion keeps the two in step, and the testbench's delay-free RTL shows only that case.
-- The resets' assertion reaches the 1.4 handshake outputs through the synchronizers' clear arcs,
-  which only the project's clear arc check times, not sign-off.
+- Release 1.4 keeps faults H1 and H2: at a core reset alone it withdraws a waiting AXI4-Lite response
+  before its handshake, and a master that uses its 890 ps can take a handshake that the slave then
+  repeats or loses after the reset. Its views stay buildable for that release only.
+- The resets' assertion reaches ``s_axis_tready`` and, from the cfg reset, the AXI4-Lite outputs of
+  the 1.4 and 1.5 tops through the synchronizers' clear arcs, which only the project's clear arc
+  check times, not sign-off.
+- The divider's restart flop of 1.5 and its run term are off the scan chains and are tested only
+  through the divider's function (design review, row I5).
+- The 1.5 tests run in delay-free simulation. The review's sweeps with single SS and FF delays from
+  the layout found no case, but no timed gate-level simulation of the last edge was run.
 - No planted design fault shows the commit check ``command_commit_in_time`` firing on a command that
   never commits with its port clock running; its planted fault is one of the check itself (the
   mutant ``commit_age_in_core_cycles``).
-- ``make handshake-lanes`` compares the 1.4 top's lanes with the 1.3 top's from the flow's own
-  extraction of both layouts, not from sign-off's, so that the 1.3 top needs no sign-off run in a
-  release run of 1.4; the lane window itself is checked on sign-off's extraction of the 1.4 top. The
-  comparison, flat timing with the partition's netlist and the shift simulation of the 1.4 netlist
-  have not been run yet, nor the 1.4 hand-off views written and read back (run make_signoff_7).
+- ``make last-edge-lanes`` compares the 1.5 top's lanes with the 1.4 top's from the flow's own
+  extraction of both layouts, not from sign-off's, so that the 1.4 top needs no sign-off run in a
+  release run of 1.5; the lane window itself is checked on sign-off's extraction of the 1.5 top.
 
 Surviving mutants
 -----------------
@@ -592,7 +690,7 @@ Build targets
 =============
 
 ``make ci`` is the test command that CI runs. It runs the sign-off command on the sources, the
-testbench, coverage and mutants at both levels and on the patched sources of every release (eight
+testbench, coverage and mutants at both levels and on the patched sources of every release (nine
 configurations side by side), the partition's flow to GDS with its checks, equivalence, shift
 simulation and timing views, the top's placement with its twenty scan chains, the floorplan checks,
 the early constraint checks of both levels and of the 1.3 partition placed, the slot latency at the port FIFOs and the faults of the
@@ -607,17 +705,18 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
    * - ``make signoff``
      - Every level of 1.0 is rebuilt to GDS, then the SEQ_STATE ECO is run on the top, the reset idle
        ECO on the partition, the 1.3 partition is laid out and merged into the 1.3 top, and the
-       handshake ECO is run on the routed 1.1 top for 1.4. The sign-off command runs on the eight
-       configurations (``SIGNOFF_FLAGS=--release`` for the release bars; ``SIGNOFF_RUNS`` and
+       handshake ECO is run on the routed 1.1 top for 1.4 and the last-edge ECO on the routed 1.4 top
+       for 1.5. The sign-off command runs on the nine configurations (``SIGNOFF_FLAGS=--release`` for the release bars; ``SIGNOFF_RUNS`` and
        ``SIGNOFF_GROUPS`` can name a part of them, in the same order), the partitions beside the top's
-       builds and the tops one at a time. The project's own checks run on the five top layouts: lane
+       builds and the tops one at a time. The project's own checks run on the six top layouts: lane
        table, clock figures, cell mix, flat timing, the shift simulations, the four-state check, the
        slot latency and the assertion faults, each with its seen failure, and each ECO top's lanes
        against the release before it (``make eco-checks``, ``make idle-checks``, ``make ahead-checks``,
-       ``make handshake-checks``), the clear arc check on the 1.2 and 1.3 partitions, and the clear arc
-       check of the resets' assertion to the 1.4 top's handshake outputs (``make handshake-clear-arc``,
-       seen to fail in ``make handshake-clear-arc-fault``). The target ends with the exit status of
-       every step.
+       ``make handshake-checks``, ``make last-edge-checks``), the clear arc check on the 1.2 and 1.3
+       partitions, the clear arc check of the resets' assertion to the handshake outputs of the 1.4 and
+       1.5 tops (``make handshake-clear-arc``, ``make last-edge-clear-arc``, seen to fail in their
+       ``-fault`` targets), and the 1.5 hand-off views written and read back with the read-back checks'
+       faults. The target ends with the exit status of every step.
    * - ``make gds-port``, ``make gds-top``
      - one level from synthesis to GDS
    * - ``make gds-eco``
@@ -633,14 +732,17 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
    * - ``make gds-handshake``
      - the sources with the patches of 1.1 to 1.4, the patched top's synthesis, the handshake ECO on the
        routed 1.1 top with the 1.3 partition's views, and its fill, reports and GDS
+   * - ``make gds-last-edge``
+     - the sources with the patches of 1.1 to 1.5, the patched top's synthesis, the last-edge ECO on the
+       routed 1.4 top with the 1.3 partition's views, and its fill, reports and GDS
    * - ``make place-port``, ``make place-top``
      - one level to detailed placement, with the placed checks in both modes
    * - ``make handoff``
      - The top's GDS, abstract, timing views at three corners with the partition's, netlist,
        parasitics, plain constraints of both modes for the netlist and for the model, and the lane
        table (written by ``make signoff``) in ``build/handoff/<variant>``. They are taken from the
-       layout of the flow variant ``HANDOFF_VARIANT`` (``handshake_reset`` for release 1.4 unless set,
-       ``prepare_ahead`` for 1.3, ``reset_idle`` for 1.2, ``eco`` for 1.1, ``base`` for 1.0), with the partition's abstract, netlist and parasitics of
+       layout of the flow variant ``HANDOFF_VARIANT`` (``axil_last_edge`` for release 1.5 unless set,
+       ``handshake_reset`` for 1.4, ``prepare_ahead`` for 1.3, ``reset_idle`` for 1.2, ``eco`` for 1.1, ``base`` for 1.0), with the partition's abstract, netlist and parasitics of
        the same release.
    * - ``make handoff-check``
      - Every hand-off view is read back with the timer, the router and KLayout, the constraints are
@@ -663,13 +765,14 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
        failing on a delayed copy of the sequencer.
    * - ``make assertion-faults``
      - the RTL's assertions seen to fail on copies with a held round-robin pointer and a request in
-       reset, and on the 1.4 sources also with the divider started at the core reset's release
+       reset, and on the 1.4 and 1.5 sources also with the divider started one core cycle early
    * - ``make sim``
      - every testbench run in the four-state simulator
    * - ``make model``
      - the Murphi protocol models (outside CI, needs the Debian package rumur)
    * - ``make picture``, ``make routed-picture``, ``make routed-picture-eco``,
-       ``make routed-picture-idle``, ``make routed-picture-ahead``, ``make routed-picture-handshake``
+       ``make routed-picture-idle``, ``make routed-picture-ahead``, ``make routed-picture-handshake``,
+       ``make routed-picture-last-edge``
      - pictures of both placed levels, of the routed top from its GDS, of the routed 1.1 top with its
-       added cells marked, and of the routed 1.2, 1.3 and 1.4 tops. The routed pictures outline every
+       added cells marked, and of the routed 1.2, 1.3, 1.4 and 1.5 tops. The routed pictures outline every
        memory and partition.

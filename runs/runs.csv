@@ -85,3 +85,4 @@ make_signoff_7,2026-12-27,1.4 top and 1.2/1.3 partitions,func,GDS (release bars)
 eco_axil_last_edge_1,2026-12-28,kamakura_bds (1.5),func,ECO routed,3.96,0.0,3.23,n/a (incremental),0,n/a,4 added and 23 removed,n/a
 signoff_last_edge_top_1,2026-12-28,kamakura_bds (1.5),func,GDS,4.1,0.0,3.2,780 tracks (1.0's global route),0,8894,57703,63.5
 signoff_last_edge_top_1,2026-12-28,kamakura_bds (1.5),shift,GDS,5489.4,0.0,8.0,780 tracks (1.0's global route),0,8894,57703,63.5
+make_signoff_8,2026-12-28,1.5 top and 1.3 partition,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a

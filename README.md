@@ -7,30 +7,31 @@ it into one burst with a header and a CRC-32 trailer, and sends it on four sourc
 It is built in ASAP7 at a 1.125 GHz core clock as a top level, `kamakura_bds`, with 21 SRAM macros and
 four hardened copies of the port partition `bds_port`.
 
-This is release 1.4 of the block: release 1.3 with the stream's and the AXI4-Lite slave's handshake
-outputs held low from the assertion of every reset, before any clock edge, and an AXI4-Lite access in
-progress at a core reset completed after it (design review, row D24). It is an ECO on the routed top
-that releases 1.1 to 1.3 share, with the 1.3 partition unchanged. Release 1.4 also mends the RTL
-assertion that fired on a legal stopped port clock (row D25), and the written reason of the
-partitions' FIFO pointer crossing. The configurations that the release touched (the 1.4 top and the
-1.2 and 1.3 partitions, whose crossing reason changed) pass the installed sign-off command with the
-release bars from a clean checkout (run make_signoff_7: commit 0e7b589 for the builds and the partitions,
-brought forward to b8a93d1, which adds recorded figures and documents only, for the top), with the
-project's lane table, clock figures, cell mix and reset clear arc checks on the 1.4 top's extraction;
-its lane comparison with 1.3, flat timing, shift simulation and hand-off views were not run. The other five configurations were last signed off whole at commit 6979d4e (run
-make_signoff_6); their sources, scripts and constraints are unchanged since. CI, with all eight
-configurations, ran from a clean clone of commit 0e7b589 with an empty home folder in 1 h 3 min beside
-the release run and failed only at the four-state check's planted faults on the 1.4 sources. Commit
-4cf640b mends that, and those checks pass on a copy of the 1.4 sources; CI has not been run whole
-since. What stays open or weak is listed under Status, and what each release
-changed in [releases and status](doc/releases.rst), section Releases.
+This is release 1.5 of the block: release 1.4 with the AXI4-Lite slave's handshake outputs kept up
+to the divider's last `cfg_clk` edge after a core reset asserts, so that master and slave take the same
+handshake there and an access in progress completes once after the reset (design review, rows H1,
+H2, I1 and I2). It is an ECO on the routed 1.4 top, with the 1.3 partition unchanged. The 1.5 top,
+with the 1.3 partition whose sign-off report it reads, passes the installed sign-off command with the
+release bars from a clean checkout (run make_signoff_8: commit 48484c1 for the builds and the
+partition, brought forward to 90e7286, which rebuilt only the 1.5 top's patched sources and ECO, for
+the top). The project's own checks of the 1.5 top passed in the main build on the extraction of run
+signoff_last_edge_top_1: lane table and comparison with 1.4, clock figures, cell mix, flat timing,
+reset clear arcs, shift simulation and the patched sources' checks. The hand-off views were written and
+read back, and all but the timing model match: the model is up to 46.4 ps optimistic at the AXI4-Lite
+handshake outputs (design review, row D26), so the hand-off of 1.5 is not signed off. The other seven
+configurations were last signed off with the release bars in runs make_signoff_6 (1.0 to 1.3) and
+make_signoff_7 (1.4), and their sources, scripts and constraints are unchanged since. CI, with all nine
+configurations, passed from a clean clone of commit ec45285 with an empty home folder in 1 h 18 min
+beside the release run; the later commits change documents, run records and the 1.5 configuration's
+sign-off patience only. The figures here come from the runs named in each row, at commit 90e7286.
+What stays open or weak is listed under Status, and what each release changed in
+[releases and status](doc/releases.rst), section Releases.
 
-![routed top of release 1.4, run signoff_handshake_top_1](doc/images/kamakura_bds_routed_handshake_reset_1.png)
+![routed top of release 1.5, run signoff_last_edge_top_1](doc/images/kamakura_bds_routed_axil_last_edge_1.png)
 
-The signed-off top of release 1.4 (run signoff_handshake_top_1, picture made by
-`make routed-picture-handshake`): memories in blue, the four partitions in orange along the south edge.
-The ECO's 30 cells sit beside the stream's and the register file's pins and do not show at this
-scale.
+The signed-off top of release 1.5 (run signoff_last_edge_top_1, picture made by
+`make routed-picture-last-edge`): memories in blue, the four partitions in orange along the south edge.
+The ECO's four cells sit beside the divider and the register file and do not show at this scale.
 
 ## Targets and results
 
@@ -47,8 +48,10 @@ the specification's memory estimates; all of these are estimates.
 | sign-off, partition (1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the release bars) | signoff_ahead_port_2, make_signoff_6 |
 | sign-off, top (1.3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (32 with the release bars) | signoff_ahead_top_1, make_signoff_6 |
 | sign-off, ECO top (1.4) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed with the release bars | signoff_handshake_top_1, make_signoff_7 |
-| handshake outputs in reset (1.4) | low at every clock edge of the reset behind them | `test=handshakes`, `test=powerup` pass, and fail on the 1.3 sources | verif_handshake_reset_1 |
-| reset assertion to the handshake outputs (1.4) | one period of the sampling clock less the output delay | from `core_rst_n`: 376.0 ps to `s_axis_tready` (bound 488.9 ps) and 685.4 ps to the AXI4-Lite outputs, from `cfg_rst_n` 392.4 ps (bound 887.8 ps), at SS | `make handshake-clear-arc` on signoff_handshake_top_1 |
+| sign-off, ECO top (1.5) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed with the release bars | signoff_last_edge_top_1, make_signoff_8 |
+| handshake outputs in reset (1.4, kept in 1.5) | low in the cfg reset and in the core reset behind them | `test=handshakes`, `test=powerup` pass, and fail on the 1.3 sources | verif_handshake_reset_1 |
+| AXI4-Lite outputs at the divider's last edge after a core reset (1.5) | as raised before, unchanged in the 890 ps before that edge, the handshake there taken by both sides and completed once | `test=lastedge`, `test=earlymaster`, `test=handshakes` pass, and fail on the 1.4 sources | verif_axil_last_edge_1 |
+| reset assertion to the handshake outputs (1.5) | one period of the sampling clock less the output delay | 376.0 ps from `core_rst_n` to `s_axis_tready` (bound 488.9 ps), 390.9 ps from `cfg_rst_n` to the AXI4-Lite outputs (bound 887.8 ps), at SS | `make last-edge-clear-arc` on signoff_last_edge_top_1 |
 | on-time slots skipped (1.3) | none at the spacing of the interface specification | none in `test=registers` seed 9, `test=remnants`, `test=remnantsizes`, `test=spacing` seeds 1 to 24 | verif_prepare_ahead_1 |
 | setup, partition | met at 1.125 GHz | +53.1 ps at SS | signoff_port_7 |
 | hold, partition | met at every corner | +4.4 ps at FF | signoff_port_7 |
@@ -77,39 +80,47 @@ The rows give the partition and the top of 1.0. The later releases differ only i
 the wire length of the one cell that the 1.2 partition adds, and the 1.3 partition in its own layout
 (+73.1 ps setup at SS, +6.9 ps hold at FF, 0.31% IR drop, 4.94 mW), while the 1.3 top keeps every
 figure of 1.2 (releases and status, sections Figures of releases 1.1 and 1.2, and Release 1.3). The
-1.4 top adds 30 cells to the layout of 1.1 and keeps its other figures (+4.1 / +3.2 ps setup and hold at SS on the lanes, 0.94% IR drop and 126.04 mW, run signoff_handshake_top_1). The releases' own
-targets are given in sections Release 1.1 to Release 1.4.
+1.4 top adds 30 cells to the layout of 1.1 and keeps its other figures (+4.1 / +3.2 ps setup and hold
+at SS on the lanes, 0.94% IR drop and 126.04 mW, run signoff_handshake_top_1), and the 1.5 top adds 4
+cells to the 1.4 layout and removes 23, with the same figures (run signoff_last_edge_top_1) and its
+lanes unchanged. The releases' own targets are given in sections Release 1.1 to Release 1.5.
 
 ## Status
 
-Signed off: the eight configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
+Signed off: the nine configurations, by runs signoff_port_7, signoff_top_5, signoff_eco_1,
 signoff_idle_port_1, signoff_idle_top_1, signoff_ahead_port_2, signoff_ahead_top_1 and, for the 1.4
-top, make_signoff_7 (run signoff_handshake_top_1 recorded its figures). Release 1.1 passed with the release bars from a clean checkout in run
-make_signoff_4, release 1.2 in run make_signoff_5 at commit 53f1dcc, release 1.3, with all seven
-configurations then, in run make_signoff_6 at commit 6979d4e, and release 1.4, with the three
-configurations that it touched, in run make_signoff_7 at commits 0e7b589 and b8a93d1. `signoff/pending` is
-empty. The project's own checks pass on the four top layouts of 1.0 to 1.3, and on the 1.4 top those
-that ran (releases and status, sections Closed work and Weaknesses).
+and 1.5 tops, make_signoff_7 and make_signoff_8 (runs signoff_handshake_top_1 and
+signoff_last_edge_top_1 recorded their figures). Release 1.1 passed with the release bars from a clean
+checkout in run make_signoff_4, release 1.2 in run make_signoff_5 at commit 53f1dcc, release 1.3, with
+all seven configurations then, in run make_signoff_6 at commit 6979d4e, release 1.4, with the three
+configurations that it touched, in run make_signoff_7 at commits 0e7b589 and b8a93d1, and release 1.5,
+with its top and the 1.3 partition, in run make_signoff_8 at commits 48484c1 and 90e7286. `signoff/pending` holds one
+row of the project's own, the 1.5 timing model below. The project's own checks pass on the four top
+layouts of 1.0 to 1.3 and on the 1.5 top but for that model, and on the 1.4 top those that ran
+(releases and status, sections Closed work and Weaknesses).
 
 Open:
 
-- `make signoff` with all eight configurations has not been run at a commit of 1.4; with a fifth top
-  run it would take about 4 h 40 min, over the four hours aimed at,
-- the bench's twelve runs take 94 s at the 1.4 top (signoff_handshake_top_1, beside other runs), over the 40 s
-  that keeps gate simulation and mutants quick.
+- the 1.5 timing model, up to 46.4 ps optimistic at SS at the five AXI4-Lite handshake outputs, which
+  `make handoff-check` fails on (`signoff/pending`; the integration notes give the chip's workaround),
+- `make signoff` with all nine configurations has not been run at a commit of 1.4 or 1.5; with six
+  top runs it would take over five hours, over the four hours aimed at,
+- the lane comparison, flat timing, shift simulation and hand-off views of the 1.4 top were not run
+  (all ran on the 1.5 top, which replaces it),
+- the bench's twelve runs take 94 s at the 1.5 top (signoff_last_edge_top_1, beside other runs), over
+  the 40 s that keeps gate simulation and mutants quick.
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
-- a core reset asserted less than about 1 ns before the divider's last `cfg_clk` edge can let the
-  AXI4-Lite master take a handshake that the slave holds back, or split the slave's held state
-  (design review, rows H1 and H2),
-- the resets' assertion to the 1.4 handshake outputs and to the lane register, which only the
-  project's clear arc checks time, not sign-off,
+- faults H1 and H2 in release 1.4, D24 and D25 in releases 1.0 to 1.3, D23 in 1.0 to 1.2, and the
+  stale lane word of the 1.0 and 1.1 partitions at a core reset alone,
+- the resets' assertion to `s_axis_tready` and to the lane register, and the cfg reset's to the
+  AXI4-Lite outputs, which only the project's clear arc checks time, not sign-off,
+- the 1.5 divider's restart flop, off the scan chains (design review, row I5),
+- the 1.5 tests in delay-free simulation only, with the review's sweeps at single SS and FF delays,
 - no planted design fault that the commit check `command_commit_in_time` must report,
 - the slot spacing rule of 1.3, measured with 4 cycles of margin and not proved,
 - in the run list only `test=registers` at seed 9 fails the 1.2 drain at the 1.3 spacing,
-- faults D24 and D25 in releases 1.0 to 1.3, D23 in 1.0 to 1.2, and the stale lane word of the 1.0
-  and 1.1 partitions at a core reset alone,
 - the FIFO write side's copy of the read pointer, still cleared at once,
 - 780 tracks over capacity in the top's global routing (route_top_4),
 - 4.1 ps of setup and 3.2 ps of hold slack on the lanes at SS,
@@ -124,10 +135,10 @@ The test command, run by CI, is
 
     make ci
 
-The main targets are `make signoff` (every level to GDS, every release, the eight configurations and
+The main targets are `make signoff` (every level to GDS, every release, the nine configurations and
 the project's own checks; `SIGNOFF_RUNS` and `SIGNOFF_GROUPS` can name a part of them), `make gds-port`,
-`make gds-top`, `make gds-eco`, `make gds-idle`, `make gds-ahead`, `make gds-handshake`, `make handoff`
-(the 1.4 views unless `HANDOFF_VARIANT` names another release) and `make handoff-check`. What these, `make ci` and the other targets run is given in
+`make gds-top`, `make gds-eco`, `make gds-idle`, `make gds-ahead`, `make gds-handshake`,
+`make gds-last-edge`, `make handoff` (the 1.5 views unless `HANDOFF_VARIANT` names another release) and `make handoff-check`. What these, `make ci` and the other targets run is given in
 releases and status, section Build targets.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
@@ -140,7 +151,7 @@ and the step each one runs are given in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1), in `eco/reset_idle/` of the reset idle ECO (release 1.2), in `eco/prepare_ahead/` of the drain change (release 1.3) and in `eco/handshake_reset/` of the handshake ECO (release 1.4, with its constraints) |
+| `eco/` | the RTL and testbench patches of the SEQ_STATE ECO (release 1.1), in `eco/reset_idle/` of the reset idle ECO (release 1.2), in `eco/prepare_ahead/` of the drain change (release 1.3), in `eco/handshake_reset/` of the handshake ECO (release 1.4) and in `eco/axil_last_edge/` of the last-edge ECO (release 1.5), with their constraints |
 | `designs/` | design files of the partition and of each release's patched sources |
 | `tb/` | reference model, testbench, slot latency, shift and four-state benches, macro models |
 | `model/` | Murphi models of the slot protocol |
