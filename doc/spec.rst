@@ -1558,7 +1558,7 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
    * - ``test=seqscan``
      - Release 1.2, first in its run from a random start state: 2,800 cycles of shift mode at 100 MHz
        with random scan inputs and every reset released, then a core reset and a register reset, the
-       register reset released 20 core cycles after the core reset. Every register and SEQ_STATE read
+       register reset released 20 core cycles after the core reset (21 from release 1.5). Every register and SEQ_STATE read
        their reset values, no lane word is sent during the resets, and a run then sends bursts on every
        port. The RTL has no scan chains (they are stitched in the layout), so the state that a shift
        leaves is stood in for by the random start; the shift simulations of the netlists flush the
@@ -1600,20 +1600,37 @@ prints is the upper bound from the pins, and the latency at the port FIFOs is me
        1,536 bytes, destinations grouped by bank group or mixed. SKIP_COUNT stays 0.
    * - ``test=powerup``
      - Release 1.4, first in its run from a random start state: every reset asserted at once, the core
-       reset released after 20 core cycles and the register reset 20 core cycles later. The AXI4-Lite
+       reset released after 20 core cycles and the register reset 20 core cycles later (21 from release
+       1.5). The AXI4-Lite
        ready and valid outputs are 0 at the assertion and at every edge of the register reset, and
        ``s_axis_tready`` through the core reset; a read at once after the release.
    * - ``test=handshakes``
      - Release 1.4: a core reset at eight offsets before a ``core_clk`` edge with a beat offered there,
        a register reset 400 ps after the edge that raises ``s_axil_bvalid`` and then
        ``s_axil_rvalid``, and a core reset after the ``core_clk`` edge that follows the rise of a ready,
-       so that the divider's last edge falls in the reset, for a read and for a write. Every handshake
-       output is 0 at every edge of the reset behind it, the master sees exactly one address and data
+       so that the divider's last edge falls in the reset, for a read and for a write. In 1.4 every
+       handshake output is 0 at every edge of the reset behind it. From release 1.5 the handshake offered
+       at the divider's last edge is taken there and the response comes after the reset, while the
+       outputs stay 0 at every edge of a register reset. The master sees exactly one address and data
        handshake and one response for the access in progress, and an access follows each reset.
    * - ``test=portstop``
      - Release 1.4: four entries of 200 to 255 words, port p's clock stopped for 6,000 core cycles in a
        burst with run at 1, then the driver's stop, the port reset and the restart, with the RTL
        assertions on; every port sends again.
+   * - ``test=lastedge``
+     - Release 1.5: a read and a write response waiting for their ready, with a master that takes the
+       pins at its edge, and a core reset 366 ps after the core edge that follows the master's first
+       sight of the response. The response is still shown at the divider's last edge and is taken
+       once, there or after the reset.
+   * - ``test=earlymaster``
+     - Release 1.5: a master that takes the pins 889 ps before its edge and drives other values on the
+       lines after each handshake, for a read address, a write address and data, and a read and a
+       write response, with the core reset 30 to 1,730 ps before the handshake edge in 100 ps steps.
+       One handshake of each kind, the right read data, GUARD written once and no response for an
+       access not handed over. In every run of 1.5 no ready or valid output changes in the 890 ps
+       before a ``cfg_clk_out`` edge outside a register reset, a response shown and not taken is shown
+       at the next edge, and the outputs are 0 from a core cycle after the divider's last edge until
+       ``core_rst_n`` rises.
 
 Protocol models
 ---------------
