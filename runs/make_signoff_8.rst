@@ -46,10 +46,12 @@ SS took 47 minutes, and the bench's twelve runs took 87 s. The top's run took 74
 Project checks
 --------------
 
-The ``scripts_axil_last_edge`` group started in the clone once the top had passed, and was still
-running when this record was written; its lane table of the 1.5 top had passed. The same checks ran
-in the main build on the extraction of signoff_last_edge_top_1, from the same sources, scripts and
-layout::
+The ``scripts_axil_last_edge`` group started in the clone once the top had passed, at 06:01. By 06:37,
+when this record was written, its lane table, clock figures, cell mix, lane comparison with 1.4
+(``LANES UNCHANGED``) and flat timing (the figures below) had passed there, and its clear arc check was
+running; the shift simulation, the sources' checks and the hand-off views had not yet run in the clone.
+All of these ran in the main build on the extraction of signoff_last_edge_top_1, from the same
+sources, scripts and layout::
 
     lane table: every lane within -40.0 to +40.0 ps and every port's spread within 120.0 ps
     clock figures: every tree within its limits
