@@ -64,12 +64,14 @@ last-edge-top: kamakura_bds-axil_last_edge
 gds-last-edge: kamakura_bds-axil_last_edge_gds kamakura_bds-axil_last_edge_synth gds-ahead-port
 .PHONY: last-edge-synth last-edge-top gds-last-edge
 
-# hand-off views of the 1.5 top: abstract and a timing view a corner, one session each, and the
-# constraints of both modes, the function mode's from the patched copy, with the 1.3 partition's views
+# hand-off views of the 1.5 top: abstract and a timing view a corner, one session each, the timing
+# view with the core reset term cut where it joins the cfg_clk paths, and the constraints of both modes,
+# the function mode's from the patched copy, with the 1.3 partition's views
+LAST_EDGE_MODEL_STEPS = $(FLOW_DIR)/kamakura_bds/axil_last_edge_model.tcl
 $(eval $(call stage,kamakura_bds,axil_last_edge_abstract,axil_last_edge_gds,$(FLOW_DIR)/kamakura_bds/abstract.tcl \
-  $(FLOW_DIR)/kamakura_bds/write_mode_sdc.tcl $(call constraints,kamakura_bds,shift),\
+  $(LAST_EDGE_MODEL_STEPS) $(FLOW_DIR)/kamakura_bds/write_mode_sdc.tcl $(call constraints,kamakura_bds,shift),\
   $(foreach corner,slow typical fast,$(orfs_last_edge) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/abstract.tcl \
-    RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) &&) \
+    RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) MODEL_STEPS=$(LAST_EDGE_MODEL_STEPS) &&) \
   $(orfs_last_edge) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/write_mode_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_func \
     MODE_SDC=$(LAST_EDGE_SDC) MODE_SDC_OUT=$(LAST_EDGE_RESULTS)/kamakura_bds_func.sdc \
     MODE_SDC_MODEL_OUT=$(LAST_EDGE_RESULTS)/kamakura_bds_func_model.sdc CORNERS=slow && \
@@ -82,3 +84,16 @@ ifeq ($(HANDOFF_VARIANT),axil_last_edge)
 HANDOFF_ABSTRACT = kamakura_bds-axil_last_edge_abstract
 HANDOFF_PORT_RESULTS = $(AHEAD_RESULTS)
 endif
+
+# the timing view's steps must stop on a layout whose core reset term outlasts the cfg_clk paths at the
+# handshake outputs, before any view is written
+LAST_EDGE_MODEL_FAULT_LOG = build/handoff_check/axil_last_edge/model_fault.log
+last-edge-model-fault: kamakura_bds-axil_last_edge_gds
+	@mkdir -p $(dir $(LAST_EDGE_MODEL_FAULT_LOG))
+	@if $(orfs_last_edge) run RUN_SCRIPT=$(FLOW_DIR)/kamakura_bds/abstract.tcl RUN_LOG_NAME_STEM=model_fault \
+	  CORNERS=slow MODEL_STEPS=$(CURDIR)/scripts/model_span_fault.tcl MODEL_FAULT_STEPS=$(LAST_EDGE_MODEL_STEPS) \
+	  > $(LAST_EDGE_MODEL_FAULT_LOG) 2>&1; then \
+	  echo "last-edge-model-fault: the timing view's steps passed with the core reset term 200 ps slow"; exit 1; fi
+	@grep -E 'FLW-0906.*at s_axil_arready the cfg_clk arrivals .* do not span the core_clk' $(LAST_EDGE_MODEL_FAULT_LOG) \
+	  || { tail -5 $(LAST_EDGE_MODEL_FAULT_LOG); echo "last-edge-model-fault: the span miss is not named"; exit 1; }
+.PHONY: last-edge-model-fault
