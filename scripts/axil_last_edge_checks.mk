@@ -61,8 +61,10 @@ last-edge-shift: kamakura_bds-axil_last_edge_final
 last-edge-sources-checks: kamakura_bds-axil_last_edge_sources
 	$(MAKE) --no-print-directory -C $(LAST_EDGE_SRC) xcheck xcheck-fault slot-latency slot-latency-fault assertion-faults
 
-# the 1.5 hand-off views, written and read back, and the read-back checks' faults
+# the 1.5 hand-off views, written and read back, and the faults of the read-back checks and of the
+# timing view's steps
 last-edge-handoff:
-	@status=0; for check in handoff handoff-check handoff-check-fault handoff-check-sdc-fault handoff-check-compare-fault; do \
+	@status=0; for check in handoff handoff-check handoff-check-fault handoff-check-sdc-fault handoff-check-compare-fault \
+	  last-edge-model-fault; do \
 	  $(MAKE) --no-print-directory $$check HANDOFF_VARIANT=axil_last_edge || status=1; \
 	done; exit $$status

@@ -34,6 +34,11 @@ delete_generated_clock [get_clocks {cfg_clk_out cfg_clk}]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 $cfg_sinks
 set_propagated_clock [get_clocks cfg_clk]
 
+# a release's own steps on the timer's view before the model is written
+if { [info exists ::env(MODEL_STEPS)] } {
+  source $::env(MODEL_STEPS)
+}
+
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -124,6 +124,18 @@ foreach command $commands {
       }
     }
   }
+  # The model refers the inner clock's registers to the master's edges, so an exception that names the
+  # master would reach the inner clock's paths as well. A multicycle or false path stays out, which only
+  # makes the model more pessimistic, and the division's multicycles below relate the clocks.
+  foreach master $moved {
+    set root_clock [dict get $forwarded $master root_clock]
+    if { [string first $root_clock $command] < 0 } continue
+    if { [regexp {^set_(multicycle_path|false_path) } $command] } {
+      set inner 1
+    } elseif { [regexp {^set_(max|min)_delay } $command] } {
+      utl::error FLW 961 "a path delay on $root_clock, which the model also gives $master's paths: [string range $command 0 120]"
+    }
+  }
   if { !$inner } {
     lappend model_commands $command
   }
