@@ -462,16 +462,19 @@ the bench run, the timing or flow check that covers a row, or says that it is no
    * - D26
      - The hand-off views of 1.4 and 1.5 read back with ``make handoff-check``: the timing model is up to
        46.4 ps optimistic at SS at the AXI4-Lite handshake outputs with the shipped constraints, and up
-       to 973.3 ps with the ports timed from ``core_clk``. The release of the synchronized cfg reset,
-       which gates those outputs from 1.4 on, reaches ``s_axil_awready`` 650.7 ps after ``core_clk`` at
-       SS, later than any register, and neither the flow's model writer nor the timer's writes an arc
-       for that path. The multicycle of the core reset's term, which the model's constraints keep,
-       relaxes every arc of the model to those outputs.
+       to 973.3 ps with the ports timed from ``core_clk``. Registers of ``core_clk`` (the core reset
+       term) and of ``cfg_clk`` (the register file and the cfg reset synchronizer, whose release
+       reaches ``s_axil_awready`` 650.7 ps after ``core_clk`` at SS) both reach those outputs, and the
+       model writer, which refers both clocks to the ``core_clk`` port, keeps the ``core_clk`` arcs
+       alone. The multicycle of the core reset's term, which the model's constraints kept, relaxed
+       every arc of the model to those outputs.
      - minor
-     - None yet. The integration notes tell the chip to time those outputs against the 890 ps budget,
-       which the block's sign-off meets, or to add 47 ps to the model's arcs there.
-     - open, listed
-     - ``make handoff-check-compare``; ``signoff/pending``
+     - The 1.5 model is written with the core reset term cut, after a check at each corner that the
+       ``cfg_clk`` arrivals span the ``core_clk`` ones there, and its constraints leave out multicycles
+       and false paths that name ``core_clk``, which in the model would reach ``cfg_clk``'s paths too.
+       The 1.4 views keep the fault.
+     - fixed in the 1.5 views
+     - run handoff_5; ``make handoff-check-compare``, ``make last-edge-model-fault``
    * - E1
      - After a clean stop (run cleared, SEQ_STATE read quiet, 100 ns waited), a core reset alone resets
        each FIFO's published pointer at once, while the read side resets one ``port_clk`` edge later, so

@@ -30,7 +30,8 @@ Release 1.4 is release 1.3 with the top's handshake outputs held low from the as
 reset (section Resets). It is an ECO of 30 cells on the routed top that releases 1.1 to 1.3 share, with
 the 1.3 partition, so the top's abstract, pins and lane stage are those of 1.3, and its netlist,
 GDS, parasitics, timing views and function-mode constraints are new. The views of 1.4 were not
-written and read back in a release run.
+written and read back in a release run, and their timing model is optimistic at the AXI4-Lite
+handshake outputs (section Timing model limits).
 
 Release 1.5 is release 1.4 with the AXI4-Lite handshake outputs kept up to the divider's last
 ``cfg_clk_out`` edge after a core reset asserts, so that master and slave take the same handshakes
@@ -38,8 +39,9 @@ there (section Resets). It is an ECO on the routed 1.4 top that adds one flop an
 removes 23 gates, with the
 1.3 partition, so the abstract, pins and lane stage are again those of 1.3, and the netlist, GDS,
 parasitics, timing views and function-mode constraints are new. The views of 1.5 were written and read
-back in the release run make_signoff_8. Every view read back as it should but the timing model, which
-is optimistic at the AXI4-Lite handshake outputs (section Timing model limits).
+back in the main build on the layout of run signoff_last_edge_top_1, in run handoff_5, and every view
+matched. Their timing model takes the AXI4-Lite handshake outputs from the ``cfg_clk`` paths alone
+(section Timing model limits).
 
 Views
 =====
@@ -594,14 +596,19 @@ SS, TT and FF (for example as clock uncertainty on those paths). ``make handoff-
 model is more optimistic than this margin at any of these pins, from ``core_clk`` or against
 ``cfg_clk_out``.
 
-The models of releases 1.4 and 1.5 fail it at the five AXI4-Lite handshake outputs. From release 1.4
-the synchronized cfg reset gates those outputs, and its release reaches them later than any register
-does (650.7 ps from ``core_clk`` at SS to ``s_axil_awready`` on the 1.5 netlist), but the model has no
-arc for that path, so with the shipped constraints it is up to 46.4 ps optimistic at SS there (16.3 ps
-at TT and 19.5 ps at FF). The constraints' multicycle of the core reset's term into those outputs also
-reaches every arc of the model to them, so from ``core_clk`` the model is up to 973.3 ps optimistic. With
-these views the chip must time the five outputs against the 890 ps budget of the constraints, which the
-block's sign-off meets, or add 47 ps to the model's arcs there.
+From release 1.4 the five AXI4-Lite handshake outputs are gated by a term of the core reset, launched
+by registers on ``core_clk``, as well as by the register file and the cfg reset synchronizer on
+``cfg_clk``. The model refers both clocks' registers to the ``core_clk`` port, and where both reach an
+output the model writer keeps the arcs of the ``core_clk`` registers alone. On the 1.5 layout the
+``cfg_clk`` paths to those outputs are both the earliest and the latest at every corner (rising at SS, 411.0
+to 641.3 ps after ``core_clk``, against 470.7 to 556.7 ps through the core reset's term), so the
+model of 1.5 is written with that term cut, and its arcs there are those of the ``cfg_clk`` paths.
+The steps that write it stop at any corner where that span does not hold. The core term's multicycle
+stays out of the model's constraints, since in the model it would reach the ``cfg_clk`` arcs too, and
+the multicycles between ``core_clk`` and ``cfg_clk_out`` give those outputs their cycle. The 1.5 model
+is within the margin there, as everywhere (run handoff_5). The model of 1.4 is written without these
+steps and is optimistic at those outputs, so the chip must time them on the 1.4 netlist with its
+parasitics.
 
 
 .. list-table:: Most optimistic port, model minus netlist from ``core_clk``, in ps, release 1.1 views

@@ -62,7 +62,7 @@ for the builds and the 1.3 partition, brought forward to 90e7286, which rebuilt 
 patched sources and ECO, for the top): the 1.5 top, SIGNOFF PASS with 32 checks and its 20 recorded
 figures equal to those of signoff_last_edge_top_1, and the 1.3 partition, SIGNOFF PASS with 30 checks.
 The project's checks of the 1.5 top ran in the main build on the extraction of signoff_last_edge_top_1
-(section Release 1.5), and all passed but the hand-off model's compare.
+(section Release 1.5), and all passed, the hand-off views' compare after the fix of run handoff_5.
 The 1.3 partition ran in it because the 1.5 top reads its sign-off report. Release 1.4 passed
 in run make_signoff_7 (commit 0e7b589 for the builds and the partitions, brought forward to b8a93d1,
 which adds recorded figures and documents only, for the top): the 1.4 top and the 1.2 and 1.3
@@ -425,8 +425,8 @@ cycles instead of 20 (specification, section Minimum lengths).
    * - hand-off views
      - written and read back, the model within 0.5 ps of the netlist at the stream, AXI4-Lite and
        ``slot_start`` pins
-     - written; constraints, netlist, abstract and layout read back; the model up to 46.4 ps optimistic
-       at the AXI4-Lite handshake outputs at SS (design review, row D26), not met
+     - every view read back and matched, the model at most 0.34 ps optimistic (a stream input's hold
+       at SS) and 0.0 to +0.1 ps at the AXI4-Lite outputs (run handoff_5, design review, row D26)
      - ``make last-edge-handoff``
 
 The tests added for 1.5 are ``test=lastedge`` (a read and a write response waiting at the divider's last
@@ -515,7 +515,7 @@ make_signoff_5 at commit 53f1dcc, release 1.3, with all seven configurations, in
 commit 6979d4e, release 1.4, with the three configurations that it touched, in run make_signoff_7 at
 commits 0e7b589 and b8a93d1, and release 1.5, with its top and the 1.3 partition, in run make_signoff_8
 at commits 48484c1 and 90e7286.
-``signoff/pending`` holds one row of the project's own, the 1.5 timing model under Open items.
+``signoff/pending`` is empty.
 
 Closed work
 -----------
@@ -547,9 +547,11 @@ The following work is closed:
   lane table and comparison with 1.4, clock figures, cell mix, flat timing, the clear arc check, the
   shift simulation and the patched sources' checks,
 - the partitions' views, one corner a session,
-- the hand-off views of the 1.3 top (runs handoff_4 and make_signoff_6), made with
-  ``HANDOFF_VARIANT=prepare_ahead``, and those of 1.2,
-  1.1 and 1.0 with ``HANDOFF_VARIANT=reset_idle``, ``eco`` and ``base``, read back with the timer, the router and the layout viewer,
+- the hand-off views of the 1.5 top (run handoff_5), made with ``HANDOFF_VARIANT=axil_last_edge``, its
+  timing model written with the core reset term cut at the AXI4-Lite handshake outputs, those of the
+  1.3 top (runs handoff_4 and make_signoff_6), made with ``HANDOFF_VARIANT=prepare_ahead``, and those
+  of 1.2, 1.1 and 1.0 with ``HANDOFF_VARIANT=reset_idle``, ``eco`` and ``base``, read back with the
+  timer, the router and the layout viewer,
   with plain SDC for the netlist and for the model, and with the model's stream, AXI4-Lite and
   ``slot_start`` arcs held to the 0.5 ps margin that the integration notes give the chip,
 - the integration notes,
@@ -570,13 +572,6 @@ of each ECO top's lanes with the release before it.
 Open items
 ----------
 
-- The timing model of the 1.5 hand-off views, and of the 1.4 views, is optimistic at the five
-  AXI4-Lite handshake outputs: at SS up to 46.4 ps with the shipped constraints and 973.3 ps from
-  ``core_clk``, against the 0.5 ps margin, so ``make handoff-check`` fails on them and the hand-off of
-  1.5 is not signed off (design review, row D26, and ``signoff/pending``). The model has no arc for the
-  synchronized cfg reset's release into those outputs, and the core reset term's multicycle relaxes its
-  other arcs there. Every other view of 1.5 reads back as it should. The integration notes give the
-  chip's workaround. While the compare misses, its planted faults cannot show their single miss either.
 - ``make signoff`` with all nine configurations has not been run at a commit of 1.4 or 1.5. The
   release runs of 1.4 and 1.5 (make_signoff_7 and make_signoff_8) signed off the configurations that
   each touched; the others are unchanged since make_signoff_6. With six top runs of about 46 minutes
@@ -647,7 +642,8 @@ The following weaknesses are known and left as they are:
 - Releases 1.0 to 1.3 keep faults D24 and D25.
 - Release 1.4 keeps faults H1 and H2: at a core reset alone it withdraws a waiting AXI4-Lite response
   before its handshake, and a master that uses its 890 ps can take a handshake that the slave then
-  repeats or loses after the reset. Its views stay buildable for that release only.
+  repeats or loses after the reset. Its views stay buildable for that release only, and their timing
+  model keeps fault D26: it is optimistic at the AXI4-Lite handshake outputs.
 - The resets' assertion reaches ``s_axis_tready`` and, from the cfg reset, the AXI4-Lite outputs of
   the 1.4 and 1.5 tops through the synchronizers' clear arcs, which only the project's clear arc
   check times, not sign-off.
@@ -751,7 +747,8 @@ RTL's assertions, on the 1.0 sources and on the patched ones. The other targets 
        ``make handoff-check-fault`` shows it failing on a model without one lane bit's arcs and
        ``cfg_clk_out``'s arc, ``make handoff-check-compare-fault`` on a model 2 ps optimistic at one
        stream pin, over its 0.5 ps margin, and ``make handoff-check-sdc-fault`` on constraints with a
-       Tcl variable.
+       Tcl variable. ``make last-edge-model-fault`` shows the 1.5 timing model's steps stopping on a
+       layout whose core reset term outlasts the ``cfg_clk`` paths at the handshake outputs.
    * - ``make equiv-port``
      - equivalence of the placed partition with its RTL
    * - ``make check-floorplan``

@@ -17,13 +17,16 @@ partition, brought forward to 90e7286, which rebuilt only the 1.5 top's patched 
 the top). The project's own checks of the 1.5 top passed in the main build on the extraction of run
 signoff_last_edge_top_1: lane table and comparison with 1.4, clock figures, cell mix, flat timing,
 reset clear arcs, shift simulation and the patched sources' checks. The hand-off views were written and
-read back, and all but the timing model match: the model is up to 46.4 ps optimistic at the AXI4-Lite
-handshake outputs (design review, row D26), so the hand-off of 1.5 is not signed off. The other seven
-configurations were last signed off with the release bars in runs make_signoff_6 (1.0 to 1.3) and
-make_signoff_7 (1.4), and their sources, scripts and constraints are unchanged since. CI, with all nine
-configurations, passed from a clean clone of commit ec45285 with an empty home folder in 1 h 18 min
-beside the release run; the later commits change documents, run records and the 1.5 configuration's
-sign-off patience only. The figures here come from the runs named in each row, at commit 90e7286.
+read back in the main build in run handoff_5, at commit 33640a4, and all match, the timing model
+within its 0.5 ps margin at every stream, AXI4-Lite and `slot_start` pin (design review, row D26,
+fixed in the 1.5 views). The other seven configurations were last signed off with the release bars in
+runs make_signoff_6 (1.0 to 1.3) and make_signoff_7 (1.4), and their sources, layout scripts and
+constraints are unchanged since. The hand-off view scripts changed: the 1.5 model is written with
+steps of its own, and the model's constraints leave out multicycles and false paths that name
+`core_clk`, which only the constraints of 1.4 and 1.5 hold. CI, with
+all nine configurations, passed at the last landing (commit 0aa4079) in 1 h 1 min; the later commits
+change documents, run records and the hand-off view scripts, which CI does not run. The figures here
+come from the runs named in each row, at commit 90e7286 (the hand-off at 33640a4).
 What stays open or weak is listed under Status, and what each release changed in
 [releases and status](doc/releases.rst), section Releases.
 
@@ -94,15 +97,12 @@ signoff_last_edge_top_1 recorded their figures). Release 1.1 passed with the rel
 checkout in run make_signoff_4, release 1.2 in run make_signoff_5 at commit 53f1dcc, release 1.3, with
 all seven configurations then, in run make_signoff_6 at commit 6979d4e, release 1.4, with the three
 configurations that it touched, in run make_signoff_7 at commits 0e7b589 and b8a93d1, and release 1.5,
-with its top and the 1.3 partition, in run make_signoff_8 at commits 48484c1 and 90e7286. `signoff/pending` holds one
-row of the project's own, the 1.5 timing model below. The project's own checks pass on the four top
-layouts of 1.0 to 1.3 and on the 1.5 top but for that model, and on the 1.4 top those that ran
-(releases and status, sections Closed work and Weaknesses).
+with its top and the 1.3 partition, in run make_signoff_8 at commits 48484c1 and 90e7286. `signoff/pending` is
+empty. The project's own checks pass on the four top layouts of 1.0 to 1.3 and on the 1.5 top, and on
+the 1.4 top those that ran (releases and status, sections Closed work and Weaknesses).
 
 Open:
 
-- the 1.5 timing model, up to 46.4 ps optimistic at SS at the five AXI4-Lite handshake outputs, which
-  `make handoff-check` fails on (`signoff/pending`; the integration notes give the chip's workaround),
 - `make signoff` with all nine configurations has not been run at a commit of 1.4 or 1.5; with six
   top runs it would take over five hours, over the four hours aimed at,
 - the lane comparison, flat timing, shift simulation and hand-off views of the 1.4 top were not run
@@ -112,8 +112,9 @@ Open:
 
 Weaknesses, left as they are (releases and status, sections Weaknesses and Surviving mutants):
 
-- faults H1 and H2 in release 1.4, D24 and D25 in releases 1.0 to 1.3, D23 in 1.0 to 1.2, and the
-  stale lane word of the 1.0 and 1.1 partitions at a core reset alone,
+- faults H1, H2 and D26 (its timing model at the AXI4-Lite handshake outputs) in release 1.4, D24
+  and D25 in releases 1.0 to 1.3, D23 in 1.0 to 1.2, and the stale lane word of the 1.0 and 1.1
+  partitions at a core reset alone,
 - the resets' assertion to `s_axis_tready` and to the lane register, and the cfg reset's to the
   AXI4-Lite outputs, which only the project's clear arc checks time, not sign-off,
 - the 1.5 divider's restart flop, off the scan chains (design review, row I5),
