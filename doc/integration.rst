@@ -39,8 +39,7 @@ there (section Resets). It is an ECO on the routed 1.4 top that adds one flop an
 removes 23 gates, with the
 1.3 partition, so the abstract, pins and lane stage are again those of 1.3, and the netlist, GDS,
 parasitics, timing views and function-mode constraints are new. The views of 1.5 were written and read
-back in the main build on the layout of run signoff_last_edge_top_1, in run handoff_5, and every view
-matched. Their timing model takes the AXI4-Lite handshake outputs from the ``cfg_clk`` paths alone
+back in the release run make_signoff_9, from a clean checkout, and every view matched. Their timing model takes the AXI4-Lite handshake outputs from the ``cfg_clk`` paths alone
 (section Timing model limits).
 
 Views

@@ -515,7 +515,9 @@ make_signoff_5 at commit 53f1dcc, release 1.3, with all seven configurations, in
 commit 6979d4e, release 1.4, with the three configurations that it touched, in run make_signoff_7 at
 commits 0e7b589 and b8a93d1, and release 1.5, with its top and the 1.3 partition, in run make_signoff_8
 at commits 48484c1 and 90e7286.
-``signoff/pending`` is empty.
+``signoff/pending`` is empty. Release 1.5 passed again, with the hand-off views written and read
+back and every project check of its top, from a clean checkout of commit 33640a4 in run
+make_signoff_9.
 
 Closed work
 -----------

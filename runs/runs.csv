@@ -86,3 +86,4 @@ eco_axil_last_edge_1,2026-12-28,kamakura_bds (1.5),func,ECO routed,3.96,0.0,3.23
 signoff_last_edge_top_1,2026-12-28,kamakura_bds (1.5),func,GDS,4.1,0.0,3.2,780 tracks (1.0's global route),0,8894,57703,63.5
 signoff_last_edge_top_1,2026-12-28,kamakura_bds (1.5),shift,GDS,5489.4,0.0,8.0,780 tracks (1.0's global route),0,8894,57703,63.5
 make_signoff_8,2026-12-28,1.5 top and 1.3 partition,func,GDS (release bars),4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a
+make_signoff_9,2026-12-28,1.5 top and 1.3 partition,func,GDS (release bars) and hand-off views,4.1,0.0,3.2,780 tracks,0,n/a,n/a,n/a

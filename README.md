@@ -17,7 +17,8 @@ partition, brought forward to 90e7286, which rebuilt only the 1.5 top's patched 
 the top). The project's own checks of the 1.5 top passed in the main build on the extraction of run
 signoff_last_edge_top_1: lane table and comparison with 1.4, clock figures, cell mix, flat timing,
 reset clear arcs, shift simulation and the patched sources' checks. The hand-off views were written and
-read back in the main build in run handoff_5, at commit 33640a4, and all match, the timing model
+read back from a clean checkout in the release run make_signoff_9 at commit 33640a4, which also
+signed off the 1.5 top and the 1.3 partition again and ran every project check, and all match, the timing model
 within its 0.5 ps margin at every stream, AXI4-Lite and `slot_start` pin (design review, row D26,
 fixed in the 1.5 views). The other seven configurations were last signed off with the release bars in
 runs make_signoff_6 (1.0 to 1.3) and make_signoff_7 (1.4), and their sources, layout scripts and
